@@ -24,13 +24,13 @@ any level.
 
 The levels are listed below with their planned sizes.
 
-========= ============= ====================== ========= ==========================================
-Level     Module        Instances              Cells     Macros
-========= ============= ====================== ========= ==========================================
-Partition ``grid_tile`` ``u_tile0``-``u_tile3`` 16,000    4 x RM_IHPSG13_2P_512x32_c2_bm_bist
-Top       ``grid_fuser`` one                   15,000    2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
-                                                         2 x RM_IHPSG13_1P_256x32_c2_bm_bist
-========= ============= ====================== ========= ==========================================
+========= ============== ========================== ====== ====================================
+Level     Module         Instances                  Cells  Macros
+========= ============== ========================== ====== ====================================
+Partition ``grid_tile``  ``u_tile0`` to ``u_tile3`` 16,000 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
+Top       ``grid_fuser`` one                        15,000 2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
+                                                           2 x RM_IHPSG13_1P_256x32_c2_bm_bist
+========= ============== ========================== ====== ====================================
 
 The sizing parameter ``LANES`` (package ``grid_pkg``) is the number of combine
 lanes per tile. It is 2, and peak throughput is ``4 x LANES`` = 8 fine cell
@@ -44,12 +44,12 @@ updates per cycle.
 
 The two clocks are asynchronous to each other. Their figures are given below.
 
-======= ========= ================= ============ ===================== ========================================
-Clock   Port      Functional period Shift period Setup / hold uncert.  Contents
-======= ========= ================= ============ ===================== ========================================
-clk_map ``clk_map`` 8.47 ns (118 MHz) 40 ns      0.25 / 0.05 ns        everything except the bus interface
-hclk    ``hclk``  10.0 ns (100 MHz) 40 ns        0.30 / 0.05 ns        AHB-Lite slave and register file
-======= ========= ================= ============ ===================== ========================================
+======= =========== ================= ============ ====================== =====================================
+Clock   Port        Functional period Shift period Setup / hold uncert.   Contents
+======= =========== ================= ============ ====================== =====================================
+clk_map ``clk_map`` 8.47 ns (118 MHz) 40 ns        0.25 / 0.05 ns         everything except the bus interface
+hclk    ``hclk``    10.0 ns (100 MHz) 40 ns        0.30 / 0.05 ns         AHB-Lite slave and register file
+======= =========== ================= ============ ====================== =====================================
 
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners, with 5% on-chip variation on cells and nets.
@@ -124,20 +124,20 @@ with ``scan_en`` on the test enable.
 The block ports are grouped by edge and interface below. Budgets count from
 the mean clock arrival at the port registers.
 
-===== ============== ======================================================================== ======= ================
-Edge  Interface      Ports                                                                    Clock   In / out delay
-===== ============== ======================================================================== ======= ================
-West  Radar stream   ``radar_tvalid``, ``radar_tready``, ``radar_tdata[63:0]``, ``radar_tlast`` clk_map 3.4 / 3.4 ns
-West  Lidar stream   ``lidar_tvalid``, ``lidar_tready``, ``lidar_tdata[63:0]``, ``lidar_tlast`` clk_map 3.4 / 3.4 ns
-West  Ego-motion     ``ego_valid``, ``ego_ready``, ``ego_data[31:0]``                           clk_map 3.8 / 3.8 ns
-East  Map query      ``query_req_valid``, ``query_req_ready``, ``query_req_addr[15:0]``,        clk_map 5.5 / 5.5 ns
-                     ``query_rsp_valid``, ``query_rsp_ready``, ``query_rsp_data[31:0]``
-North AHB-Lite       ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,    hclk    5.0 / 5.0 ns
-                     ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
-                     ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
-North Clocks, resets ``clk_map``, ``hclk``, ``map_rst_n``, ``hresetn``                          both
-North Test           ``scan_en``, ``scan_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``           both    10 / 10 ns shift
-===== ============== ======================================================================== ======= ================
+===== =============== ============================================================================ ======= ================
+Edge  Interface       Ports                                                                        Clock   In / out delay
+===== =============== ============================================================================ ======= ================
+West  Radar stream    ``radar_tvalid``, ``radar_tready``, ``radar_tdata[63:0]``, ``radar_tlast``   clk_map 3.4 / 3.4 ns
+West  Lidar stream    ``lidar_tvalid``, ``lidar_tready``, ``lidar_tdata[63:0]``, ``lidar_tlast``   clk_map 3.4 / 3.4 ns
+West  Ego-motion      ``ego_valid``, ``ego_ready``, ``ego_data[31:0]``                             clk_map 3.8 / 3.8 ns
+East  Map query       ``query_req_valid``, ``query_req_ready``, ``query_req_addr[15:0]``,          clk_map 5.5 / 5.5 ns
+                      ``query_rsp_valid``, ``query_rsp_ready``, ``query_rsp_data[31:0]``
+North AHB-Lite        ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,      hclk    5.0 / 5.0 ns
+                      ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
+                      ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+North Clocks, resets  ``clk_map``, ``hclk``, ``map_rst_n``, ``hresetn``                            both
+North Test            ``scan_en``, ``scan_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``            both    10 / 10 ns shift
+===== =============== ============================================================================ ======= ================
 
 Every output is driven by a register beside its pin, and every input is
 registered beside its pin, with two exceptions that are used before their
@@ -190,14 +190,14 @@ A query is a 16-bit address accepted when ``query_req_valid`` and
 ``query_req_ready`` are 1. Addresses are storage coordinates (world cell
 coordinate modulo the map size). Bit 15 selects the level, as given below.
 
-===== ====================================================== ====================================================
-Level Address                                                Response ``query_rsp_data``
-===== ====================================================== ====================================================
-Fine  ``[15]`` = 0, ``[14:13]`` ignored, ``[12:6]`` = ``wy``, ``[15:0]`` cell (``2*X``, ``wy``), ``[31:16]`` cell
-      ``[5:0]`` = X, naming cells ``wx`` = ``2*X`` and ``2*X+1`` (``2*X+1``, ``wy``), each ``{occ[7:0], free[7:0]}``
-Coarse ``[15]`` = 1, ``[14:10]`` ignored, ``[9:4]`` = ``cy``,    bits ``8*i+7:8*i`` hold coarse cell (``4*X+i``, ``cy``)
-      ``[3:0]`` = X, naming cells ``cx`` = ``4*X`` to ``4*X+3``  as ``{occ[3:0], free[3:0]}``, ``i`` = 0 to 3
-===== ====================================================== ====================================================
+====== =========================================================== ==========================================================
+Level  Address                                                     Response ``query_rsp_data``
+====== =========================================================== ==========================================================
+Fine   ``[15]`` = 0, ``[14:13]`` ignored, ``[12:6]`` = ``wy``,     ``[15:0]`` cell (``2*X``, ``wy``), ``[31:16]`` cell
+       ``[5:0]`` = X, naming cells ``wx`` = ``2*X`` and ``2*X+1``  (``2*X+1``, ``wy``), each ``{occ[7:0], free[7:0]}``
+Coarse ``[15]`` = 1, ``[14:10]`` ignored, ``[9:4]`` = ``cy``,      bits ``8*i+7:8*i`` hold coarse cell (``4*X+i``, ``cy``)
+       ``[3:0]`` = X, naming cells ``cx`` = ``4*X`` to ``4*X+3``   as ``{occ[3:0], free[3:0]}``, ``i`` = 0 to 3
+====== =========================================================== ==========================================================
 
 Responses leave in request order, each as one beat on ``query_rsp_valid`` and
 ``query_rsp_ready``. The router accepts at most one query in any two consecutive
@@ -418,20 +418,20 @@ Every tile port is registered inside the tile, and every top-side driver of a
 tile port is a register, so a tile port has about half a cycle on each side. The
 ports are given below.
 
-============ ======================================================================================= =====================
-Interface    Ports                                                                                   Direction (tile)
-============ ======================================================================================= =====================
-Update lanes ``upd_valid[LANES-1:0]``, ``upd_cell[12*LANES-1:0]``, ``upd_free[8*LANES-1:0]``,         in
+============ ================================================================================ ================
+Interface    Ports                                                                            Direction (tile)
+============ ================================================================================ ================
+Update lanes ``upd_valid[LANES-1:0]``, ``upd_cell[12*LANES-1:0]``, ``upd_free[8*LANES-1:0]``, in
              ``upd_occ[8*LANES-1:0]``
-             ``upd_ready[LANES-1:0]``                                                                out
-Strip clear  ``clr_valid``, ``clr_axis`` (0 column, 1 row), ``clr_index[6:0]``                        in
-             ``clr_ready``                                                                           out
-Query        ``qry_valid``, ``qry_cell[11:0]``                                                         in
-             ``rsp_valid``, ``rsp_data[15:0]``                                                         out
-Status       ``init_done``                                                                           out
-Clock, test  ``clk_map``, ``map_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[1:0]``                  in
-             ``scan_out[1:0]``                                                                       out
-============ ======================================================================================= =====================
+Update lanes ``upd_ready[LANES-1:0]``                                                         out
+Strip clear  ``clr_valid``, ``clr_axis`` (0 column, 1 row), ``clr_index[6:0]``                in
+Strip clear  ``clr_ready``                                                                    out
+Query        ``qry_valid``, ``qry_cell[11:0]``                                                in
+Query        ``rsp_valid``, ``rsp_data[15:0]``                                                out
+Status       ``init_done``                                                                    out
+Clock, test  ``clk_map``, ``map_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[1:0]``         in
+Clock, test  ``scan_out[1:0]``                                                                out
+============ ================================================================================ ================
 
 ``upd_ready`` and ``clr_ready`` are registered outputs and describe the next
 cycle: an update or clear presented while ready is 1 is accepted.
@@ -491,8 +491,12 @@ port A to the query first, then to the older update, then lane 0.
 
 A tile accepts a clear only when no update accepted before it is left in its
 port or issue stage, and holds ``upd_ready`` low from then until its last clear
-write is issued. The clear writes therefore follow every earlier write. A tile
-that owns no cell of the strip accepts the clear and does nothing. After reset
+write is issued. The clear writes therefore follow every earlier write. The
+tile does not know its own position, so the scroll controller sends a clear
+only to the two tiles that own cells of the strip (tiles with ``t[0] = wx[0]``
+for a column, ``t[1] = wy[0]`` for a row) with the storage index unchanged. The
+tile clears local x ``clr_index[6:1]`` at every local y for a column, and local
+y ``clr_index[6:1]`` at every local x for a row. After reset
 the tile writes unknown to every word of its four banks and then sets
 ``init_done``.
 
@@ -501,20 +505,20 @@ the tile writes unknown to every word of its four banks and then sets
 
 The registers are given below. Addresses are byte offsets.
 
-=============== ============ ====== ===== ================================================================
-Offset          Name         Access Clock Contents
-=============== ============ ====== ===== ================================================================
-0x000           ``ID``       RO     hclk  ``32'h4F474631``
-0x004           ``CTRL``     RW     hclk  bit 0 radar enable, bit 1 lidar enable, reset 0
-0x008           ``STATUS``   RO     hclk  bit 0 map ready, bit 1 idle, bit 2 scroll in progress,
-                                          each through a two-flop synchronizer
-0x00C           ``ORIGIN``   RO     map   bits 15:0 ``ox``, bits 31:16 ``oy``
-0x010           ``RADAR_SCANS`` RO  map   radar beats with ``tlast``, wraps
-0x014           ``LIDAR_SCANS`` RO  map   lidar beats with ``tlast``, wraps
-0x018           ``UPDATES``  RO     map   fine updates accepted by the tiles, wraps
-0x400 to 0x7FC  radar table  RW     map   sensor model table word ``(offset - 0x400) / 4``
-0x800 to 0xBFC  lidar table  RW     map   sensor model table word ``(offset - 0x800) / 4``
-=============== ============ ====== ===== ================================================================
+=============== =============== ====== ===== ================================================================
+Offset          Name            Access Clock Contents
+=============== =============== ====== ===== ================================================================
+0x000           ``ID``          RO     hclk  ``32'h4F474631``
+0x004           ``CTRL``        RW     hclk  bit 0 radar enable, bit 1 lidar enable, reset 0
+0x008           ``STATUS``      RO     hclk  bit 0 map ready, bit 1 idle, bit 2 scroll in progress,
+                                             each through a two-flop synchronizer
+0x00C           ``ORIGIN``      RO     map   bits 15:0 ``ox``, bits 31:16 ``oy``
+0x010           ``RADAR_SCANS`` RO     map   radar beats with ``tlast``, wraps
+0x014           ``LIDAR_SCANS`` RO     map   lidar beats with ``tlast``, wraps
+0x018           ``UPDATES``     RO     map   fine updates accepted by the tiles, wraps
+0x400 to 0x7FC  radar table     RW     map   sensor model table word ``(offset - 0x400) / 4``
+0x800 to 0xBFC  lidar table     RW     map   sensor model table word ``(offset - 0x800) / 4``
+=============== =============== ====== ===== ================================================================
 
 ``STATUS`` idle is 1 when no beat, ray, update or clear is in flight in the map
 domain. A transfer gets the two-cycle ERROR response when its size is not a

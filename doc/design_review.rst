@@ -1,0 +1,180 @@
+=====================================
+Greigite-OGF grid fuser design review
+=====================================
+
+1 Reviews
+=========
+
+Two reviews of the architecture plan are recorded. The first review was made
+before design work by reviewers who had no part in the plan and were given only
+the requirements and the plan. They worked concrete cases through the plan step
+by step, recomputed its budgets and reported only faults that they could show
+with a failing case. The review looked for faults in limits, errors and mode changes
+(cases L), in the budgets (cases B) and in ordinary operation (cases O). The plan
+was then fixed. The second review examined the plan with those fixes in place
+(cases R). A later change to the architecture gets the same review.
+
+Section numbers in the fixes refer to the specification, *Greigite-OGF occupancy
+grid fuser*. The covering tests are testbench runs, Murphi models, the
+exhaustive combine check and sign-off checks, which section 4 lists.
+
+2 First review
+==============
+
+The cases of the first review of the architecture plan are listed below.
+
+==== ============================================== ========= ============================================== ==============================
+Ref  Case                                           Severity  Fix                                            Covered by
+==== ============================================== ========= ============================================== ==============================
+L1   An update reached its tile port one edge       serious   Queries pass through the issue stage and are   hazard, the lane pipeline
+     before a query for the same bank. The query              arbitrated there with the lanes, query first.  model
+     took port A on the next edge, so the read                The query latency becomes 6 cycles pin to pin
+     register of the update held the word of the              against the limit of 7.
+     query, and the update combined that word into
+     its cell.
+L2   With ``hresetn`` alone after a completed       serious   Both halves of every handshake are cleared     reset_ahb, reset_map,
+     access, the clk_map half saw its toggle fall             while either domain is in reset, an access     reset_both
+     and wrote 0 to table word 0. With                        that needs the far side ends with ERROR until
+     ``map_rst_n`` alone during a pending write,              that side is out of reset, and hold registers
+     the write answered with ERROR was made after             are not cleared while a request is pending.
+     the release.                                             The way the far reset is applied was changed
+                                                              after case R4 of the second review.
+L3   A query in the first cycle after ``map_rst_n`` serious   The stream, ego-motion and query ports stay    reset_map, reset_both
+     release read a word that the sweep reached               not ready until every tile's ``init_done`` is
+     about 40 cycles later, and returned the SRAM's           set and the coarse sweep has finished.
+     power-up contents (free 255 and occupied 255
+     in gate simulation).
+L4   A planner that queried one cell pair every     serious   The query router accepts at most one query in  backpressure
+     cycle kept port A of that bank busy in two               any two consecutive cycles.
+     tiles. The lane blocked on a ray's cell in
+     that bank, back-pressure reached both streams,
+     and a scroll waited indefinitely with
+     ``ego_ready`` at 0.
+L5   With rounding to nearest, five updates of at   serious   Both masses are rounded toward zero, a total   tests/combine, combine
+     most 0.9 ended at (43, 213), whose sum of 256            conflict leaves the cell unchanged, and a
+     wraps the unknown mass. A table word of free             table word whose masses sum above full scale
+     255 against a cell at occupied 255 gave a                has its occupied mass cut to full scale less
+     normalizer of zero.                                      free (section 6.1).
+L6   The scroll fence counted updates accepted by   minor     A tile accepts a clear only when no earlier    the lane pipeline model,
+     the tiles rather than those written, so an               update is left in its port or issue stage.     scroll
+     old-origin update waiting in a tile's skid
+     buffer could be overtaken by a clear.
+L7   A map reset asserted inside the setup window   minor     Registers that drive SRAM inputs take a        reset_map and reset_both check
+     of a sensor model table could change its write           synchronous reset only.                        the tables after a reset. The
+     enable and address, and the table is never                                                              setup window itself is not
+     swept.                                                                                                  modelled in RTL simulation.
+B1   A registered ``query_rsp_ready`` arrived a     serious   ``query_rsp_ready`` and ``ahb_hsel``,          backpressure, ahb, sign-off
+     cycle late, so a response was taken twice.               ``ahb_htrans`` and ``ahb_hready`` are used     port timing
+     Registered address-phase controls left                   before their first register, within 2.72 ns
+     ``ahb_hreadyout`` unable to add the wait state           and 4.7 ns.
+     of a read or the ERROR response.
+B2   The 5-cycle query latency rested on a query    serious   As L1.                                         latency
+     taking port A one cycle before arbitration.                                                             (``query_latency_cycles``)
+     This is case L1 found from the timing side.
+B3   The SRAM inputs need about 1.0 ns of hold at   minor     Delay cells at the SRAM inputs repair the      sign-off hold timing at the
+     the slow corner. The 0.5 ns early SRAM clock             hold, and they are counted outside the logic   slow and fast corners
+     plus clock-to-output leaves about 0.2 ns short           cells.
+     on some 1,700 pins, and the offset shrinks to
+     about 0.25 ns at the fast corner.
+B4   The clock gate exists only in size 1 and       minor     The clock tree places buffers below every      clock-pin slew measurement on
+     cannot drive eight flops within a clock-pin              gate.                                          the routed layout
+     slew of 150 ps.
+O1   Cells (8, 20) and (12, 20) share tile 0, bank  serious   The issue stage compares each read's word with hazard, the lane pipeline
+     0 and word 81 in different halves. An update             the operations issued 5 edges earlier in both  model, the coarse lane model
+     of (12, 20) issued 5 edges after one of (8,              lanes and with clear writes, and holds a
+     20) sampled its read on the edge that wrote              matching read or query for one cycle. A held
+     the word, and forwarding took the unwritten              query answers in 7 cycles.
+     half from the collided read, which the macro
+     does not define. A query can meet the same
+     edge.
+O2   With the tile chosen by ``{wy[0], wx[0]}``, a  serious   Per-sensor tile queues of at least 8 entries,  workload
+     radar ray along y = 64 and a lidar ray along y           with walkers that stall only on their own      (``updates_per_cycle``), axis
+     = 66 put 64 updates on each of tiles 0 and 1.            queues, carry the imbalance from one ray pair  (``axis_updates_per_cycle``)
+     Two lanes take them in 32 cycles, so the pair            to the next. The specification states the rate
+     runs at 4 updates per cycle, and no interleave           of such pairs, and the sustained rate is
+     of the low coordinate bits that was tried                measured on the detection workload.
+     spreads every ray over four tiles.
+O3   With a free mass of 0.6, seven updates take a  serious   Free plus occupied is limited to 251 on the    combine, tests/combine
+     cell to free 255 and unknown 0. A hit of                 fine map and 14 on the coarse map after
+     occupied 0.9 then normalizes back to free 255,           rounding toward zero.
+     so the cell never changes again. The 4-bit
+     coarse map locks after four updates.
+O4   The query's port A slot, found again from the  serious   As L1.                                         hazard, latency
+     pipeline. This is case L1.
+O5   With the coarse bank ``cx[2] ^ cy[0]``, a      minor     Each coarse lane has a queue of about 16       workload
+     17-cell coarse ray at slope 1/4 puts 15 cells            entries.
+     in one bank, and no XOR bank function that was
+     tried does better.
+==== ============================================== ========= ============================================== ==============================
+
+Every case above is a design decision whose tests are the runs and checks named
+in the last column. The runs are specified for the testbench, and none of them is
+in tb/ at the time of writing. The two Murphi models (``make model``) and the
+exhaustive combine check in tests/combine are specified in the same way.
+
+3 Second review
+===============
+
+The cases of the second review are listed below.
+
+==== ============================================== ========= ============================================== ==============================
+Ref  Case                                           Severity  Fix                                            Covered by
+==== ============================================== ========= ============================================== ==============================
+R1   A query can be held for two or more cycles.    serious   The tile holds up to four queries, the router  hazard
+     With room for one held query, the next query             keeps one credit per slot, and a held query
+     overwrote it.                                            blocks new updates of its word, so every hold
+                                                              is bounded (sections 8.1 and 8.3).
+R2   After a scroll, a query could read old cells   serious   ``query_req_ready`` is 0 from the ego-motion   scroll
+     of the opposite map edge before the strip                word until every clear write has completed and
+     clear had finished.                                      the origin has moved (section 7).
+R3   A ray accepted before an ego-motion word could serious   Rays and ego-motion words are ordered by port  scroll
+     be walked from the new origin.                           acceptance. Rays accepted on or before the
+                                                              word's edge use the old origin, and later rays
+                                                              wait for the scroll (section 7).
+R4   A reset of one domain asynchronously cleared   serious   Each half of a crossing is cleared             reset_ahb, reset_both,
+     flops that fed running logic in the other                synchronously by the other domain's reset,     reset_map, sign-off crossing
+     domain.                                                  seen through a two-flop synchronizer for both  check
+                                                              assertion and release. Each reset lasts at
+                                                              least 8 cycles of each clock (section 2.2).
+R5   An AHB-Lite access in the first cycle after    serious   The system releases ``hresetn`` synchronously, reset_ahb
+     ``hresetn`` release was lost behind the reset            as AMBA requires. The address-phase logic and
+     synchronizer.                                            ``ahb_hreadyout`` take it directly, and the
+                                                              data phase waits for the rest of the register
+                                                              file (section 2.2).
+R6   A ray leaving the fine window wrapped round    serious   Each walk stops at the first cell outside the  axis
+     and marked cells on the other side of the                window of its level, tested on full-width
+     vehicle.                                                 coordinates (sections 5.2 and 5.3).
+==== ============================================== ========= ============================================== ==============================
+
+These cases are also design decisions whose tests are the named runs and the
+sign-off crossing check. The runs are specified for the testbench, and none of
+them is in tb/ at the time of writing.
+
+4 Runs and checks
+=================
+
+Each run and check named above covers the cases given below, so that every
+serious case has at least one test.
+
+======================== ============================== ================
+Name                     Kind                           Cases
+======================== ============================== ================
+workload                 testbench run                  O2, O5
+latency                  testbench run                  B2, O4
+axis                     testbench run                  O2, R6
+scroll                   testbench run                  L6, R2, R3
+hazard                   testbench run                  L1, O1, O4, R1
+combine                  testbench run                  L5, O3
+backpressure             testbench run                  L4, B1
+ahb                      testbench run                  B1
+reset_map                testbench run                  L2, L3, L7, R4
+reset_ahb                testbench run                  L2, R4, R5
+reset_both               testbench run                  L2, L3, L7, R4
+the lane pipeline model  Murphi model, ``make model``   L1, L6, O1
+the coarse lane model    Murphi model, ``make model``   O1
+tests/combine            exhaustive combine check       L5, O3
+sign-off port timing     sign-off                       B1
+sign-off hold timing     sign-off                       B3
+sign-off crossing check  sign-off                       R4
+clock-pin slew           measurement on the layout      B4
+======================== ============================== ================
