@@ -140,12 +140,16 @@ North Test            ``scan_en``, ``scan_mode``, ``scan_in[11:0]``, ``scan_out[
 ===== =============== ============================================================================ ======= ================
 
 Every output is driven by a register beside its pin, and every input is
-registered beside its pin, with two exceptions that are used before their
+registered beside its pin, with three exceptions that are used before their
 first register within their budgets. ``query_rsp_ready`` enables the response
-output register and pops the response queue (2.72 ns available), and
-``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` are decoded in the address phase
-so that ``ahb_hreadyout`` can insert wait states and the two-cycle ERROR
-response (4.7 ns available).
+output register and pops the response queue (2.72 ns available).
+``query_req_valid`` and ``query_req_addr`` select the tiles before the request
+register, because that register drives the tile ports directly (2.97 ns
+available). The AHB address-phase inputs (``ahb_hsel``, ``ahb_htrans``,
+``ahb_hready``, ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hwrite``) are decoded
+before their first register, so that ``ID``, ``CTRL`` and ``STATUS`` answer
+without wait states and ``ahb_hreadyout`` can insert wait states and start the
+two-cycle ERROR response in the first data-phase cycle (4.7 ns available).
 
 3.2 Stream beats
 ----------------
@@ -525,8 +529,11 @@ domain. A transfer gets the two-cycle ERROR response when its size is not a
 word, its address is not word aligned or maps to no register, it writes a
 read-only register, or it needs the map domain while the map domain is in reset
 or sweeping. An access to a map-domain register or table crosses to clk_map by
-a toggle handshake and completes with wait states, within 12 hclk cycles
-without contention.
+a four-phase handshake and completes with wait states, within 12 hclk cycles
+without contention. A four-phase level is used rather than a toggle because a
+toggle cleared by the reset of one domain alone looks like a new request or
+acknowledge. Port-level timing of each access is given in the interface
+document.
 
 10 Memories and timing
 ======================

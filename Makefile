@@ -1,0 +1,147 @@
+# ============================================================================
+# Makefile : physical flow of grid_tile and grid_fuser
+# ============================================================================
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+KIT  := build/kit
+TILE := build/grid_tile
+TOP  := build/grid_fuser
+
+TILE_SDC ?= constraints/grid_tile.sdc
+TOP_SDC  ?= constraints/grid_fuser.sdc
+
+# ----------------------------------------------------------------------------
+# RTL by level
+# ----------------------------------------------------------------------------
+# The tile is its own module, its tile_* units and the fine combine.  The top
+# reads every file, because slang elaborates a black box's body too, and
+# synthesis keeps grid_tile as a black box.
+PACKAGE   := rtl/grid_pkg.sv
+WRAPPERS  := rtl/sram_2p_512x32.sv rtl/sram_1p_256x32.sv rtl/clock_gate.sv \
+             rtl/sync_2ff.sv rtl/reset_sync.sv
+TILE_RTL  := $(PACKAGE) $(WRAPPERS) rtl/grid_tile.sv \
+             $(sort $(wildcard rtl/tile_*.sv)) rtl/mass_combine_fine.sv
+TOP_RTL   := $(PACKAGE) $(WRAPPERS) \
+             $(filter-out $(PACKAGE) $(WRAPPERS),$(sort $(wildcard rtl/*.sv)))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs when the digest of its inputs differs from the one kept beside
+# its output, so new file dates alone never rerun it.  A lock on the level's
+# folder makes a second make wait for the first and then find it current.
+#   $(call stage,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))logs
+	@flock $(dir $(1)).lock bash -eo pipefail -c \
+	  'flow/stamp.sh check $(1) $(2) || { $(3) && flow/stamp.sh write $(1) && \
+	    echo "$(notdir $(1)) $$SECONDS s" >> $(dir $(1))logs/runtimes.txt; }'
+endef
+
+KIT_SOURCES := $(sort $(foreach view,lef lib gds verilog, \
+                 $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(view)/RM_IHPSG13_*)))
+KIT_VIEWS   := $(KIT)/manifest.sha256
+
+TILE_ENV := DESIGN=grid_tile BUILD_DIR=$(TILE) KIT_DIR=$(KIT) SDC_FILE=$(TILE_SDC)
+TOP_ENV  := DESIGN=grid_fuser BUILD_DIR=$(TOP) KIT_DIR=$(KIT) SDC_FILE=$(TOP_SDC) TILE_DIR=$(TILE)
+
+TILE_VIEWS := $(TILE)/grid_tile.lef $(TILE)/grid_tile_slow.lib \
+              $(TILE)/grid_tile_typ.lib $(TILE)/grid_tile_fast.lib
+
+TILE_COMMON := flow/common.tcl flow/settings/grid_tile.tcl $(TILE_SDC) $(KIT_VIEWS)
+TOP_COMMON  := flow/common.tcl flow/settings/grid_fuser.tcl $(TOP_SDC) $(KIT_VIEWS) $(TILE_VIEWS)
+
+YOSYS    := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: place kit
+.PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile views-tile
+.PHONY: synth-top floorplan-top pdn-top gpl-top place-top
+.PHONY: picture-tile picture-top flow-cases
+
+place: place-tile place-top
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+kit:
+	$(call stage,$(KIT_VIEWS),flow/kit_setup.sh $(KIT_SOURCES), \
+	  flow/kit_setup.sh $(KIT))
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+synth-tile: kit
+	$(call stage,$(TILE)/synth.v,flow/synth.tcl flow/cell_report.py flow/settings/grid_tile.tcl $(KIT_VIEWS) $(TILE_RTL), \
+	  env $(TILE_ENV) RTL_FILES="$(TILE_RTL)" $(YOSYS) -l $(TILE)/logs/1_synth.log -c flow/synth.tcl && \
+	  flow/cell_report.py $(TILE)/synth_stat.json $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(TILE)/synth_cells.rpt $(KIT)/lef/*.lef)
+
+floorplan-tile: synth-tile
+	$(call stage,$(TILE)/2_floorplan.odb,flow/floorplan.tcl flow/floorplan_grid_tile.tcl $(TILE_COMMON) $(TILE)/synth.v, \
+	  env $(TILE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log)
+
+pdn-tile: floorplan-tile
+	$(call stage,$(TILE)/3_pdn.odb,flow/pdn.tcl flow/pdn_grid_tile.tcl $(TILE_COMMON) $(TILE)/2_floorplan.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(TILE)/logs/3_pdn.log)
+
+gpl-tile: pdn-tile
+	$(call stage,$(TILE)/4_gpl.odb,flow/global_place.tcl $(TILE_COMMON) $(TILE)/3_pdn.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(TILE)/logs/4_gpl.log)
+
+place-tile: gpl-tile
+	$(call stage,$(TILE)/5_place.odb,flow/place.tcl $(TILE_COMMON) $(TILE)/4_gpl.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log)
+
+# Each timing view comes from a session of its own with one corner loaded.
+views-tile: place-tile
+	$(call stage,$(TILE)/grid_tile.lef,flow/views.tcl $(TILE_COMMON) $(TILE)/5_place.odb, \
+	  env $(TILE_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/6_view_lef.log)
+	$(foreach corner,slow typ fast, \
+	  $(call stage,$(TILE)/grid_tile_$(corner).lib,flow/views.tcl $(TILE_COMMON) $(TILE)/5_place.odb, \
+	    env $(TILE_ENV) VIEW=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/6_view_$(corner).log))
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+synth-top: kit
+	$(call stage,$(TOP)/synth.v,flow/synth.tcl flow/cell_report.py flow/settings/grid_fuser.tcl $(KIT_VIEWS) $(TOP_RTL), \
+	  env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl && \
+	  flow/cell_report.py $(TOP)/synth_stat.json $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(TOP)/synth_cells.rpt $(KIT)/lef/*.lef)
+
+floorplan-top: synth-top views-tile
+	$(call stage,$(TOP)/2_floorplan.odb,flow/floorplan.tcl flow/floorplan_grid_fuser.tcl $(TOP_COMMON) $(TOP)/synth.v, \
+	  env $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
+
+pdn-top: floorplan-top
+	$(call stage,$(TOP)/3_pdn.odb,flow/pdn.tcl flow/pdn_grid_fuser.tcl $(TOP_COMMON) $(TOP)/2_floorplan.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
+
+gpl-top: pdn-top
+	$(call stage,$(TOP)/4_gpl.odb,flow/global_place.tcl $(TOP_COMMON) $(TOP)/3_pdn.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(TOP)/logs/4_gpl.log)
+
+place-top: gpl-top
+	$(call stage,$(TOP)/5_place.odb,flow/place.tcl $(TOP_COMMON) $(TOP)/4_gpl.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log)
+
+# ----------------------------------------------------------------------------
+# Pictures and planted faults
+# ----------------------------------------------------------------------------
+picture-tile: place-tile
+	flow/layout_picture.sh $(TILE)/5_place.odb $(TILE)/5_place.png $(KIT)/lef/*.lef
+
+picture-top: place-top
+	flow/layout_picture.sh $(TOP)/5_place.odb $(TOP)/5_place.png $(KIT)/lef/*.lef $(TILE)/grid_tile.lef
+
+flow-cases: floorplan-tile
+	flow/check_cases.sh
+
+include $(wildcard mk/*.mk)

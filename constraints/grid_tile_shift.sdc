@@ -1,0 +1,7 @@
+# ============================================================================
+# grid_tile_shift.sdc : scan shift mode at 25 MHz
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [info script]] grid_tile.sdc]
+unset sdc_mode

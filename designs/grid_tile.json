@@ -1,0 +1,70 @@
+{
+  "top": "grid_tile",
+  "files": [
+    "rtl/grid_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/grid_tile.sv",
+    "rtl/mass_combine_fine.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/tile_bank.sv",
+    "rtl/tile_clear_engine.sv",
+    "rtl/tile_lane_buffer.sv",
+    "rtl/tile_query_queue.sv",
+    "rtl/tile_sum_tree.sv",
+    "rtl/tile_update_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_map", "period_ns": 8.47, "target_ns": 8.47}
+  ],
+  "reset": {"port": "map_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "grid_fuser_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/ahb_map_agent.sv",
+      "rtl/ahb_regfile.sv",
+      "rtl/coarse_lane.sv",
+      "rtl/coarse_map.sv",
+      "rtl/grid_fuser.sv",
+      "rtl/mass_combine_coarse.sv",
+      "rtl/query_router.sv",
+      "rtl/rasterizer.sv",
+      "rtl/ray_divider.sv",
+      "rtl/reset_sync.sv",
+      "rtl/scroll_ctrl.sv",
+      "rtl/sram_1p_256x32.sv",
+      "rtl/stream_ingest.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/update_crossbar.sv",
+      "rtl/xbar_queue.sv",
+      "rtl/xbar_tile.sv",
+      "model/grid_model_pkg.sv",
+      "tb/grid_tb_pkg.sv",
+      "tb/grid_fuser_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=axis",
+      "+test=scroll",
+      "+test=hazard",
+      "+test=combine",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_map",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/grid_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings/grid_tile.tcl", "sdc": ["constraints/grid_tile.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

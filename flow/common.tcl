@@ -1,0 +1,183 @@
+# ============================================================================
+# common.tcl : kit loading and checks shared by the stages
+# ============================================================================
+
+source flow/settings/$::env(DESIGN).tcl
+set build_dir $::env(BUILD_DIR)
+set kit_dir   $::env(KIT_DIR)
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $threads
+
+# Corners and their Liberty names
+set corner_cells  {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_macros {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# ------------------------------------------------------------------ Views
+proc read_physical {} {
+  global platform kit_dir
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach lef [lsort [glob $kit_dir/lef/*.lef]] {
+    read_lef $lef
+  }
+  if { [info exists ::env(TILE_DIR)] } {
+    read_lef $::env(TILE_DIR)/grid_tile.lef
+  }
+}
+
+proc read_timing { corners } {
+  global platform kit_dir corner_cells corner_macros
+  define_corners {*}$corners
+  foreach corner $corners {
+    set cells  [dict get $corner_cells $corner]
+    set macros [dict get $corner_macros $corner]
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach lib [lsort [glob $kit_dir/lib/*_$macros.lib]] {
+      read_liberty -corner $corner $lib
+    }
+    if { [info exists ::env(TILE_DIR)] } {
+      read_liberty -corner $corner $::env(TILE_DIR)/grid_tile_$corner.lib
+    }
+  }
+}
+
+proc load_checkpoint { odb corners } {
+  read_db $odb
+  read_timing $corners
+  read_constraints $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+}
+
+# ------------------------------------------------------------------ Checks
+# Every STA warning while the SDC is read is fatal, because each one is a
+# constraint that names nothing or cannot be applied.
+proc read_constraints { sdc } {
+  utl::teeStringBegin
+  set failed [catch { read_sdc $sdc } message]
+  set log [utl::teeStringEnd]
+  if { $failed } {
+    utl::error FLW 1 "SDC $sdc failed: $message"
+  }
+  set warnings [regexp -all -line {^\[WARNING STA-\d+\]} $log]
+  if { $warnings > 0 } {
+    utl::error FLW 2 "SDC $sdc gave $warnings STA warnings"
+  }
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+    -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if { [string trim $log] != "" } {
+    utl::error FLW 3 "check_setup found problems"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if { ![$inst isFixed] } {
+      utl::warn FLW 10 "macro $name is not fixed"
+      incr errors
+    }
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      utl::warn FLW 11 "macro $name lies outside the core"
+      incr errors
+    }
+    set location [$inst getLocation]
+    if { [lindex $location 0] % $grid != 0 || [lindex $location 1] % $grid != 0 } {
+      utl::warn FLW 12 "macro $name is off the manufacturing grid"
+      incr errors
+    }
+    foreach other $macros {
+      if { $other == $inst || [$other getName] < $name } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+           && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+        utl::warn FLW 13 "macros $name and [$other getName] overlap"
+        incr errors
+      }
+    }
+  }
+  if { $errors > 0 } {
+    utl::error FLW 14 "$errors macro placement errors"
+  }
+  return [llength $macros]
+}
+
+# A supply pin left off its net would pass check_power_grid, so the pins are
+# counted first.  check_power_grid then stops the run on a floating shape or
+# instance.
+proc check_supplies { stage } {
+  set block [ord::get_db_block]
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { ($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL" } {
+        utl::warn FLW 40 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        incr floating
+      }
+    }
+  }
+  if { $floating > 0 } {
+    utl::error FLW 41 "$floating supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if { [llength [[$block findNet $net] getBTerms]] == 0 } {
+      utl::error FLW 42 "$net has no block pin"
+    }
+    check_power_grid -net $net -error_file $::build_dir/reports/${stage}_$net.rpt
+  }
+}
+
+# ------------------------------------------------------------------ Output
+proc save_checkpoint { name } {
+  write_db $::build_dir/$name.odb
+}
+
+# Setup and hold at each loaded corner, with the worst paths in full
+proc report_timing_summary { stage } {
+  set report $::build_dir/reports/${stage}_timing.rpt
+  file mkdir [file dirname $report]
+  set summary {}
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup_wns [sta::worst_slack_scene $scene max]
+    set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold_wns  [sta::worst_slack_scene $scene min]
+    set hold_tns  [sta::total_negative_slack_scene_cmd $scene min]
+    lappend summary [format "%-6s %10.3f %12.3f %10.3f %12.3f" $corner \
+      [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
+      [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
+  }
+  set title [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  set handle [open $report w]
+  puts $handle "$title\n[join $summary \n]\n"
+  close $handle
+  foreach line [concat [list $title] $summary] {
+    utl::info FLW 60 $line
+  }
+  foreach corner [sta::scenes] {
+    foreach delay {max min} {
+      report_checks -corner $corner -path_delay $delay -group_path_count 10 \
+        -fields {slew cap fanout} -digits 3 >> $report
+    }
+  }
+  report_design_area
+}

@@ -1,0 +1,94 @@
+# ============================================================================
+# grid_fuser.toml : sign-off configuration of the block top
+# ============================================================================
+include = "signoff/grid_fuser.limits.toml"
+design  = "designs/grid_fuser.json"
+
+[files]
+synth = "build/grid_fuser/synth.v"
+odb   = "build/grid_fuser/final.odb"
+gds   = "build/grid_fuser/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/grid_fuser_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grid_fuser_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# hresetn is released by the system synchronously to hclk, so it is timed as
+# an AHB input with the bus budget.
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit set-up in build/kit copies these views unchanged, so the kit's own
+# are named and sign-off does not wait for the flow.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "grid_tile"
+lef  = "build/grid_tile/grid_tile.lef"
+gds  = "build/grid_tile/final.gds"
+lib  = { slow = "build/grid_tile/grid_tile_slow.lib", typical = "build/grid_tile/grid_tile_typ.lib", fast = "build/grid_tile/grid_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Names are those of the synthesized flops, which keep the name of the net
+# that they drive, so a CTRL bit goes by the d input of its synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["map_rst_n"]
+modes  = ["func"]
+reason = "the raw map reset pin reaches only the clk_map reset synchronizers of the top and the register file"
+
+[[crossing]]
+scheme = "reset"
+from   = ["*u_regfile.u_bus_reset.stage2*", "*u_map_reset.stage2*"]
+modes  = ["func"]
+reason = "each domain's synchronized reset clears the other half of the register file crossing through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_regfile.req*", "*u_sync_radar_enable.d*", "*u_sync_lidar_enable.d*"]
+reason = "four-phase request and the CTRL stream enables, each through sync_2ff into clk_map"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_regfile.ack*", "*u_sync_map_ready.d*", "*u_sync_map_idle.d*", "*u_sync_scroll_busy.d*"]
+reason = "four-phase acknowledge and the map status bits, each through sync_2ff into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_regfile.hold_addr*", "*u_regfile.hold_write*", "*u_regfile.hold_wdata*"]
+reason = "request fields held in hclk and taken in clk_map only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_regfile.rdata_hold*"]
+reason = "read data held in clk_map and taken in hclk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"

@@ -1,0 +1,62 @@
+# ============================================================================
+# grid_tile.toml : sign-off configuration of the tile partition
+# ============================================================================
+include = "signoff/grid_tile.limits.toml"
+design  = "designs/grid_tile.json"
+
+[files]
+synth = "build/grid_tile/synth.v"
+odb   = "build/grid_tile/final.odb"
+gds   = "build/grid_tile/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/grid_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grid_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every tile port is registered inside the tile and faces a register of the
+# top, so the 8.47 ns cycle is split about evenly. 4.0 ns outside covers the
+# top's clock-to-output or setup and its wire to the tile edge, and 4.47 ns
+# inside covers the tile's own wire, uncertainty and setup.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit set-up in build/kit copies these views unchanged, so the kit's own
+# are named and sign-off does not wait for the flow.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
