@@ -72,7 +72,7 @@ place: place-tile place-top
 # ----------------------------------------------------------------------------
 kit:
 	$(call stage,$(KIT_VIEWS),flow/kit_setup.sh $(KIT_SOURCES), \
-	  flow/kit_setup.sh $(KIT))
+	  flow/kit_setup.sh $(KIT) 2>&1 | tee $(KIT)/logs/kit_setup.log)
 
 # ----------------------------------------------------------------------------
 # Tile

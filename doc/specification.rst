@@ -209,7 +209,10 @@ cycles, and only when its response queue has room for the response. Without
 contention the response is valid at the pin 6 cycles after the request is
 accepted (request accepted at edge 0, ``query_rsp_valid`` 1 after edge 6). A
 query held by a bank collision (section 8.3) answers after 7 cycles, which is
-the limit. ``query_req_ready`` is 0 while the map domain is in reset or
+the limit. Under contention each further hold adds one cycle (6 + h cycles for
+h holds), because writes to both halves of a word can hold a query on two
+successive edges. The limit of 7 cycles applies without contention.
+``query_req_ready`` is 0 while the map domain is in reset or
 sweeping and during a scroll (section 7).
 
 A query returns each cell as last written in its bank before the query's bank
@@ -342,8 +345,10 @@ affects is the order of the write's completion and the step's table read.
 ---------
 
 Updates of one sensor to one cell take effect in the order of their rays'
-acceptance at the stream port. The order between radar and lidar updates of one
-cell is free. Each cell's history is therefore an interleaving of its radar and
+acceptance at the stream port. The crossbar keeps this order per cell rather
+than per tile: a refused update is offered again a cycle later, and a newer
+update of the same sensor to that cell waits behind it. The order between radar
+and lidar updates of one cell is free. Each cell's history is therefore an interleaving of its radar and
 lidar sequences between clears.
 
 6 Combine
@@ -386,7 +391,9 @@ for 251, and with exact division in step 7: ``f = floor(15*Fn/N)`` and
 7 Scrolling and strip clears
 ============================
 
-Ego-motion and rays are ordered by port acceptance. A ray accepted at or before
+Ego-motion and rays are ordered by port acceptance. Each ray carries the count
+of ego-motion words accepted before it and not yet applied, and only a ray
+whose count is zero is walked. A ray accepted at or before
 the edge that accepts an ego-motion word is walked under the old origin. A ray
 accepted after it is walked under the new origin.
 
@@ -488,14 +495,24 @@ source that wrote that half, else from the read register.
 
 Updates to one cell take effect in the order of their acceptance at the tile
 port, lane 0 first for two accepted on the same edge. Bank arbitration gives
-port A to the query first, then to the older update, then lane 0.
+port A to the query first, then to the older update, then lane 0. An update
+also waits while the other lane's port or skid buffer holds an older update to
+the same cell, because arbitration between the two port registers alone lets a
+younger update overtake an older one that is still in the skid buffer. Without
+contention the write lands 8 cycles after the port. Updates that queue behind
+others to one cell can take longer (13 edges in the worst case found by the
+lane pipeline model), which the limit of 10 cycles, stated without contention,
+allows.
 
 8.4 Clears and sweep
 --------------------
 
 A tile accepts a clear only when no update accepted before it is left in its
 port or issue stage, and holds ``upd_ready`` low from then until its last clear
-write is issued. The clear writes therefore follow every earlier write. The
+write is issued. The first clear write is issued only when no update is left
+anywhere in either lane, because a clear accepted beside an update still in the
+port could otherwise land first and be overwritten. The clear writes therefore
+follow every earlier write. The
 tile does not know its own position, so the scroll controller sends a clear
 only to the two tiles that own cells of the strip (tiles with ``t[0] = wx[0]``
 for a column, ``t[1] = wy[0]`` for a row) with the storage index unchanged. The
@@ -565,3 +582,23 @@ a median of 33 cells on its busiest tile, against 42 that two lanes take in 21
 cycles. Per-sensor tile queues of 8 entries carry the imbalance from one ray
 pair to the next, and the sustained rate on the testbench's detection workload
 must be at least 6 updates per cycle.
+
+12 Verification
+===============
+
+The lane pipeline of section 8 and the coarse lanes are model-checked in
+Murphi (``make model``) with two lanes, two banks, two words and both halves.
+Masses are abstracted to the count of updates applied to each cell, so a lost,
+repeated, stale or reordered update shows as a wrong operand. The models
+found that a clear could land before an earlier update and that a younger
+update could overtake an older one in the other lane's skid buffer. The two
+rules added in sections 8.3 and 8.4 close both. The models leave out the
+combine arithmetic, the sweep, resets and the top's units, and run with at
+most four updates, one clear and two queries, so the four query slots never
+fill.
+
+The Dempster-Shafer combine of section 6 is checked exhaustively against the
+reference model over every valid cell value and every update pair, for both
+levels. The testbench checks the block against the reference model through
+its ports in twelve runs, which the interface document and the design review
+record name.

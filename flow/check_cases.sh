@@ -61,14 +61,17 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
   [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
 set first [lindex $banks 0]
 lassign [$first getLocation] x y
-[lindex $banks 1] setLocation [expr {$x + 100000}] $y
+set moved [lindex $banks 1]
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {$x + 100000}] $y
+$moved setPlacementStatus LOCKED
 check_macros
 TCL
 expect_failure macro_overlap FLW-0014 env BUILD_DIR="$dir" $openroad_run "$dir/case.tcl"
 
 dir=$(case_dir macro_outside)
 sed 's/\[expr {$x + 100000}\] $y/[expr {$x - 20000}] $y/' "$cases/macro_overlap/case.tcl" > "$dir/case.tcl"
-sed -i 's/^\[lindex $banks 1\] setLocation/$first setLocation/' "$dir/case.tcl"
+sed -i 's/^set moved \[lindex $banks 1\]/set moved $first/' "$dir/case.tcl"
 expect_failure macro_outside FLW-0014 env BUILD_DIR="$dir" $openroad_run "$dir/case.tcl"
 
 # ------------------------------------------------------------------ Supplies
@@ -96,6 +99,11 @@ else
   failed=1
 fi
 echo two > "$dir/input"
-expect_failure stamp_content "" flow/stamp.sh check "$dir/output" "$dir/input"
+if flow/stamp.sh check "$dir/output" "$dir/input" > /dev/null; then
+  echo "FAIL  stamp_content: new content left the output current"
+  failed=1
+else
+  echo "PASS  stamp_content: new content made the output stale"
+fi
 
 exit $failed

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------ Place
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 

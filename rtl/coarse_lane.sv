@@ -106,9 +106,9 @@ module coarse_lane (
   // ready for forwarding in time.
   logic [1:0][8:0] head_word;
   logic [1:0][1:0] head_byte;
-  logic [1:0] head_ok;
-  logic [1:0] pick;
-  logic       prefer;
+  logic [1:0]      head_ok;
+  logic [1:0]      pick;
+  logic            prefer;
 
   assign qry_issue = qry_valid && !collides(qry_word, 1'b1, c2_tag[10:2], next_write);
 
@@ -289,7 +289,13 @@ module coarse_lane (
     merge       = r_valid && !r_wen;
     result_data = merge ? r_data : 32'h0;
     result_mask = merge ? r_mask : 4'h0;
-    result_data[8*c2_tag[1:0] +: 8] = {result_occ, result_free};
+    // Constant part-selects by comparison: a variable-index select here is
+    // written back by Yosys as a negative offset, which Verilator reads wrongly.
+    for (int i = 0; i < 4; i++) begin
+      if (c2_tag[1:0] == 2'(i)) begin
+        result_data[8*i +: 8] = {result_occ, result_free};
+      end
+    end
     result_mask[c2_tag[1:0]]        = 1'b1;
   end
 

@@ -34,11 +34,12 @@ module coarse_map (
   // Cells 4X to 4X+3 of row cy share one word, {cy, X[3:1]}, in bank
   // X[0] ^ cy[0]. The router sends at most one query in two cycles, so the
   // second entry only covers a query arriving behind a held one.
-  logic [1:0]  port_valid;
-  logic [1:0][9:0]  port_word;
-  logic [1:0]  lane_qry_issue;
-  logic        port_pop;
-  logic        port_bank;
+  logic [1:0]      port_valid;
+  logic [1:0][9:0] port_word;
+  logic [9:0]      arrival;
+  logic [1:0]      lane_qry_issue;
+  logic            port_pop;
+  logic            port_bank;
 
   assign port_bank = port_word[0][9];
   assign port_pop  = |lane_qry_issue;
@@ -55,15 +56,16 @@ module coarse_map (
     end
   end
 
+  assign arrival = {coarse_qry_addr[0] ^ coarse_qry_addr[4], coarse_qry_addr[9:4], coarse_qry_addr[3:1]};
+
   always_ff @(posedge clk_map) begin
     if (port_pop) begin
-      port_word[0] <= port_valid[1] ? port_word[1]
-                                    : {coarse_qry_addr[0] ^ coarse_qry_addr[4], coarse_qry_addr[9:4], coarse_qry_addr[3:1]};
+      port_word[0] <= port_valid[1] ? port_word[1] : arrival;
     end else if (coarse_qry_valid && !port_valid[0]) begin
-      port_word[0] <= {coarse_qry_addr[0] ^ coarse_qry_addr[4], coarse_qry_addr[9:4], coarse_qry_addr[3:1]};
+      port_word[0] <= arrival;
     end
     if (coarse_qry_valid) begin
-      port_word[1] <= {coarse_qry_addr[0] ^ coarse_qry_addr[4], coarse_qry_addr[9:4], coarse_qry_addr[3:1]};
+      port_word[1] <= arrival;
     end
   end
 
@@ -122,9 +124,9 @@ module coarse_map (
   // ----------------------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------------------
-  logic [1:0]  lane_rsp_valid;
+  logic [1:0]       lane_rsp_valid;
   logic [1:0][31:0] lane_rsp_data;
-  logic [1:0]  lane_idle;
+  logic [1:0]       lane_idle;
 
   for (genvar b = 0; b < 2; b++) begin : g_lane
     logic [8:0] wr_word;

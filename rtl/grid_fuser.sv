@@ -81,12 +81,12 @@ module grid_fuser
   logic [31:0] update_count;
 
   // Per-sensor buses, radar at index 0 and lidar at index 1
-  logic [1:0]  ray_valid;
+  logic [1:0]       ray_valid;
   logic [1:0][48:0] ray_data;
-  logic [1:0]  ray_take;
-  logic [1:0]  old_pending;
-  logic [1:0]  ingest_empty;
-  logic [1:0]  raster_idle;
+  logic [1:0]       ray_take;
+  logic [1:0]       old_pending;
+  logic [1:0]       ingest_empty;
+  logic [1:0]       raster_idle;
 
   logic [1:0]  tbl_valid;
   logic        tbl_write;
@@ -385,9 +385,7 @@ module grid_fuser
   // ----------------------------------------------------------------------------
   // Tiles
   // ----------------------------------------------------------------------------
-  grid_tile #(
-    .LANES (LANES)
-  ) u_tile0 (
+  grid_tile u_tile0 (
     .clk_map   (clk_map),
     .map_rst_n (rst_n),
     .scan_en   (scan_en),
@@ -410,9 +408,7 @@ module grid_fuser
     .init_done (init_done[0])
   );
 
-  grid_tile #(
-    .LANES (LANES)
-  ) u_tile1 (
+  grid_tile u_tile1 (
     .clk_map   (clk_map),
     .map_rst_n (rst_n),
     .scan_en   (scan_en),
@@ -435,9 +431,7 @@ module grid_fuser
     .init_done (init_done[1])
   );
 
-  grid_tile #(
-    .LANES (LANES)
-  ) u_tile2 (
+  grid_tile u_tile2 (
     .clk_map   (clk_map),
     .map_rst_n (rst_n),
     .scan_en   (scan_en),
@@ -460,9 +454,7 @@ module grid_fuser
     .init_done (init_done[2])
   );
 
-  grid_tile #(
-    .LANES (LANES)
-  ) u_tile3 (
+  grid_tile u_tile3 (
     .clk_map   (clk_map),
     .map_rst_n (rst_n),
     .scan_en   (scan_en),

@@ -29,7 +29,8 @@ module grid_tile #(
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
-  // Entries left in the buffers are at most 2*LANES accept events apart
+  // Stamps count accept events. Unissued entries span at most 2*LANES of
+  // them, and one more bit lets the difference of two stamps order them.
   localparam int STAMP_W = $clog2(2 * LANES) + 1;
 
   function automatic logic older(
@@ -174,7 +175,8 @@ module grid_tile #(
   assign query_bank  = {query_cell[6], query_cell[0]};
   assign query_addr  = {query_cell[11:7], query_cell[5:2]};
 
-  // A read sampled on the edge that writes its word is undefined
+  // Hold a read that the bank would sample on the edge that writes its word,
+  // because the macro leaves that read undefined.
   always_comb begin
     query_hold = clear_next_en[query_bank] & (clear_next_addr == query_addr);
     for (int m = 0; m < LANES; m++) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// ray_divider.sv : slope magnitude by restoring division, two bits per cycle
+// ray_divider.sv : slope magnitude by radix-4 restoring division
 // ============================================================================
 module ray_divider #(
   parameter int WIDTH = 12

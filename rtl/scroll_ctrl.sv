@@ -143,7 +143,7 @@ module scroll_ctrl
   end
 
   // ----------------------------------------------------------------------------
-  // Strip plan
+  // Strip list
   // ----------------------------------------------------------------------------
   logic [15:0] new_x;
   logic [15:0] new_y;
@@ -242,9 +242,9 @@ module scroll_ctrl
   // ----------------------------------------------------------------------------
   // Strip counters
   // ----------------------------------------------------------------------------
-  // The plan is taken from the new origin while the scroll drains, where it
-  // stays constant. Moves of 128 fine cells or more clear every row, and
-  // likewise 64 coarse cells on the coarse map.
+  // The strip counts and first indices are loaded from the new origin while
+  // the scroll drains, where they stay constant. Moves of 128 fine cells or
+  // more clear every fine row, and moves of 64 coarse cells every coarse row.
   logic       fine_next;
   logic       coarse_next;
 

@@ -72,12 +72,12 @@ module stream_ingest #(
   // ----------------------------------------------------------------------------
   // Each entry counts the ego-motion words that were accepted before its ray
   // and are not yet applied. Only a ray whose count is zero may be walked.
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0]   count;
+  logic [PTR_W-1:0]       write_ptr;
+  logic [PTR_W-1:0]       read_ptr;
+  logic [PTR_W:0]         count;
   logic [DEPTH-1:0][48:0] entry;
   logic [DEPTH-1:0][1:0]  entry_wait;
-  logic [1:0]       push_wait;
+  logic [1:0]             push_wait;
 
   assign push_wait = (apply && pin_wait != 2'd0) ? pin_wait - 2'd1 : pin_wait;
 

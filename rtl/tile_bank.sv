@@ -86,7 +86,7 @@ module tile_bank #(
     .b_mask  (b_mask)
   );
 
-  // The macro output has no slack for logic, so it is registered as is
+  // Read output straight into the register, with no logic in the cycle
   always_ff @(posedge clk) begin
     read_data <= a_rdata;
   end

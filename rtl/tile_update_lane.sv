@@ -63,8 +63,8 @@ module tile_update_lane #(
     s2_occ  <= issue_occ;
   end
 
-  // An update issued 2, 3 or 4 edges earlier to the same cell writes after
-  // this read, so its result is taken instead of the bank word.
+  // Take the result of an update issued 2, 3 or 4 edges earlier to the same
+  // cell instead of the bank word, because it is written after this read.
   logic [LANES-1:0] match2;
   logic [LANES-1:0] match3;
   logic [LANES-1:0] match4;
@@ -177,8 +177,8 @@ module tile_update_lane #(
   // Combine
   // --------------------------------------------------------------------------
 
-  // The update two edges ahead finishes on the edge that loads this stage,
-  // so its result bypasses the operand register.
+  // The update two edges ahead finishes on the edge that loads this stage.
+  // Its result bypasses the operand register.
   logic [15:0] fwd2_data;
   logic [15:0] cell_value;
 
@@ -219,7 +219,7 @@ module tile_update_lane #(
   // Write stage
   // --------------------------------------------------------------------------
 
-  // Write enable feeds the bank pins, so it takes a synchronous reset
+  // Synchronous reset only, because the enable drives the bank pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s7_valid <= 1'b0;

@@ -51,7 +51,7 @@ module update_crossbar
   // tile receives at most one of each pair. Slot 0 takes cell 0 or 1 and slot 1
   // takes cell 2 or 3.
   logic [TILES-1:0][2:0] tile_accepted;
-  logic [TILES-1:0] tile_idle;
+  logic [TILES-1:0]      tile_idle;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic [1:0]      push;
@@ -62,12 +62,12 @@ module update_crossbar
     logic [1:0]      lane_accepted;
 
     for (genvar s = 0; s < 2; s++) begin : g_sensor
-      logic [3:0]  hit_tile;
+      logic [3:0]       hit_tile;
       logic [1:0][28:0] slot;
       logic [1:0][11:0] slot_cell;
-      logic [1:0]  slot_hit;
-      logic [31:0] word;
-      logic [3:0]  count;
+      logic [1:0]       slot_hit;
+      logic [31:0]      word;
+      logic [3:0]       count;
 
       assign word = step_word[32*s +: 32];
 

@@ -1569,7 +1569,7 @@ module grid_fuser_tb;
   // ==========================================================================
 
   // --------------------------------------------------------------------------
-  // workload: both sensor_list busy, ego-motion and queries mixed in
+  // workload: both sensors busy, ego-motion and queries mixed in
   // --------------------------------------------------------------------------
   task automatic run_workload();
     real rate;
@@ -2015,7 +2015,7 @@ module grid_fuser_tb;
       settle();
     end
 
-    // Vacuous and total-conflict words on saturated cells of both sensor_list
+    // Vacuous and total-conflict words on saturated cells of both sensors
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) begin
       x = 30 + i;

@@ -20,10 +20,12 @@ package grid_tb_pkg;
   endfunction
 
   // Bins 0 to 3 are a blind zone with vacuous masses, as on a real sensor.
-  // The low bits of the bin in the occupied pass mass tell neighbouring bins apart.
+  // Neighbouring bins differ, above bin 127 also in the high bits that the coarse map keeps.
   function automatic bit [31:0] sensor_word(int sensor, int bin);
     if (bin < 4)
       return '0;
+    if (bin >= 128)
+      return pack_word(40 + (bin % 4) * 16, 2, 6 + (bin % 3) * 16, 120 + (sensor * 20));
     if (sensor == LIDAR)
       return pack_word(90 - bin / 4, bin % 4, 6, 210 - bin / 2);
     return pack_word(44 - bin / 8, 9 + bin % 4, 22, 150 - bin / 4);

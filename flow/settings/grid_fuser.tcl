@@ -3,32 +3,32 @@
 # ============================================================================
 
 # ------------------------------------------------------------------ General
-set design               grid_fuser
-set threads              8
-set clock_period_ns      8.47
+set design                grid_fuser
+set threads               8
+set clock_period_ns       8.47
 
 # ------------------------------------------------------------------ Synthesis
-set synth_blackboxes     {grid_tile}
+set synth_blackboxes      {grid_tile}
 
 # ------------------------------------------------------------------ Floorplan
-set aspect_ratio         1.3
-set core_margin_um       10.0
-set tile_master          grid_tile
-set tile_channel_um      40.0
+set aspect_ratio          1.3
+set core_margin_um        10.0
+set tile_master           grid_tile
+set tile_channel_um       40.0
 
 # The strip along the north edge holds the top's own cells and macros.
-set strip_utilization    0.50
-set table_master         RM_IHPSG13_1P_256x32_c2_bm_bist
-set bank_master          RM_IHPSG13_2P_512x32_c2_bm_bist
-set macro_gap_um         40.0
-set macro_halo_pins_um   40.0
-set macro_halo_side_um   20.0
+set strip_utilization     0.50
+set table_master          RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_master           RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_gap_um          40.0
+set macro_halo_pins_um    40.0
+set macro_halo_side_um    20.0
 
-set pin_layer_vertical   Metal4
-set pin_layer_horizontal Metal3
-set pin_pitch_um         1.5
-set min_routing_layer    Metal2
-set max_routing_layer    TopMetal1
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set pin_pitch_um          1.5
+set min_routing_layer     Metal2
+set max_routing_layer     TopMetal1
 
 # Block pins by edge
 set pin_edges {
@@ -38,23 +38,23 @@ set pin_edges {
 }
 
 # ------------------------------------------------------------------ Power grid
-set pdn_pin_layer        TopMetal2
-set rail_width_um        0.44
-set topmetal1_width_um   3.0
-set topmetal1_pitch_um   50.4
-set topmetal2_width_um   4.0
-set topmetal2_pitch_um   50.4
+set pdn_pin_layer         TopMetal2
+set rail_width_um         0.44
+set topmetal1_width_um    3.0
+set topmetal1_pitch_um    50.4
+set topmetal2_width_um    4.0
+set topmetal2_pitch_um    50.4
 set macro_metal5_width_um 2.0
 set macro_metal5_pitch_um 20.0
 
 # ------------------------------------------------------------------ Placement
-set place_density        0.60
-set setup_margin_ns      0.0
+set place_density         0.60
+set setup_margin_ns       0.0
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
-set scan_flop_pattern    sg13g2_sdf*
+set scan_flop_pattern     sg13g2_sdf*
 
 # Chains by clock, each named by its scan_in and scan_out bit.  Bits 0 to 7
 # pass through to the tiles.
@@ -64,4 +64,4 @@ set scan_chains {
 }
 
 # A chain must not end on the first stage of a synchronizer.
-set scan_no_last         {*stage1*}
+set scan_no_last          {*stage1*}

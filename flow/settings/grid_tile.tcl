@@ -3,27 +3,27 @@
 # ============================================================================
 
 # ------------------------------------------------------------------ General
-set design              grid_tile
-set threads             4
-set clock_period_ns     8.47
+set design                grid_tile
+set threads               4
+set clock_period_ns       8.47
 
 # ------------------------------------------------------------------ Synthesis
-set synth_blackboxes    {}
+set synth_blackboxes      {}
 
 # ------------------------------------------------------------------ Floorplan
-set aspect_ratio        1.5
-set core_utilization    0.52
-set core_margin_um      10.0
-set bank_master         RM_IHPSG13_2P_512x32_c2_bm_bist
+set aspect_ratio          1.5
+set core_utilization      0.52
+set core_margin_um        10.0
+set bank_master           RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Keep-out around each bank: the pin row faces the logic band and gets the
 # wide halo, so that global routing has room to fan out the 379 pins.
-set bank_halo_pins_um   40.0
-set bank_halo_side_um   20.0
+set bank_halo_pins_um     40.0
+set bank_halo_side_um     20.0
 
-set pin_layer_vertical   Metal4
-set pin_layer_horizontal Metal3
-set pin_pitch_um         1.0
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set pin_pitch_um          1.0
 
 # Port slots on the north edge, west to east
 set pin_groups {
@@ -33,24 +33,25 @@ set pin_groups {
   query    {qry_* rsp_*}
   status   {init_done}
 }
-set min_routing_layer   Metal2
-set max_routing_layer   Metal5
+
+set min_routing_layer     Metal2
+set max_routing_layer     Metal5
 
 # ------------------------------------------------------------------ Power grid
-set pdn_pin_layer        TopMetal1
-set rail_width_um        0.44
-set topmetal1_width_um   3.0
-set topmetal1_pitch_um   50.4
-set bank_metal5_width_um 2.0
-set bank_metal5_pitch_um 20.0
+set pdn_pin_layer         TopMetal1
+set rail_width_um         0.44
+set topmetal1_width_um    3.0
+set topmetal1_pitch_um    50.4
+set bank_metal5_width_um  2.0
+set bank_metal5_pitch_um  20.0
 
 # ------------------------------------------------------------------ Placement
-set place_density       0.60
+set place_density         0.60
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
-set scan_flop_pattern   sg13g2_sdf*
+set scan_flop_pattern     sg13g2_sdf*
 
 # Chains by clock, each named by its scan_in and scan_out bit
 set scan_chains {
@@ -58,5 +59,5 @@ set scan_chains {
 }
 
 # A chain must not end on the first stage of a synchronizer.
-set scan_no_last        {*stage1*}
-set setup_margin_ns     0.0
+set scan_no_last          {*stage1*}
+set setup_margin_ns       0.0

@@ -12,7 +12,7 @@ const
   NUM_QUERIES      : 2;
   QUERY_SLOTS      : 4;
   QUEUE_DEPTH      : 4;
-  WRITE_LIMIT      : 13;
+  WRITE_LIMIT      : 14;
   QUERY_LIMIT      : 9;
   CLEAR_LIMIT      : WRITE_LIMIT + 2;
   WRITTEN_WORDS    : 4;
