@@ -145,3 +145,14 @@ flow-cases: floorplan-tile
 	flow/check_cases.sh
 
 include $(wildcard mk/*.mk)
+
+# ----------------------------------------------------------------------------
+# Models and exhaustive checks (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: model combine-check
+
+model:
+	$(MAKE) -C model/murphi all
+
+combine-check:
+	tests/combine/run.sh -j 8
