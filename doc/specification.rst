@@ -22,15 +22,24 @@ two-port 1024x32 SRAM, so the fine banks and the coarse map use the two-port
 512x32 SRAM, and the RM_IHPSG13_2P_1024x32_c2_bm_bist shape has no instance at
 any level.
 
-The levels are listed below with their planned sizes.
+The levels are listed below with their sizes. The plan estimated 16,000
+cells for each tile and 15,000 for the top. The first synthesis (logic cells,
+buffers and ties aside) gave the figures below, and the planned size is
+corrected to them.
 
 ========= ============== ========================== ====== ====================================
 Level     Module         Instances                  Cells  Macros
 ========= ============== ========================== ====== ====================================
-Partition ``grid_tile``  ``u_tile0`` to ``u_tile3`` 16,000 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
-Top       ``grid_fuser`` one                        15,000 2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
+Partition ``grid_tile``  ``u_tile0`` to ``u_tile3`` 21,200 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
+Top       ``grid_fuser`` one                        39,500 2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
                                                            2 x RM_IHPSG13_1P_256x32_c2_bm_bist
 ========= ============== ========================== ====== ====================================
+
+Each fine combine takes about 9,400 cells, because the reciprocal multiply of
+section 6.1 must finish within two cycles to meet the forwarding limit, so the
+two lanes are most of the tile. At the top, the eight per-tile update queues
+(8 entries of 58 bits each) take about 8,400 cells, the two rasterizers with
+their dividers about 8,900, and the coarse combine and lanes about 3,500.
 
 The sizing parameter ``LANES`` (package ``grid_pkg``) is the number of combine
 lanes per tile. It is 2, and peak throughput is ``4 x LANES`` = 8 fine cell
@@ -602,3 +611,55 @@ reference model over every valid cell value and every update pair, for both
 levels. The testbench checks the block against the reference model through
 its ports in twelve runs, which the interface document and the design review
 record name.
+
+13 Floorplan
+============
+
+The outlines are derived at the floorplan from the synthesized netlist, with
+the synthesis buffers removed and the scan flops in. They are estimates until
+RTL freeze, when they are fixed.
+
+13.1 Partition
+--------------
+
+The tile is a 1.5:1 rectangle whose core holds the standard cells and the
+four banks at a starting utilization of 52%. With a margin ``m`` around the
+core, the die height ``H`` solves ``(1.5 H - 2m)(H - 2m) = (cells + banks) / 0.52``.
+The present netlist gives the figures below.
+
+================================ ======================
+Figure                           Value
+================================ ======================
+Cell area at the floorplan       241,849 um2
+Bank area (4 x 685.49 x 219.77)  602,601 um2
+Die                              1587.84 x 1058.40 um
+Core                             1567.68 x 1035.72 um
+Utilization                      52.0%
+================================ ======================
+
+The banks sit in the core corners. The north pair is in R0 and the south pair
+in MX, so every pin row faces the logic band in the middle, where the lanes
+and forwarding logic lie. Each bank keeps a placement halo of 40 um on its pin
+side and 20 um on its inner side. Every tile port is on the north edge in the
+gap between the north banks. Signals route on Metal1 to Metal5. The grid is on
+Metal5 and TopMetal1, with TopMetal1 straps (3.0 um at 50.4 um) as the supply
+pins and Metal5 stripes across each bank's Metal4 supply pins.
+
+13.2 Top
+--------
+
+The four tiles form a 2 x 2 cluster in the south of the block, all in R0,
+tile 0 south-west, 1 south-east, 2 north-west and 3 north-east, with channels
+of 39.84 um across and 39.90 um up (at most 40 um). The top's own cells and
+macros fill a strip along the north edge, with the sensor model tables at its
+west end and the coarse banks at its centre. The block is a 1.3:1 rectangle
+of 3872.64 x 2978.64 um. The top's cells (section 1) make the strip 750 um
+high, so the 1.3:1 outline is wider than the cluster, which is centred with
+soft blockages at its sides. Stream and ego-motion pins are on the west edge,
+query pins on the east edge, and the AHB, clock, reset and scan pins on the
+north edge. The top routes signals up to TopMetal1, and its routes to the
+south tiles' ports run over the north tiles on TopMetal1. Its grid is on
+TopMetal1 and TopMetal2 (4.0 um lines, below the 5 um width at which the
+kit's TM2.bR spacing applies), with Metal5 straps over its own SRAMs, and it
+joins each tile's TopMetal1 supply pins from TopMetal2. The static IR-drop
+limit of 3% per rail is shared as 1.5% in the tile and 1.5% in the top.

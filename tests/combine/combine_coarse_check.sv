@@ -19,16 +19,27 @@ module combine_check (
   logic [3:0] out_free;
   logic [3:0] out_occ;
 
+  // The coarse lane limits an update's masses to a sum of 15 before the
+  // combine, so the unit sees only such pairs
+  logic [3:0] upd_occ_limited;
+
+  assign upd_occ_limited = (5'(upd_free) + 5'(upd_occ) > 5'd15) ? 4'(15 - upd_free) : upd_occ;
+
   mass_combine_coarse u_coarse (
-    .clk       (clk),
-    .in_valid  (in_valid),
-    .cell_free (cell_free),
-    .cell_occ  (cell_occ),
-    .upd_free  (upd_free),
-    .upd_occ   (upd_occ),
-    .out_valid (out_valid),
-    .out_free  (out_free),
-    .out_occ   (out_occ)
+    .clk_map     (clk),
+    .rst_n       (1'b1),
+    .in_valid    (in_valid),
+    .in_tag      ('0),
+    .in_free_old (cell_free),
+    .in_occ_old  (cell_occ),
+    .in_free_new (upd_free),
+    .in_occ_new  (upd_occ_limited),
+    .c1_valid    (),
+    .c1_tag      (),
+    .c2_valid    (out_valid),
+    .c2_tag      (),
+    .out_free    (out_free),
+    .out_occ     (out_occ)
   );
 
   // ==========================================================================
