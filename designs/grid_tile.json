@@ -46,18 +46,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=axis",
-      "+test=scroll",
-      "+test=hazard",
-      "+test=combine",
-      "+test=backpressure",
-      "+test=ahb",
-      "+test=reset_map",
-      "+test=reset_ahb",
-      "+test=reset_both",
-      "+test=mixed"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=axis +seed=3",
+      "+test=scroll +seed=4",
+      "+test=hazard +seed=5",
+      "+test=combine +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=ahb +seed=8",
+      "+test=reset_map +seed=9",
+      "+test=reset_ahb +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,9 +83,9 @@ O1   Cells (8, 20) and (12, 20) share tile 0, bank  serious   The issue stage co
      0 and word 81 in different halves. An update             the operations issued 5 edges earlier in both  model, the coarse lane model
      of (12, 20) issued 5 edges after one of (8,              lanes and with clear writes, and holds a
      20) sampled its read on the edge that wrote              matching read or query for one cycle. A held
-     the word, and forwarding took the unwritten              query answers in 7 cycles.
-     half from the collided read, which the macro
-     does not define. A query can meet the same
+     the word, and forwarding took the unwritten              query answers in 7 cycles. The distance is
+     half from the collided read, which the macro             6 edges since the bank write register was
+     does not define. A query can meet the same               added (specification 8.2).
      edge.
 O2   With the tile chosen by ``{wy[0], wx[0]}``, a  serious   Per-sensor tile queues of at least 8 entries,  workload
      radar ray along y = 64 and a lidar ray along y           with walkers that stall only on their own      (``updates_per_cycle``), axis

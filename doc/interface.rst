@@ -721,7 +721,7 @@ stay 0 after reset until ``init_done`` rises. This happens once the sweep has
 written unknown to all words of the four banks, about 512 cycles after the tile's
 ``map_rst_n`` is released.
 
-An update is written to its bank 8 cycles after acceptance without contention,
+An update is written to its bank 9 cycles after acceptance without contention,
 against the specification's limit of 10. Two updates of one cell accepted on
 consecutive edges cost one cycle, because the second waits for the result of the
 first, and updates of one cell two or more cycles apart cost none.
@@ -750,8 +750,8 @@ updates accepted before it.
 A query returns each cell as last written before its bank read. An update of the
 cell accepted on the same edge as the query or later is never included, because
 the query wins the bank's read port and a held query blocks new updates of its
-word. An update accepted at least 8 cycles before the query is included when it
-was not stalled on its way to the bank. For an update accepted less than 8
+word. An update accepted at least 9 cycles before the query is included when it
+was not stalled on its way to the bank. For an update accepted less than 9
 cycles before the query the order is free. A read whose word is written on the
 edge that would sample it is held for one cycle, and no read returns a collided
 word.

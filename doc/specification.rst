@@ -30,7 +30,7 @@ corrected to them.
 ========= ============== ========================== ====== ====================================
 Level     Module         Instances                  Cells  Macros
 ========= ============== ========================== ====== ====================================
-Partition ``grid_tile``  ``u_tile0`` to ``u_tile3`` 21,200 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
+Partition ``grid_tile``  ``u_tile0`` to ``u_tile3`` 21,400 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
 Top       ``grid_fuser`` one                        39,500 2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
                                                            2 x RM_IHPSG13_1P_256x32_c2_bm_bist
 ========= ============== ========================== ====== ====================================
@@ -229,7 +229,7 @@ read. A fine update or clear is included when it was written at least one
 cycle before that read. When no ray, update or clear is in flight, a query
 therefore returns the current map. While updates are in flight the order
 between a query and an update of the same cell accepted at the tile port
-within 8 cycles of the query is free, and the response is a value that the cell
+within 9 cycles of the query is free, and the response is a value that the cell
 has held.
 
 3.5 AHB-Lite slave
@@ -476,12 +476,15 @@ Edge Stage      Work
 4    read       read word captured in the bank's read register beside the macro's pins
 5    select     bank and forwarding select, computed in edges 2 to 4 from addresses only
 6    combine 1  products, conflict and normalizer, shift and reciprocal look-up
-7    result     products with the reciprocal, limit, result registered as write data and half mask
-8               bank samples the write on port B
+7    result     products with the reciprocal, limit, result registered in the lane
+8    write      result moved into the write register beside the bank, with its half mask
+9               bank samples the write on port B
 ==== ========== ===========================================================================================
 
-The write lands 8 cycles after the port without contention, against a limit of
-10. The result register feeds the combine operand directly, so an update two
+The write lands 9 cycles after the port without contention, against a limit of
+10. The write register beside the bank was added after the first placement,
+where the result path from the lanes in the middle band to a bank in a corner
+missed setup by 1.0 ns. The result register feeds the combine operand directly, so an update two
 cycles behind another to the same cell combines with its result without delay,
 and an update directly behind another to the same cell waits one cycle.
 
@@ -490,7 +493,7 @@ and an update directly behind another to the same cell waits one cycle.
 
 The two-port banks do not define a read sampled on the edge that writes the
 same word, whichever half the write changes. The issue stage therefore
-compares each read's word with the operations issued 5 edges earlier in both
+compares each read's word with the operations issued 6 edges earlier in both
 lanes and with clear writes, and holds a matching read for one cycle. A query
 held in this way reaches the pins one cycle later. A held query blocks new
 updates to its word until it issues, so a hold lasts at most one cycle for each
@@ -498,9 +501,22 @@ write already in flight.
 
 A read sampled before a write of its word is stale. For an update it is
 replaced by forwarding, per half word: the select stage compares the update's
-word with every write still in flight in both lanes (the two combine stages and
-the words written in the last four edges) and takes each half from the newest
-source that wrote that half, else from the read register.
+word with every write still in flight in both lanes and takes each half from
+the newest source that wrote that half, else from the read register. The
+sources are given below by the distance ``d`` in edges between the issue of the
+earlier update and of the later one to the same word.
+
+=== ===========================================================
+d   Operand of the later update
+=== ===========================================================
+1   same cell: waits one cycle, then as d = 2
+2   the result register, fed straight into the combine input
+3   the result register
+4   the copy of the word in the bank write register
+5   the copy of the word as written at the macro
+6   read held one cycle (updates and queries)
+7+  the bank read
+=== ===========================================================
 
 Updates to one cell take effect in the order of their acceptance at the tile
 port, lane 0 first for two accepted on the same edge. Bank arbitration gives
@@ -508,10 +524,9 @@ port A to the query first, then to the older update, then lane 0. An update
 also waits while the other lane's port or skid buffer holds an older update to
 the same cell, because arbitration between the two port registers alone lets a
 younger update overtake an older one that is still in the skid buffer. Without
-contention the write lands 8 cycles after the port. Updates that queue behind
-others to one cell can take longer (13 edges in the worst case found by the
-lane pipeline model), which the limit of 10 cycles, stated without contention,
-allows.
+contention the write lands 9 cycles after the port. Updates that queue behind
+others to one cell can take longer, which the limit of 10 cycles, stated
+without contention, allows.
 
 8.4 Clears and sweep
 --------------------
@@ -630,11 +645,11 @@ The present netlist gives the figures below.
 ================================ ======================
 Figure                           Value
 ================================ ======================
-Cell area at the floorplan       241,849 um2
+Cell area at the floorplan       251,610 um2
 Bank area (4 x 685.49 x 219.77)  602,601 um2
-Die                              1587.84 x 1058.40 um
-Core                             1567.68 x 1035.72 um
-Utilization                      52.0%
+Die                              1599.36 x 1065.96 um
+Core                             1579.20 x 1043.28 um
+Utilization                      51.8%
 ================================ ======================
 
 The banks sit in the core corners. The north pair is in R0 and the south pair
@@ -653,7 +668,7 @@ tile 0 south-west, 1 south-east, 2 north-west and 3 north-east, with channels
 of 39.84 um across and 39.90 um up (at most 40 um). The top's own cells and
 macros fill a strip along the north edge, with the sensor model tables at its
 west end and the coarse banks at its centre. The block is a 1.3:1 rectangle
-of 3872.64 x 2978.64 um. The top's cells (section 1) make the strip 750 um
+of 3882.24 x 2986.20 um. The top's cells (section 1) make the strip 750 um
 high, so the 1.3:1 outline is wider than the cluster, which is centred with
 soft blockages at its sides. Stream and ego-motion pins are on the west edge,
 query pins on the east edge, and the AHB, clock, reset and scan pins on the

@@ -21,7 +21,7 @@ ci: ci-bench ci-early-tile ci-early-top ci-withdrawn ci-floorplan-tile check-cas
 	@echo "ci: every part passed"
 
 ci-bench:
-	$(SIGNOFF) run signoff/grid_fuser.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/bench
+	$(SIGNOFF) run signoff/grid_fuser.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/bench
 
 ci-early-tile: gpl-tile
 	$(SIGNOFF) run signoff/grid_tile.toml --early $(TILE_DIR)/4_gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_tile

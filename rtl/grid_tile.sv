@@ -145,8 +145,9 @@ module grid_tile #(
   // --------------------------------------------------------------------------
 
   logic                    write_busy;
-  logic [3:0]              clear_next_en;
-  logic [8:0]              clear_next_addr;
+  logic [3:0]              clear_en;
+  logic [8:0]              clear_addr;
+  logic [1:0]              clear_half;
 
   logic [LANES-1:0]        s2_valid;
   logic [LANES-1:0][11:0]  s2_cell;
@@ -159,6 +160,7 @@ module grid_tile #(
   logic [LANES-1:0]        s7_valid;
   logic [LANES-1:0][11:0]  s7_cell;
   logic [LANES-1:0][15:0]  result;
+  logic [LANES-1:0][15:0]  staged;
   logic [LANES-1:0][15:0]  written;
   logic [LANES-1:0]        lane_active;
 
@@ -176,11 +178,13 @@ module grid_tile #(
   assign query_addr  = {query_cell[11:7], query_cell[5:2]};
 
   // Hold a read that the bank would sample on the edge that writes its word,
-  // because the macro leaves that read undefined.
+  // because the macro leaves that read undefined. Lane results and clear writes
+  // reach the macro two edges after their own registers, which is the edge
+  // that samples a read issued now.
   always_comb begin
-    query_hold = clear_next_en[query_bank] & (clear_next_addr == query_addr);
+    query_hold = clear_en[query_bank] & (clear_addr == query_addr);
     for (int m = 0; m < LANES; m++) begin
-      query_hold = query_hold | (s6_valid[m] & same_word(s6_cell[m], query_cell));
+      query_hold = query_hold | (s7_valid[m] & same_word(s7_cell[m], query_cell));
     end
   end
 
@@ -205,7 +209,7 @@ module grid_tile #(
         if (s2_valid[m] && s2_cell[m] == head_cell[l]) begin
           lane_clear[l] = 1'b0;
         end
-        if (s6_valid[m] && same_word(s6_cell[m], head_cell[l])) begin
+        if (s7_valid[m] && same_word(s7_cell[m], head_cell[l])) begin
           lane_clear[l] = 1'b0;
         end
       end
@@ -283,7 +287,10 @@ module grid_tile #(
       .all_s5_cell  (s5_cell),
       .all_s6_valid (s6_valid),
       .all_s6_cell  (s6_cell),
+      .all_s7_valid (s7_valid),
+      .all_s7_cell  (s7_cell),
       .all_result   (result),
+      .all_staged   (staged),
       .all_written  (written),
       .bank_data    (bank_data),
       .s2_valid     (s2_valid[l]),
@@ -297,6 +304,7 @@ module grid_tile #(
       .s7_valid     (s7_valid[l]),
       .s7_cell      (s7_cell[l]),
       .result       (result[l]),
+      .staged       (staged[l]),
       .written      (written[l]),
       .active       (lane_active[l])
     );
@@ -305,10 +313,6 @@ module grid_tile #(
   // --------------------------------------------------------------------------
   // Clears and sweep
   // --------------------------------------------------------------------------
-
-  logic [3:0] clear_en;
-  logic [8:0] clear_addr;
-  logic [1:0] clear_half;
 
   tile_clear_engine u_clear (
     .clk              (clk_map),
@@ -322,8 +326,6 @@ module grid_tile #(
     .init_done        (init_done),
     .idle_next        (idle_next),
     .write_busy       (write_busy),
-    .next_en          (clear_next_en),
-    .next_addr        (clear_next_addr),
     .clear_en         (clear_en),
     .clear_addr       (clear_addr),
     .clear_half       (clear_half)

@@ -55,6 +55,11 @@ module tile_bank #(
   logic [31:0] b_mask;
   logic        hit;
 
+  logic        b_en_q;
+  logic [8:0]  b_addr_q;
+  logic [31:0] b_wdata_q;
+  logic [31:0] b_mask_q;
+
   always_comb begin
     b_en    = clear_en;
     b_addr  = clear_addr & {9{clear_en}};
@@ -69,6 +74,21 @@ module tile_bank #(
     end
   end
 
+  // Write register beside the macro, one edge after the lane result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_en_q <= 1'b0;
+    end else begin
+      b_en_q <= b_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_addr_q  <= b_addr;
+    b_wdata_q <= b_wdata;
+    b_mask_q  <= b_mask;
+  end
+
   // --------------------------------------------------------------------------
   // Macro
   // --------------------------------------------------------------------------
@@ -80,10 +100,10 @@ module tile_bank #(
     .a_en    (a_en_q & ~scan_mode),
     .a_addr  (a_addr_q),
     .a_rdata (a_rdata),
-    .b_en    (b_en & ~scan_mode),
-    .b_addr  (b_addr),
-    .b_wdata (b_wdata),
-    .b_mask  (b_mask)
+    .b_en    (b_en_q & ~scan_mode),
+    .b_addr  (b_addr_q),
+    .b_wdata (b_wdata_q),
+    .b_mask  (b_mask_q)
   );
 
   // Read output straight into the register, with no logic in the cycle

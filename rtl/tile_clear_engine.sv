@@ -20,10 +20,6 @@ module tile_clear_engine (
   output logic       idle_next,
   output logic       write_busy,
 
-  // Write of the coming edge, for the read hold
-  output logic [3:0] next_en,
-  output logic [8:0] next_addr,
-
   // Bank port B
   output logic [3:0] clear_en,
   output logic [8:0] clear_addr,
@@ -41,6 +37,8 @@ module tile_clear_engine (
   state_t     state_next;
   logic [8:0] count;
   logic [8:0] count_next;
+  logic [3:0] next_en;
+  logic [8:0] next_addr;
   logic       axis;
   logic [5:0] strip;
   logic [1:0] next_half;

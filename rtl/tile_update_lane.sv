@@ -20,7 +20,10 @@ module tile_update_lane #(
   input  logic [LANES-1:0][11:0] all_s5_cell,
   input  logic [LANES-1:0]       all_s6_valid,
   input  logic [LANES-1:0][11:0] all_s6_cell,
+  input  logic [LANES-1:0]       all_s7_valid,
+  input  logic [LANES-1:0][11:0] all_s7_cell,
   input  logic [LANES-1:0][15:0] all_result,
+  input  logic [LANES-1:0][15:0] all_staged,
   input  logic [LANES-1:0][15:0] all_written,
 
   // Bank read registers
@@ -38,6 +41,7 @@ module tile_update_lane #(
   output logic                   s7_valid,
   output logic [11:0]            s7_cell,
   output logic [15:0]            result,
+  output logic [15:0]            staged,
   output logic [15:0]            written,
   output logic                   active
 );
@@ -63,17 +67,19 @@ module tile_update_lane #(
     s2_occ  <= issue_occ;
   end
 
-  // Take the result of an update issued 2, 3 or 4 edges earlier to the same
+  // Take the result of an update issued 2 to 5 edges earlier to the same
   // cell instead of the bank word, because it is written after this read.
   logic [LANES-1:0] match2;
   logic [LANES-1:0] match3;
   logic [LANES-1:0] match4;
+  logic [LANES-1:0] match5;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
       match2[m] = all_s4_valid[m] & (all_s4_cell[m] == s2_cell);
       match3[m] = all_s5_valid[m] & (all_s5_cell[m] == s2_cell);
       match4[m] = all_s6_valid[m] & (all_s6_cell[m] == s2_cell);
+      match5[m] = all_s7_valid[m] & (all_s7_cell[m] == s2_cell);
     end
   end
 
@@ -88,12 +94,14 @@ module tile_update_lane #(
   logic [LANES-1:0] s3_fwd2;
   logic [LANES-1:0] s3_fwd3;
   logic [LANES-1:0] s3_fwd4;
+  logic [LANES-1:0] s3_fwd5;
 
   logic [7:0]       s4_free;
   logic [7:0]       s4_occ;
   logic [LANES-1:0] s4_fwd2;
   logic [LANES-1:0] s4_fwd3;
   logic [LANES-1:0] s4_fwd4;
+  logic [LANES-1:0] s4_fwd5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,12 +120,14 @@ module tile_update_lane #(
     s3_fwd2 <= match2;
     s3_fwd3 <= match3;
     s3_fwd4 <= match4;
+    s3_fwd5 <= match5;
     s4_cell <= s3_cell;
     s4_free <= s3_free;
     s4_occ  <= s3_occ;
     s4_fwd2 <= s3_fwd2;
     s4_fwd3 <= s3_fwd3;
     s4_fwd4 <= s3_fwd4;
+    s4_fwd5 <= s3_fwd5;
   end
 
   // --------------------------------------------------------------------------
@@ -128,6 +138,7 @@ module tile_update_lane #(
   logic [15:0] read_half;
   logic [15:0] fwd3_data;
   logic [15:0] fwd4_data;
+  logic [15:0] fwd5_data;
   logic [15:0] operand;
 
   assign read_word = bank_data[{s4_cell[6], s4_cell[0]}];
@@ -136,9 +147,11 @@ module tile_update_lane #(
   always_comb begin
     fwd3_data = '0;
     fwd4_data = '0;
+    fwd5_data = '0;
     for (int m = 0; m < LANES; m++) begin
       fwd3_data = fwd3_data | (all_result[m] & {16{s4_fwd3[m]}});
-      fwd4_data = fwd4_data | (all_written[m] & {16{s4_fwd4[m]}});
+      fwd4_data = fwd4_data | (all_staged[m] & {16{s4_fwd4[m]}});
+      fwd5_data = fwd5_data | (all_written[m] & {16{s4_fwd5[m]}});
     end
   end
 
@@ -147,6 +160,8 @@ module tile_update_lane #(
       operand = fwd3_data;
     end else if (|s4_fwd4) begin
       operand = fwd4_data;
+    end else if (|s4_fwd5) begin
+      operand = fwd5_data;
     end else begin
       operand = read_half;
     end
@@ -216,11 +231,13 @@ module tile_update_lane #(
   end
 
   // --------------------------------------------------------------------------
-  // Write stage
+  // Result stage
   // --------------------------------------------------------------------------
 
-  // Synchronous reset only, because the enable drives the bank pins
-  always_ff @(posedge clk) begin
+  // The result stays in the lane for one edge and the banks take it into
+  // their write registers on the next, because the reciprocal multiply and
+  // the wire to a bank corner do not fit in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s7_valid <= 1'b0;
     end else begin
@@ -230,9 +247,14 @@ module tile_update_lane #(
 
   always_ff @(posedge clk) begin
     s7_cell <= s6_cell;
-    written <= result;
   end
 
-  assign active = s2_valid | s3_valid | s4_valid | s5_valid | s6_valid;
+  // Copies of the words in the bank write registers and at the macro
+  always_ff @(posedge clk) begin
+    staged  <= result;
+    written <= staged;
+  end
+
+  assign active = s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid;
 
 endmodule

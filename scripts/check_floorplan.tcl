@@ -278,6 +278,11 @@ proc check_keep_out {macro pins_um side_um sides} {
   if {"east" in $sides} {
     set x2 [expr {$x2 + $side_dbu}]
   }
+  # A keep-out ends at the core edge, where no cell can be placed anyway
+  set core [$block getCoreArea]
+  set x1 [expr {max($x1, [$core xMin])}]
+  set x2 [expr {min($x2, [$core xMax])}]
+
   set bottom_pins [expr {[$macro getOrient] in {R0 MY}}]
   if {$bottom_pins} {
     set y1 [expr {$y1 - $pins_dbu}]

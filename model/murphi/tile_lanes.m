@@ -11,8 +11,8 @@ const
   NUM_CLEARS       : 1;
   NUM_QUERIES      : 2;
   QUERY_SLOTS      : 4;
-  WRITE_LIMIT      : 13;
-  QUERY_LIMIT      : 9;
+  WRITE_LIMIT      : 14;
+  QUERY_LIMIT      : 10;
   CLEAR_LIMIT      : WRITE_LIMIT + 2;
   WRITTEN_WORDS    : 4;
   CLEAR_INPUTS     : (NUM_CLEARS > 0 ? 6 : 0);
@@ -60,6 +60,7 @@ type
     select  : update_t;
     combine : update_t;
     result  : update_t;
+    staged  : update_t;
     written : array [1..4] of update_t;
     ready   : boolean;
   end;
@@ -102,6 +103,7 @@ var
   query_last   : boolean;
   clearing     : strip_t;
   clear_writes : clear_writes_t;
+  clear_staged : clear_writes_t;
   clr_ready    : boolean;
   mem          : array [cell_t] of value_t;
 
@@ -187,7 +189,12 @@ end;
 function Idle() : boolean;
 begin
   for b : bank_t do
-    if !isundefined(clear_writes[b].val) then
+    if !isundefined(clear_writes[b].val) | !isundefined(clear_staged[b].val) then
+      return false;
+    end;
+  end;
+  for l : lane_t do
+    if !isundefined(lanes[l].staged.cell) then
       return false;
     end;
   end;
@@ -204,17 +211,21 @@ end;
 -- Issue stage checks
 -- ----------------------------------------------------------------------------
 
--- a read issued now is sampled on the edge that lands these writes
-function Collides(w : word_t; now : clear_writes_t) : boolean;
+-- A read issued now is sampled on the edge that lands these writes. Updates
+-- skip the clear write register, as the RTL does, and the read collision
+-- assertion shows that none can be waiting at the port while it is loaded.
+function Collides(w : word_t; query : boolean) : boolean;
 begin
   for l : lane_t do
-    if !isundefined(lanes[l].combine.cell) & WordOf(lanes[l].combine.cell) = w then
+    if !isundefined(lanes[l].result.cell) & WordOf(lanes[l].result.cell) = w then
       return true;
     end;
   end;
-  for b : bank_t do
-    if !isundefined(now[b].val) & WriteWord(b, now[b]) = w then
-      return true;
+  if query then
+    for b : bank_t do
+      if !isundefined(clear_writes[b].val) & WriteWord(b, clear_writes[b]) = w then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -249,12 +260,12 @@ end;
 function WrittenNow(w : word_t) : boolean;
 begin
   for l : lane_t do
-    if !isundefined(lanes[l].result.cell) & WordOf(lanes[l].result.cell) = w then
+    if !isundefined(lanes[l].staged.cell) & WordOf(lanes[l].staged.cell) = w then
       return true;
     end;
   end;
   for b : bank_t do
-    if !isundefined(clear_writes[b].val) & WriteWord(b, clear_writes[b]) = w then
+    if !isundefined(clear_staged[b].val) & WriteWord(b, clear_staged[b]) = w then
       return true;
     end;
   end;
@@ -284,6 +295,13 @@ begin
   for l : lane_t do
     if FAULT != 1 & !found & !isundefined(lanes[l].result.cell) & lanes[l].result.cell = u.cell then
       u.data := lanes[l].result.val;
+      found := true;
+    end;
+  end;
+
+  for l : lane_t do
+    if !found & !isundefined(lanes[l].staged.cell) & lanes[l].staged.cell = u.cell then
+      u.data := lanes[l].staged.val;
       found := true;
     end;
   end;
@@ -356,6 +374,7 @@ begin
   query_last := false;
   undefine clearing;
   undefine clear_writes;
+  undefine clear_staged;
   clr_ready := true;
   picked := false;
   undefine pick_clear;
@@ -486,7 +505,7 @@ begin
   query_go := false;
   held := false;
   if !isundefined(query_wait[0].seq) then
-    if Collides(WordOf(query_wait[0].cell), now) then
+    if Collides(WordOf(query_wait[0].cell), true) then
       held := true;
     else
       query_go := true;
@@ -498,7 +517,7 @@ begin
     alias p : lanes[l].port do
       ok[l] := !isundefined(p.cell);
       if ok[l] then
-        if Collides(WordOf(p.cell), now) | DirectlyBehind(p.cell) then
+        if Collides(WordOf(p.cell), false) | DirectlyBehind(p.cell) then
           ok[l] := false;
         elsif RULE_LANE_ORDER & PassesOlder(l, p.cell, p.age) then
           ok[l] := false;
@@ -528,11 +547,11 @@ begin
   for b : bank_t do
     writes := 0;
     for l : lane_t do
-      if !isundefined(lanes[l].result.cell) & BankOf(lanes[l].result.cell) = b then
+      if !isundefined(lanes[l].staged.cell) & BankOf(lanes[l].staged.cell) = b then
         writes := writes + 1;
       end;
     end;
-    if !isundefined(clear_writes[b].val) then
+    if !isundefined(clear_staged[b].val) then
       writes := writes + 1;
     end;
     assert writes <= 1 "two writes on one port B";
@@ -554,7 +573,7 @@ begin
 
   -- update writes on this edge
   for l : lane_t do
-    alias r : lanes[l].result do
+    alias r : lanes[l].staged do
       if !isundefined(r.cell) then
         assert mem[r.cell] = r.val - 1 "update write lost, repeated or out of order";
         mem[r.cell] := r.val;
@@ -564,7 +583,7 @@ begin
 
   -- clear writes on this edge
   for b : bank_t do
-    alias w : clear_writes[b] do
+    alias w : clear_staged[b] do
       if !isundefined(w.val) then
         for c : cell_t do
           if WriteCovers(b, w, c) then
@@ -574,6 +593,7 @@ begin
                        & !Overtaken(s.issue, c, w.val) & !Overtaken(s.sample, c, w.val)
                        & !Overtaken(s.read, c, w.val) & !Overtaken(s.select, c, w.val)
                        & !Overtaken(s.combine, c, w.val) & !Overtaken(s.result, c, w.val)
+                       & !Overtaken(s.staged, c, w.val)
                        "clear write ahead of an earlier update";
               end;
             end;
@@ -639,14 +659,15 @@ begin
           s.written[6 - k] := s.written[5 - k];
         end;
       end;
-      s.written[1] := s.result;
+      s.written[1] := s.staged;
+      s.staged := s.result;
       s.result := s.combine;
       s.combine := s.select;
       s.select := s.read;
       s.read := s.sample;
       s.sample := s.issue;
       if go[l] then
-        assert s.port.age + 6 <= WRITE_LIMIT "write later than the limit";
+        assert s.port.age + 7 <= WRITE_LIMIT "write later than the limit";
         s.issue := s.port;
         undefine s.issue.age;
         s.port := s.skid;
@@ -658,6 +679,7 @@ begin
   end;
 
   -- clear progress
+  clear_staged := clear_writes;
   clear_writes := now;
   if clear_go then
     if clearing.axis = 0 & clearing.step = 0 then
@@ -732,8 +754,8 @@ invariant "idle map differs from the reference"
 
 invariant "update cannot meet the write limit"
   forall l : lane_t do
-    (isundefined(lanes[l].skid.cell) | lanes[l].skid.age + 8 <= WRITE_LIMIT)
-    & (isundefined(lanes[l].port.cell) | lanes[l].port.age + 7 <= WRITE_LIMIT)
+    (isundefined(lanes[l].skid.cell) | lanes[l].skid.age + 9 <= WRITE_LIMIT)
+    & (isundefined(lanes[l].port.cell) | lanes[l].port.age + 8 <= WRITE_LIMIT)
   end;
 
 invariant "query cannot meet the response limit"

@@ -1,0 +1,139 @@
+=====================================
+Greigite-OGF run records
+=====================================
+
+1 Runs
+======
+
+Every run that decided something is listed below, failed ones too. Timing is
+at the slow corner for setup and the worse of both corners for hold, with
+estimated parasitics, ideal clocks, 5% derates and the SDC's uncertainties.
+No run has reached global routing, so overflow and DRC counts do not exist
+yet. Area is the standard-cell area after synthesis, buffers included.
+
+=== ======= ============= ============== ====== ======== ======= ======== ========= ============
+No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC count Area um2
+=== ======= ============= ============== ====== ======== ======= ======== ========= ============
+1   tile    placement     generic ABC    -4.296 -263.61  -0.189  n/a      n/a       233,971
+2   tile    placement     no generic ABC -1.006 -71.25   -0.326  n/a      n/a       247,345
+3   top     placement     no generic ABC -0.254 -0.46    -0.433  n/a      n/a       784,588
+4   tile    placement     write register -1.136 -77.92   -0.516  n/a      n/a       253,220
+5   top     placement     write register -0.055 -0.06    -0.442  n/a      n/a       782,794
+=== ======= ============= ============== ====== ======== ======= ======== ========= ============
+
+The function runs are listed below.
+
+=== ================================================ ======================================================
+No  Run                                              Result
+=== ================================================ ======================================================
+F1  bench, twelve runs, on the RTL                   16 of 16 items, updates_per_cycle 6.573, latency 6
+F2  mutants, first try                               no mutant drawn: workload failed on the Yosys view
+F3  mutants, after the coarse byte fix               bars met, five survivors noted (section 4)
+F4  lane pipeline and coarse lane models             10 of 10 runs pass after two rules were added
+F5  exhaustive combine, fine and coarse              0 mismatches
+=== ================================================ ======================================================
+
+2 Tile placement (runs 1 and 2)
+===============================
+
+The first placed tile missed setup by 4.3 ns. The worst path ran from the
+combine's first-stage register through the reciprocal multiply and the limit
+into the bank's write register, in 60 stages.
+
+::
+
+   [INFO FLW-0060] corner  setup_wns    setup_tns   hold_wns     hold_tns
+   [INFO FLW-0060] slow       -4.296     -263.605     -0.189       -1.719
+
+Two causes were found. The generic ABC pass inside Yosys's ``synth`` mapped the
+multiplier as slow logic and took twenty minutes, so synthesis now runs with
+``-noabc`` and a delay-driven ABC script at the clock period. The combine was
+also split again, so that the first stage ends at a one-hot table index and
+the table look-up moves to the second stage. Run 2 then missed by 1.0 ns on
+the same path: about 3.6 ns of it is repeaters carrying the result from the
+lanes in the middle band to the bank register in a corner.
+
+The result register was then kept in the lane and a write register added
+beside each bank, so the bank samples the write 9 edges after the port
+instead of 8 (limit 10), with one more forwarding source. Run 4 shows that
+the wire was not the whole cause: the placer now keeps the result register
+beside the combine, but the second combine stage alone arrives at 9.0 ns in
+70 stages.
+
+::
+
+   [INFO FLW-0060] corner  setup_wns    setup_tns   hold_wns     hold_tns
+   [INFO FLW-0060] slow       -1.136      -77.915     -0.516      -34.957
+
+=================================== ========= =========
+Figure (tile, slow corner)          Run 2     Run 4
+=================================== ========= =========
+Setup WNS                           -1.006 ns -1.136 ns
+Setup TNS                           -71.25 ns -77.92 ns
+Write latency, port to SRAM         8 edges   9 edges
+Flops                               1,005     1,157
+=================================== ========= =========
+
+The miss stays open. Before synthesis the stage read 7.1 ns at the slow
+corner. Placement adds about 2 ns through scan flops, derates and wire load.
+A third combine stage would meet timing but break the specification's
+forwarding limit of one cycle, so the next attempt is a faster reciprocal
+product, for example the table look-up moved fully into stage 1 with the
+multiplier split into partial products there.
+
+3 Top placement (run 3)
+=======================
+
+The top met the placement aim at -0.254 ns. Its worst path starts at the
+``query_req_valid`` input (5.5 ns of input delay) and ends at the scroll
+controller's state and ``query_req_ready`` through ``query_idle``, which the
+router masks with the request accepted on the same edge. The first top run
+also showed 27,274 supply pins of repair buffers and tie cells left
+unconnected, which ``check_power_grid`` alone did not catch. The flow now runs
+``global_connect`` after every repair and counts unconnected supply pins.
+
+4 Mutants (runs F2 and F3)
+==========================
+
+The mutation check simulates the RTL as Yosys writes it back. The workload run
+failed there before any mutant was drawn:
+
+::
+
+   BENCH FAIL test=workload seed=1 map_cycle=8887 ... query bc9c accepted at
+   map cycle 8880: coarse (49, 9) read 0000, expected final value {00a0}
+
+The coarse lane wrote its result byte with a variable part-select on the left
+of an assignment. Yosys writes that back as a select with a negative offset,
+which Verilator 5.046 reads as byte 0, so every coarse update to bytes 1 to 3
+was written as 0 in that view. The RTL was correct. The select is now made of
+constant part-selects chosen by comparison, and all twelve runs pass on both
+views with an unchanged workload summary. The next mutation run met both bars.
+These mutants survived and need better tests:
+
+=========================================================================== ===========
+Survivor                                                                    Draw
+=========================================================================== ===========
+``u_crossbar.g_tile[2].u_lanes.prefer`` stuck at 1                          all
+clock-gate test enable stuck at 1 (rasterizer 1, gate c)                    all
+``u_tile1.u_query_queue.read_ptr[1]`` inverted                              all
+``u_scroll.ego_ready`` never reset                                          control
+``g_raster[0].u_rasterizer.walk_continue`` stuck at 1 in ``advance``        control
+=========================================================================== ===========
+
+5 Models (run F4)
+=================
+
+The Murphi models of the lane pipeline found two faults in the rules as first
+written. A clear accepted beside an update still in the port could land first
+and be overwritten, and a younger update in one lane could overtake an older
+update to the same cell still in the other lane's skid buffer. Both rules are
+now in the specification (sections 8.3 and 8.4), and the RTL follows them.
+The records are in the models' own document.
+
+6 Not run
+=========
+
+Clock tree, routing, antenna repair, GDS, extraction, DRC, LVS, power, IR
+drop, gate simulation, equivalence, crossings on the final netlist, coverage,
+the scan shift simulation and flat timing have not been run.
