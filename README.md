@@ -18,7 +18,7 @@ levels. Clock tree, routing, GDS and the full sign-off run are the next work.
 
 ## Targets and measured results
 
-Every figure below was made at commit `COMMIT` by the run named beside it.
+Every figure below was made at commit `0e47c5f` by the run named beside it.
 Timing figures at placement use estimated parasitics and ideal clocks, so
 they are estimates.
 
