@@ -29,6 +29,7 @@ No  Run                                              Result
 F1  bench, twelve runs, on the RTL                   16 of 16 items, updates_per_cycle 6.573, latency 6
 F2  mutants, first try                               no mutant drawn: workload failed on the Yosys view
 F3  mutants, after the coarse byte fix               bars met, five survivors noted (section 4)
+F6  mutants, after two new bench checks              28 of 30 and 19 of 20 caught, three survivors
 F4  lane pipeline and coarse lane models             10 of 10 runs pass after two rules were added
 F5  exhaustive combine, fine and coarse              0 mismatches
 === ================================================ ======================================================
@@ -109,17 +110,28 @@ which Verilator 5.046 reads as byte 0, so every coarse update to bytes 1 to 3
 was written as 0 in that view. The RTL was correct. The select is now made of
 constant part-selects chosen by comparison, and all twelve runs pass on both
 views with an unchanged workload summary. The next mutation run met both bars.
-These mutants survived and need better tests:
+Five mutants survived that run. The bench then gained two checks from the
+interface document: every map port must be not ready 0.5 ns after
+``map_rst_n`` falls, and held queries to two cells of one tile, each written by
+one sensor only, are swept over every delay. The next run
+(``--only design,bench,mutants``) caught 28 of 30 over all modules and 19 of
+20 in control logic. The table below gives each survivor and its state.
 
-=========================================================================== ===========
-Survivor                                                                    Draw
-=========================================================================== ===========
-``u_crossbar.g_tile[2].u_lanes.prefer`` stuck at 1                          all
-clock-gate test enable stuck at 1 (rasterizer 1, gate c)                    all
-``u_tile1.u_query_queue.read_ptr[1]`` inverted                              all
-``u_scroll.ego_ready`` never reset                                          control
-``g_raster[0].u_rasterizer.walk_continue`` stuck at 1 in ``advance``        control
-=========================================================================== ===========
+=========================================================================== ======= ==================================================
+Survivor                                                                    Draw    State
+=========================================================================== ======= ==================================================
+``u_crossbar.g_tile[2].u_lanes.prefer`` stuck at 1                          all     survives: changes only the order between sensors,
+                                                                                    which the specification leaves free
+clock-gate test enable stuck at 1 (rasterizer 1, gate c)                    all     survives: the stage reloads the same values, no
+                                                                                    effect at the ports
+``u_tile1.u_query_queue.read_ptr[1]`` inverted                              all     caught by the hazard run
+``u_scroll.ego_ready`` never reset                                          control caught by the reset_map run
+``g_raster[0].u_rasterizer.walk_continue`` stuck at 1 in ``advance``        control survives: one cycle of walk timing when a
+                                                                                    queue is one entry from full
+=========================================================================== ======= ==================================================
+
+The two timing-only survivors would need a stated fairness or walk-rate rule
+before a test could catch them.
 
 5 Models (run F4)
 =================

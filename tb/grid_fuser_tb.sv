@@ -197,6 +197,13 @@ module grid_fuser_tb;
   always @(negedge hresetn)
     bus_reset_fell = 1'b1;
 
+  // Map handshake outputs fall with map_rst_n, ahead of any clock edge
+  always @(negedge map_rst_n) begin
+    #0.5;
+    if (!map_rst_n && (radar_tready || lidar_tready || ego_ready || query_req_ready || query_rsp_valid))
+      fail("a map port is ready or valid 0.5 ns after map_rst_n fell");
+  end
+
   always @(negedge clk_map) begin
     s_radar_tvalid    = radar_tvalid;
     s_radar_tready    = radar_tready;
@@ -1930,17 +1937,32 @@ module grid_fuser_tb;
     settle();
     map_cycles(320);
     /* verilator unroll_disable */
-    for (int offset = 0; offset < 14; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       base_x = 8 * (offset % 6);
       base_y = -20 - 4 * (offset / 6);
       /* verilator unroll_disable */
-      for (int i = 0; i < 10; i++) begin
-        push_ray(RADAR, point_ray(base_x + 4 * (i % 2), base_y, 1'(i)));
-        push_ray(LIDAR, point_ray(base_x + 4 * ((i + 1) % 2), base_y, 1'(i + 1)));
+      for (int i = 0; i < 12; i++) begin
+        push_ray(RADAR, '{base_x, base_y, base_x + 4, base_y, 1'(i % 2)});
+        push_ray(LIDAR, '{base_x + 4, base_y, base_x, base_y, 1'(i % 3 == 0)});
       end
-      push_query(fine_query_addr(base_x, base_y), offset);
-      push_query(fine_query_addr(other_x, other_y), 0);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 24; i++)
+        push_query((i % 2 == 0) ? fine_query_addr(base_x, base_y) : fine_query_addr(other_x, other_y),
+                   (i == 0) ? 20 + offset : (i % 2) ? 0 : (i * 7 + offset) % 11);
       settle();
+    end
+
+    // Held queries to cells of one sensor each, two holds per cell in turn
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      base_x = ((round % 4 < 2) ? 13 : 15) + round / 4;
+      base_y = 30 + round / 4;
+      /* verilator unroll_disable */
+      for (int gap = 0; gap < 12; gap++) begin
+        push_ray((round % 4 < 2) ? RADAR : LIDAR, point_ray(base_x, base_y, 1'(gap % 2)));
+        push_query(fine_query_addr(base_x, base_y), gap);
+        settle();
+      end
     end
     held = 0;
     /* verilator unroll_disable */
