@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 6
 CI_DIR       ?= build/ci
 CASES_DIR    ?= build/checks/cases
 

@@ -149,3 +149,14 @@ The records are in the models' own document.
 Clock tree, routing, antenna repair, GDS, extraction, DRC, LVS, power, IR
 drop, gate simulation, equivalence, crossings on the final netlist, coverage,
 the scan shift simulation and flat timing have not been run.
+
+7 CI
+====
+
+A clean clone of commit ``05ebdbe`` ran ``.ci/run`` with an empty ``HOME`` in
+1046 s (17 minutes) and exited 0: bench 16 of 16 items, mutants and coverage
+passed, the tile flow reached global placement, both early runs gave SIGNOFF
+PARTIAL with sdc, constrained and exceptions passing, and the withdrawn-shape
+and floorplan checks and their planted faults passed. The mutation check took
+1044 s of that with two jobs while other runs shared the machine, so CI now
+gives the sign-off six jobs.

@@ -55,6 +55,8 @@ and the twelve-run testbench, which passes on the RTL; mutants; the exhaustive
 combine comparison; constraints by mode; the flow through placement at both
 levels with content stamps; the withdrawn-shape and floorplan checks.
 
+CI (`.ci/run`) passed on a clean clone of `05ebdbe` in 17 minutes.
+
 Open, each listed in `signoff/pending` with its reason: every check that
 needs the routed database, the GDS or the final netlist (clock tree,
 routing, timing with extracted parasitics, power, IR drop, DRC, LVS,
