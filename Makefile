@@ -51,7 +51,10 @@ KIT_VIEWS   := $(KIT)/manifest.sha256
 TILE_ENV := DESIGN=grid_tile BUILD_DIR=$(TILE) KIT_DIR=$(KIT) SDC_FILE=$(TILE_SDC)
 TOP_ENV  := DESIGN=grid_fuser BUILD_DIR=$(TOP) KIT_DIR=$(KIT) SDC_FILE=$(TOP_SDC) TILE_DIR=$(TILE)
 
-TILE_VIEWS := $(TILE)/grid_tile.lef $(TILE)/grid_tile_slow.lib \
+TILE_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+TILE_VIEWS := $(TILE)/grid_tile.lef $(TILE)/grid_tile.gds $(TILE)/grid_tile_slow.lib \
               $(TILE)/grid_tile_typ.lib $(TILE)/grid_tile_fast.lib
 
 TILE_COMMON := flow/common.tcl flow/settings/grid_tile.tcl $(TILE_SDC) $(KIT_VIEWS)
@@ -62,7 +65,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: place kit
 .PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile views-tile
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile
 .PHONY: synth-top floorplan-top pdn-top gpl-top place-top
+.PHONY: cts-top grt-top route-top final-top gds-top
 .PHONY: picture-tile picture-top flow-cases
 
 place: place-tile place-top
@@ -99,13 +104,35 @@ place-tile: gpl-tile
 	$(call stage,$(TILE)/5_place.odb,flow/place.tcl $(TILE_COMMON) $(TILE)/4_gpl.odb, \
 	  env $(TILE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log)
 
+cts-tile: place-tile
+	$(call stage,$(TILE)/6_cts.odb,flow/cts.tcl $(TILE_COMMON) $(TILE)/5_place.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TILE)/logs/6_cts.log)
+
+grt-tile: cts-tile
+	$(call stage,$(TILE)/7_grt.odb,flow/global_route.tcl $(TILE_COMMON) $(TILE)/6_cts.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TILE)/logs/7_grt.log)
+
+route-tile: grt-tile
+	$(call stage,$(TILE)/8_route.odb,flow/detail_route.tcl $(TILE_COMMON) $(TILE)/7_grt.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_route.log)
+
+final-tile: route-tile
+	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_route.odb, \
+	  env $(TILE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
+
+gds-tile: final-tile
+	$(call stage,$(TILE)/final.gds,flow/stream.sh $(TILE)/final.odb, \
+	  flow/stream.sh $(TILE) grid_tile $(KIT)/lef/$(TILE_MACRO).lef 2>&1 | tee $(TILE)/logs/9_stream.log)
+
 # Each timing view comes from a session of its own with one corner loaded.
-views-tile: place-tile
-	$(call stage,$(TILE)/grid_tile.lef,flow/views.tcl $(TILE_COMMON) $(TILE)/5_place.odb, \
-	  env $(TILE_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/6_view_lef.log)
+views-tile: gds-tile
+	$(call stage,$(TILE)/grid_tile.lef,flow/views.tcl $(TILE_COMMON) $(TILE)/final.odb, \
+	  env $(TILE_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/10_view_lef.log)
+	$(call stage,$(TILE)/grid_tile.gds,$(TILE)/final.gds, \
+	  cp $(TILE)/final.gds $(TILE)/grid_tile.gds)
 	$(foreach corner,slow typ fast, \
-	  $(call stage,$(TILE)/grid_tile_$(corner).lib,flow/views.tcl $(TILE_COMMON) $(TILE)/5_place.odb, \
-	    env $(TILE_ENV) VIEW=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/6_view_$(corner).log))
+	  $(call stage,$(TILE)/grid_tile_$(corner).lib,flow/views.tcl $(TILE_COMMON) $(TILE)/final.odb, \
+	    env $(TILE_ENV) VIEW=$(corner) $(OPENROAD) flow/views.tcl 2>&1 | tee $(TILE)/logs/10_view_$(corner).log))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -131,6 +158,27 @@ gpl-top: pdn-top
 place-top: gpl-top
 	$(call stage,$(TOP)/5_place.odb,flow/place.tcl $(TOP_COMMON) $(TOP)/4_gpl.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log)
+
+cts-top: place-top
+	$(call stage,$(TOP)/6_cts.odb,flow/cts.tcl $(TOP_COMMON) $(TOP)/5_place.odb $(TILE)/grid_tile_insertion.txt, \
+	  env $(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/6_cts.log)
+
+grt-top: cts-top
+	$(call stage,$(TOP)/7_grt.odb,flow/global_route.tcl $(TOP_COMMON) $(TOP)/6_cts.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/7_grt.log)
+
+route-top: grt-top
+	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
+
+final-top: route-top
+	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_route.odb, \
+	  env $(TOP_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
+
+gds-top: final-top
+	$(call stage,$(TOP)/final.gds,flow/stream.sh $(TOP)/final.odb $(TILE)/grid_tile.gds, \
+	  flow/stream.sh $(TOP) grid_fuser $(TOP_MACROS:%=$(KIT)/lef/%.lef) $(TILE)/grid_tile.lef \
+	    2>&1 | tee $(TOP)/logs/9_stream.log)
 
 # ----------------------------------------------------------------------------
 # Pictures and planted faults

@@ -1,10 +1,10 @@
 # ============================================================================
-# views.tcl : abstract and timing views of the placed tile
+# views.tcl : abstract and timing views of the routed tile
 # ============================================================================
 source flow/common.tcl
 
 set view $::env(VIEW)
-read_db $build_dir/5_place.odb
+read_db $build_dir/final.odb
 
 # ------------------------------------------------------------------ Abstract
 # Metal1 to Metal5 are obstructed whole.  TopMetal1 carries only the supply
@@ -48,10 +48,21 @@ if { $view == "lef" } {
 # slow clock-to-output.  Drivers are left out of the SDC, because the model
 # would count the driving cell into every arc.
 read_timing [list $view]
-set ::sdc_without_drivers 1
-read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build_dir/grid_tile_$view.spef
+read_spef $build_dir/grid_tile_$view.spef
+set ::sdc_without_drivers 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 set_clock_latency -source 0 [all_clocks]
+
+# Register insertion delay, which the top offsets the tile clock pins by
+if { $view == "slow" } {
+  source /opt/signoff/sdc.tcl
+  set handle [open $build_dir/grid_tile_insertion.txt w]
+  puts $handle [format "%.3f" [mean_clock_arrival clk_map]]
+  close $handle
+}
 write_timing_model -library_name grid_tile_$view -cell_name $design \
   $build_dir/grid_tile_$view.lib

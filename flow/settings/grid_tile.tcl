@@ -4,7 +4,7 @@
 
 # ------------------------------------------------------------------ General
 set design                grid_tile
-set threads               4
+set threads               6
 set clock_period_ns       8.47
 
 # ------------------------------------------------------------------ Synthesis
@@ -61,3 +61,34 @@ set scan_chains {
 # A chain must not end on the first stage of a synchronizer.
 set scan_no_last          {*stage1*}
 set setup_margin_ns       0.0
+
+# ------------------------------------------------------------------ Clock tree
+set cts_root_buffer           sg13g2_buf_16
+set cts_buffers               {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size          8
+set cts_cluster_diameter_um   60
+set cts_buffer_distance_um    100
+
+# The SRAM clock pins are clocked 0.5 ns ahead of the registers' mean arrival
+# at the slow corner, which covers part of the macros' input hold and adds the
+# same time to the read paths.
+#   branch  masters                           pins           offset  window
+set cts_early_branches {
+  sram    {RM_IHPSG13_2P_512x32_c2_bm_bist}   {A_CLK B_CLK}  0.50    0.15
+}
+set cts_branch_buffer         sg13g2_buf_8
+set cts_max_delay_buffers     6
+set hold_margin_ns            0.05
+
+# ------------------------------------------------------------------ Routing
+set routing_adjustments {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+}
+set antenna_diode         sg13g2_antennanp
+set antenna_iterations    3
+set antenna_ratio_margin  30
+set filler_cells          {sg13g2_fill_1 sg13g2_fill_2}
+set droute_end_iteration  64

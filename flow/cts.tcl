@@ -1,0 +1,197 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock offset and repair
+# ============================================================================
+source flow/common.tcl
+
+load_checkpoint $build_dir/5_place.odb {slow fast}
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------ Early pins
+# SRAM clock pins, and at the top the tiles' clock pins, come off the
+# register tree and get branches of their own after it, so that they can be
+# clocked ahead of the registers.
+set early_pins [dict create]
+foreach {branch masters pins offset window} $cts_early_branches {
+  dict set early_pins $branch {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        dict lappend early_pins $branch [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  utl::info FLW 80 "$branch: [llength [dict get $early_pins $branch]] clock pins taken off the register tree"
+}
+
+# ------------------------------------------------------------------ Tree
+# Liberty's fanout limit of 8 binds clock nets too, so leaves hold at most 8
+# sinks and the tree buffers are the strong clock buffers.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter_um \
+  -distance_between_buffers $cts_buffer_distance_um \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------ Early branches
+# One buffer beside each macro's clock pins, fed by a common driver that the
+# clock net reaches first.  Buffers go in front of that driver until the
+# branch arrives within its window ahead of the registers' mean arrival at
+# the slow corner.
+proc pin_arrivals { iterms } {
+  set arrivals {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean_of { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc buffer_at { name master input output x y } {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A branch to hardened blocks is offset by the block's own insertion delay,
+# which its slow view session records.
+proc branch_target { target } {
+  if { [string is double -strict $target] } {
+    return $target
+  }
+  set file $::env(TILE_DIR)/${target}.txt
+  set handle [open $file]
+  set value [string trim [read $handle]]
+  close $handle
+  if { ![string is double -strict $value] } {
+    utl::error FLW 84 "$file holds no delay"
+  }
+  return $value
+}
+
+set clock_report {}
+foreach {branch masters pins target window} $cts_early_branches {
+  set target [branch_target $target]
+  set groups [dict create]
+  set all_iterms {}
+  foreach entry [dict get $early_pins $branch] {
+    lassign $entry iterm net_name
+    dict lappend groups $net_name $iterm
+    lappend all_iterms $iterm
+  }
+  if { $all_iterms == {} } {
+    utl::error FLW 83 "$branch: no clock pins found"
+  }
+
+  set drivers {}
+  dict for {net_name iterms} $groups {
+    set root_net [$block findNet $net_name]
+    set trunk [odb::dbNet_create $block ${net_name}_${branch}_trunk]
+    set by_macro [dict create]
+    foreach iterm $iterms {
+      dict lappend by_macro [[$iterm getInst] getName] $iterm
+    }
+    set xs {}
+    set ys {}
+    dict for {macro macro_iterms} $by_macro {
+      set leaf [odb::dbNet_create $block ${macro}_clk]
+      set px 0
+      set py 0
+      foreach iterm $macro_iterms {
+        $iterm connect $leaf
+        lassign [$iterm getAvgXY] ok x y
+        incr px $x
+        incr py $y
+      }
+      set x [expr {$px / [llength $macro_iterms]}]
+      set y [expr {$py / [llength $macro_iterms]}]
+      buffer_at ${macro}_clk_buf $cts_branch_buffer $trunk $leaf $x $y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set head [buffer_at ${net_name}_${branch}_root $cts_branch_buffer $root_net $trunk $x $y]
+    lappend drivers [list $head $root_net $x $y]
+  }
+  repair_clock_nets
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  set offset 0.0
+  for { set added 0 } { $added <= $cts_max_delay_buffers } { incr added } {
+    set register_mean [mean_clock_arrival clk_map slow]
+    set branch_mean [mean_of [pin_arrivals $all_iterms]]
+    set offset [expr {$register_mean - $branch_mean}]
+    utl::info FLW 81 [format "%s: registers %.3f ns, branch %.3f ns, offset %.3f ns, %d added" \
+      $branch $register_mean $branch_mean $offset $added]
+    if { $offset <= $target + $window } {
+      break
+    }
+    set next {}
+    foreach driver $drivers {
+      lassign $driver head root_net x y
+      set input [$head findITerm A]
+      set delay_net [odb::dbNet_create $block [$head getName]_delay$added]
+      $input disconnect
+      $input connect $delay_net
+      set delay [buffer_at [$head getName]_delay$added $cts_branch_buffer $root_net $delay_net $x $y]
+      lappend next [list $delay $root_net $x $y]
+    }
+    set drivers $next
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if { $offset < $target - $window || $offset > $target + $window } {
+    utl::warn FLW 82 [format "%s: clock offset %.3f ns is outside %.2f +/- %.2f ns" \
+      $branch $offset $target $window]
+  }
+  lappend clock_report [format "%-24s %.3f" ${branch}_offset_ns $offset]
+}
+
+# ------------------------------------------------------------------ Repair
+# The SDC is read again with the tree built, so that the port budgets count
+# from the propagated mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ns -allow_setup_violations
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_macros
+check_supplies cts
+
+# ------------------------------------------------------------------ Reports
+estimate_parasitics -placement
+set handle [open $build_dir/reports/6_cts_clock.rpt w]
+puts $handle [join $clock_report \n]
+puts $handle [format "register_mean_arrival_ns %.3f" [mean_clock_arrival clk_map slow]]
+close $handle
+report_clock_skew >> $build_dir/reports/6_cts_clock.rpt
+report_timing_summary 6_cts
+save_checkpoint 6_cts
