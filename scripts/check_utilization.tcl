@@ -1,0 +1,139 @@
+# ============================================================================
+# check_utilization.tcl : cell and macro area over the core
+# ============================================================================
+
+set level     $::env(CHECK_LEVEL)
+set settings  $::env(CHECK_SETTINGS)
+set databases $::env(CHECK_DATABASES)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# Only the tile's starting utilization, at the floorplan, has a limit. The
+# other figures are reported.
+set targets [dict create grid_tile 0.52 grid_fuser {}]
+set tolerance 0.01
+set start_stage 2_floorplan
+
+# Physical cells added by the flow hold no logic and are left out
+set physical_types    {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+set physical_patterns {sg13g2_fill_* sg13g2_decap_*}
+
+# ----------------------------------------------------------------------------
+# Reporting
+# ----------------------------------------------------------------------------
+set misses 0
+
+proc line {verdict item text} {
+  puts [format "%-4s  %-12s %s" $verdict $item $text]
+}
+
+proc judge {ok item text} {
+  if {!$ok} {
+    incr ::misses
+  }
+  line [expr {$ok ? "PASS" : "FAIL"}] $item $text
+}
+
+proc grouped {value} {
+  set text [format "%.0f" $value]
+  while {[regsub {^(-?\d+)(\d{3})} $text {\1,\2} text]} {}
+  return $text
+}
+
+if {![dict exists $targets $level]} {
+  judge 0 level "no targets for level $level"
+  puts "check_utilization: $misses misses"
+  exit 1
+}
+set target [dict get $targets $level]
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+# Read in an interpreter of its own, so that its names cannot overwrite
+# this script's
+if {$target ne ""} {
+  set reader [interp create]
+  if {[catch {$reader eval [list source $settings]} message]} {
+    judge 0 settings "cannot read $settings: $message"
+  } elseif {![$reader eval {info exists core_utilization}]} {
+    judge 0 settings "core_utilization is not set in $settings"
+  } else {
+    set value [$reader eval {set core_utilization}]
+    judge [expr {[string is double -strict $value] && abs($value - $target) < 1e-6}] settings \
+      "core_utilization $value in $settings (target $target)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+set started 0
+foreach path $databases {
+  set stage [file rootname [file tail $path]]
+  set db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $db $path} message] || [$db getChip] eq "NULL"} {
+    judge 0 utilization "cannot read $path: $message"
+    odb::dbDatabase_destroy $db
+    continue
+  }
+  set block [[$db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[$block getName] ne $level} {
+    judge 0 utilization "$path holds [$block getName], not $level"
+  }
+
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros 0
+  set physical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kept 1
+    if {[$master getType] in $physical_types} {
+      set kept 0
+    }
+    foreach pattern $physical_patterns {
+      if {[string match $pattern [$master getName]]} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      incr physical
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      incr macros
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+
+  if {$core_area <= 0.0} {
+    judge 0 utilization "$stage: no core area in $path"
+  } else {
+    set utilization [expr {($cell_area + $macro_area) / $core_area}]
+    set text [format "%s: %.1f%%, %s um2 of cells and %s um2 of %d macros over %s um2 of core, %d physical cells left out" \
+      $stage [expr {100.0 * $utilization}] [grouped $cell_area] [grouped $macro_area] $macros \
+      [grouped $core_area] $physical]
+    if {$target ne "" && $stage eq $start_stage} {
+      set started 1
+      judge [expr {abs($utilization - $target) <= $tolerance + 1e-9}] utilization \
+        [format "%s (limit %.0f%% +/- %.0f point)" $text [expr {100.0 * $target}] [expr {100.0 * $tolerance}]]
+    } else {
+      line NOTE utilization "$text (reported)"
+    }
+  }
+  odb::dbDatabase_destroy $db
+}
+
+if {$target ne "" && !$started} {
+  judge 0 utilization "no $start_stage database given, so the starting utilization is not measured"
+}
+
+puts "check_utilization: $misses misses"
