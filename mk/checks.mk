@@ -10,14 +10,14 @@ CASES_DIR    ?= build/checks/cases
 TILE_DIR := build/grid_tile
 TOP_DIR  := build/grid_fuser
 
-.PHONY: ci ci-bench ci-early-tile ci-early-top ci-withdrawn ci-floorplan-tile
+.PHONY: ci ci-bench ci-early-tile ci-early-top ci-withdrawn ci-floorplan-tile ci-four-state
 .PHONY: check-withdrawn check-floorplan-tile check-floorplan-top check-cases
 .PHONY: check-cases-withdrawn check-cases-floorplan
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-bench ci-early-tile ci-early-top ci-withdrawn ci-floorplan-tile check-cases
+ci: ci-bench ci-early-tile ci-early-top ci-withdrawn ci-floorplan-tile ci-four-state check-cases
 	@echo "ci: every part passed"
 
 ci-bench:
@@ -32,6 +32,8 @@ ci-early-top: synth-top
 ci-withdrawn: check-withdrawn
 
 ci-floorplan-tile: check-floorplan-tile
+
+ci-four-state: four-state
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -50,7 +52,7 @@ check-floorplan-top: gpl-top
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its case, and for the reason that the case plants.
-check-cases: check-cases-withdrawn check-cases-floorplan
+check-cases: check-cases-withdrawn check-cases-floorplan check-cases-four-state
 
 check-cases-withdrawn:
 	@mkdir -p $(CASES_DIR)
