@@ -124,6 +124,12 @@ hclk, and the block's scan ports carry the tile chains straight through. With
 are off. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
 with ``scan_en`` on the test enable.
 
+During shift, ``map_rst_n`` and ``hresetn`` are held high, because the AHB
+address-phase registers take ``hresetn`` directly and ``scan_mode`` does not
+hold them. Both clocks are taken from one 25 MHz source in phase. A chain's
+length is the number of scan flops between its ``scan_in`` and ``scan_out``
+bits, and every scan flop is on exactly one chain.
+
 3 Block ports
 =============
 

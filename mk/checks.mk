@@ -40,7 +40,8 @@ ci-four-state: four-state
 # ----------------------------------------------------------------------------
 check-withdrawn: synth-tile synth-top
 	scripts/check_withdrawn $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v \
-	  $(wildcard build/signoff/grid_tile/layout/final.v build/signoff/grid_fuser/layout/final.v)
+	  $(wildcard $(TILE_DIR)/final.v $(TOP_DIR)/final.v \
+	    build/signoff/grid_tile/layout/final.v build/signoff/grid_fuser/layout/final.v)
 
 check-floorplan-tile: gpl-tile
 	scripts/check_floorplan grid_tile $(TILE_DIR)

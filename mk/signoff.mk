@@ -1,0 +1,26 @@
+# ============================================================================
+# signoff.mk : whole sign-off of both levels and the own checks
+# ============================================================================
+
+SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_OUT      ?= build/signoff
+
+.PHONY: signoff signoff-tile signoff-top own-signoff-checks
+
+# Every level is rebuilt from the committed files, signed off, and then held
+# to the targets that the sign-off command does not measure.
+signoff: signoff-tile signoff-top own-signoff-checks
+	@echo "signoff: both levels and the own checks ran; read the verdicts above"
+
+signoff-tile: views-tile
+	$(SIGNOFF) run signoff/grid_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_tile
+
+signoff-top: gds-top signoff-tile
+	$(SIGNOFF) run signoff/grid_fuser.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
+
+# The own checks read the final files of both levels.
+own-signoff-checks: export SCAN_TILE_NETLIST = $(TILE)/final.v
+own-signoff-checks: export SCAN_TOP_NETLIST  = $(TOP)/final.v
+own-signoff-checks: views-tile gds-top
+	$(MAKE) check-withdrawn own-checks scan-shift-tile scan-shift-top four-state \
+	  flat-timing check-clocks-tile check-clocks-top
