@@ -88,9 +88,32 @@ proc branch_target { target } {
   return $value
 }
 
-set clock_report {}
+proc add_delay { drivers name } {
+  set block [ord::get_db_block]
+  set next {}
+  foreach driver $drivers {
+    lassign $driver head root_net x y
+    set input [$head findITerm A]
+    set delay_net [odb::dbNet_create $block [$head getName]_${name}_net]
+    $input disconnect
+    $input connect $delay_net
+    set delay [buffer_at [$head getName]_$name $::cts_branch_buffer $root_net $delay_net $x $y]
+    lappend next [list $delay $root_net $x $y]
+  }
+  return $next
+}
+
+proc legalize_branches {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Branch structure first, for every branch, because repair_clock_nets cannot
+# run once parasitics have been estimated.
+set branch_drivers [dict create]
+set branch_iterms [dict create]
 foreach {branch masters pins target window} $cts_early_branches {
-  set target [branch_target $target]
   set groups [dict create]
   set all_iterms {}
   foreach entry [dict get $early_pins $branch] {
@@ -101,6 +124,7 @@ foreach {branch masters pins target window} $cts_early_branches {
   if { $all_iterms == {} } {
     utl::error FLW 83 "$branch: no clock pins found"
   }
+  dict set branch_iterms $branch $all_iterms
 
   set drivers {}
   dict for {net_name iterms} $groups {
@@ -133,35 +157,42 @@ foreach {branch masters pins target window} $cts_early_branches {
     set head [buffer_at ${net_name}_${branch}_root $cts_branch_buffer $root_net $trunk $x $y]
     lappend drivers [list $head $root_net $x $y]
   }
-  repair_clock_nets
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  dict set branch_drivers $branch $drivers
+}
+repair_clock_nets -max_wire_length $cts_branch_wire_um
+legalize_branches
 
-  set offset 0.0
-  for { set added 0 } { $added <= $cts_max_delay_buffers } { incr added } {
+# Delay in front of each branch: one buffer to learn its step, then the
+# number that the remaining offset asks for, then single buffers.
+set clock_report {}
+foreach {branch masters pins target window} $cts_early_branches {
+  set target [branch_target $target]
+  set drivers [dict get $branch_drivers $branch]
+  set iterms [dict get $branch_iterms $branch]
+  set added 0
+  set step 0.0
+  while { 1 } {
     set register_mean [mean_clock_arrival clk_map slow]
-    set branch_mean [mean_of [pin_arrivals $all_iterms]]
+    set branch_mean [mean_of [pin_arrivals $iterms]]
     set offset [expr {$register_mean - $branch_mean}]
     utl::info FLW 81 [format "%s: registers %.3f ns, branch %.3f ns, offset %.3f ns, %d added" \
       $branch $register_mean $branch_mean $offset $added]
-    if { $offset <= $target + $window } {
+    if { $offset <= $target + $window || $added >= $cts_max_delay_buffers } {
       break
     }
-    set next {}
-    foreach driver $drivers {
-      lassign $driver head root_net x y
-      set input [$head findITerm A]
-      set delay_net [odb::dbNet_create $block [$head getName]_delay$added]
-      $input disconnect
-      $input connect $delay_net
-      set delay [buffer_at [$head getName]_delay$added $cts_branch_buffer $root_net $delay_net $x $y]
-      lappend next [list $delay $root_net $x $y]
+    set count 1
+    if { $added == 1 && $step > 0.0 } {
+      set count [expr {max(1, min($cts_max_delay_buffers - $added,
+                                  int(floor(($offset - $target) / $step))))}]
     }
-    set drivers $next
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
+    for { set i 0 } { $i < $count } { incr i } {
+      set drivers [add_delay $drivers delay$added]
+      incr added
+    }
+    legalize_branches
+    if { $added == 1 } {
+      set step [expr {[mean_of [pin_arrivals $iterms]] - $branch_mean}]
+    }
   }
   if { $offset < $target - $window || $offset > $target + $window } {
     utl::warn FLW 82 [format "%s: clock offset %.3f ns is outside %.2f +/- %.2f ns" \

@@ -29,7 +29,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
 
 # ------------------------------------------------------------------ Antennas
-repair_antennas $antenna_diode/A -iterations $antenna_iterations \
+repair_antennas $antenna_diode -iterations $antenna_iterations \
   -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/7_antenna.rpt

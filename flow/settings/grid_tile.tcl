@@ -48,7 +48,7 @@ set bank_metal5_pitch_um  20.0
 # ------------------------------------------------------------------ Placement
 set place_density         0.60
 set dont_use_cells {
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
 set scan_flop_pattern     sg13g2_sdf*
@@ -77,7 +77,8 @@ set cts_early_branches {
   sram    {RM_IHPSG13_2P_512x32_c2_bm_bist}   {A_CLK B_CLK}  0.50    0.15
 }
 set cts_branch_buffer         sg13g2_buf_8
-set cts_max_delay_buffers     6
+set cts_branch_wire_um        250
+set cts_max_delay_buffers     20
 set hold_margin_ns            0.05
 
 # ------------------------------------------------------------------ Routing
