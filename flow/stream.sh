@@ -31,6 +31,10 @@ done
   --reference-dir "$build_dir" \
   --map-files "$platform/sg13g2.map"
 
+# The kit's SRAM layouts hold eight bit-cell kit cells that are empty in the
+# kit itself, so they are allowed to stay empty.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
 klayout -zz \
   -rd design_name="$design" \
   -rd in_def="$build_dir/final.def" \
