@@ -50,11 +50,16 @@ set_propagated_clock [all_clocks]
 # clock net reaches first.  Buffers go in front of that driver until the
 # branch arrives within its window ahead of the registers' mean arrival at
 # the slow corner.
+# Arrival midway between early and late at the slow corner, the measure
+# that the registers' mean arrival uses
 proc pin_arrivals { iterms } {
+  sta::worst_slack_cmd max
   set arrivals {}
   foreach iterm $iterms {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    lappend arrivals [sta::time_sta_ui [dict get $times clk_map slow]]
   }
   return $arrivals
 }
@@ -177,7 +182,7 @@ foreach {branch masters pins target window} $cts_early_branches {
     set offset [expr {$register_mean - $branch_mean}]
     utl::info FLW 81 [format "%s: registers %.3f ns, branch %.3f ns, offset %.3f ns, %d added" \
       $branch $register_mean $branch_mean $offset $added]
-    if { $offset <= $target + $window || $added >= $cts_max_delay_buffers } {
+    if { $offset <= $target + $cts_offset_tolerance_ns || $added >= $cts_max_delay_buffers } {
       break
     }
     set count 1
@@ -207,7 +212,7 @@ foreach {branch masters pins target window} $cts_early_branches {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns -allow_setup_violations
 detailed_placement

@@ -20,7 +20,7 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt \
 
 # ------------------------------------------------------------------ Repair
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns -allow_setup_violations
 detailed_placement

@@ -7,8 +7,10 @@ load_checkpoint $build_dir/4_gpl.odb {slow fast}
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------ Repair
+# A buffer at every port, so that no port meets logic directly
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 
 detailed_placement
 estimate_parasitics -placement

@@ -52,6 +52,19 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The tile is tested where it stands, in the top's testbench, whose sensor
+# model tables need their model too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["clr_index[0]"]
+reason = "bit 0 of the strip index is the parity that picked the tile at the top, so the tile reads only bits 6 to 1; the port keeps the world index of the map organisation"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -50,6 +50,11 @@ set macro_metal5_pitch_um 20.0
 # ------------------------------------------------------------------ Placement
 set place_density         0.60
 set setup_margin_ns       0.0
+
+# Routed wires load the SRAM pins more than the estimate, so slew and
+# capacitance are repaired with room to spare.
+set slew_margin_pct       20
+set cap_margin_pct        20
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
@@ -83,6 +88,10 @@ set cts_early_branches {
 }
 set cts_branch_buffer         sg13g2_buf_8
 set cts_branch_wire_um        250
+
+# Delay goes in until the offset is within this of its target, which leaves
+# the window for the rest of the flow.
+set cts_offset_tolerance_ns   0.05
 set cts_max_delay_buffers     20
 set hold_margin_ns            0.05
 

@@ -62,6 +62,11 @@ set scan_chains {
 set scan_no_last          {*stage1*}
 set setup_margin_ns       0.0
 
+# Routed wires load the SRAM pins more than the estimate, so slew and
+# capacitance are repaired with room to spare.
+set slew_margin_pct       20
+set cap_margin_pct        20
+
 # ------------------------------------------------------------------ Clock tree
 set cts_root_buffer           sg13g2_buf_16
 set cts_buffers               {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -78,6 +83,10 @@ set cts_early_branches {
 }
 set cts_branch_buffer         sg13g2_buf_8
 set cts_branch_wire_um        250
+
+# Delay goes in until the offset is within this of its target, which leaves
+# the window for the rest of the flow.
+set cts_offset_tolerance_ns   0.05
 set cts_max_delay_buffers     20
 set hold_margin_ns            0.05
 
