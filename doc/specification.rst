@@ -35,7 +35,7 @@ Top       ``grid_fuser`` one                        39,500 2 x RM_IHPSG13_2P_512
                                                            2 x RM_IHPSG13_1P_256x32_c2_bm_bist
 ========= ============== ========================== ====== ====================================
 
-Each fine combine takes about 9,400 cells, because the reciprocal multiply of
+Each fine combine takes about 9,700 cells, because the reciprocal multiply of
 section 6.1 must finish within two cycles to meet the forwarding limit, so the
 two lanes are most of the tile. At the top, the eight per-tile update queues
 (8 entries of 58 bits each) take about 8,400 cells, the two rasterizers with
@@ -481,8 +481,8 @@ Edge Stage      Work
 3               bank samples the read address on port A
 4    read       read word captured in the bank's read register beside the macro's pins
 5    select     bank and forwarding select, computed in edges 2 to 4 from addresses only
-6    combine 1  products, conflict and normalizer, shift and reciprocal look-up
-7    result     products with the reciprocal, limit, result registered in the lane
+6    combine 1  products, conflict and normalizer, shift and one-hot table index decode
+7    result     table read, scaled-mass adders, products with the reciprocal, limit, result registered
 8    write      result moved into the write register beside the bank, with its half mask
 9               bank samples the write on port B
 ==== ========== ===========================================================================================

@@ -6,6 +6,7 @@ module tile_sum_tree #(
   parameter int WIDTH = 16
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
+  output logic [1:0][WIDTH-1:0]      sum_rows,
   output logic [WIDTH-1:0]           sum
 );
 
@@ -75,6 +76,32 @@ module tile_sum_tree #(
   // Carry-propagate adder
   // --------------------------------------------------------------------------
 
-  assign sum = level_rows[LEVELS][0] + level_rows[LEVELS][1];
+  // The two rows also leave the tree, for users that resolve the carries
+  // in their own way. The adder is a Kogge-Stone prefix, because the
+  // default adder of synthesis is built as Brent-Kung.
+  localparam int PREFIX_LEVELS = $clog2(WIDTH);
+
+  logic [WIDTH-1:0] propagate;
+  logic [WIDTH-1:0] group_generate;
+  logic [WIDTH-1:0] group_propagate;
+  int               distance;
+
+  assign sum_rows[0] = level_rows[LEVELS][0];
+  assign sum_rows[1] = level_rows[LEVELS][1];
+  assign propagate   = sum_rows[0] ^ sum_rows[1];
+
+  always_comb begin
+    group_generate  = sum_rows[0] & sum_rows[1];
+    group_propagate = propagate;
+    for (int level = 0; level < PREFIX_LEVELS; level++) begin
+      distance = 1 << level;
+      for (int i = WIDTH - 1; i >= distance; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+  end
+
+  assign sum = propagate ^ {group_generate[WIDTH-2:0], 1'b0};
 
 endmodule

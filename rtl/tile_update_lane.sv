@@ -171,6 +171,7 @@ module tile_update_lane #(
   logic [7:0]       s5_occ;
   logic [15:0]      s5_operand;
   logic [LANES-1:0] s5_fwd2;
+  logic             s5_use_operand;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,11 +182,12 @@ module tile_update_lane #(
   end
 
   always_ff @(posedge clk) begin
-    s5_cell    <= s4_cell;
-    s5_free    <= s4_free;
-    s5_occ     <= s4_occ;
-    s5_operand <= operand;
-    s5_fwd2    <= s4_fwd2;
+    s5_cell        <= s4_cell;
+    s5_free        <= s4_free;
+    s5_occ         <= s4_occ;
+    s5_operand     <= operand;
+    s5_fwd2        <= s4_fwd2;
+    s5_use_operand <= ~|s4_fwd2;
   end
 
   // --------------------------------------------------------------------------
@@ -193,18 +195,17 @@ module tile_update_lane #(
   // --------------------------------------------------------------------------
 
   // The update two edges ahead finishes on the edge that loads this stage.
-  // Its result bypasses the operand register.
-  logic [15:0] fwd2_data;
+  // Its result bypasses the operand register. All sources are picked by
+  // registered selects in one AND-OR, because this select starts the
+  // combine's first stage.
   logic [15:0] cell_value;
 
   always_comb begin
-    fwd2_data = '0;
+    cell_value = s5_operand & {16{s5_use_operand}};
     for (int m = 0; m < LANES; m++) begin
-      fwd2_data = fwd2_data | (all_result[m] & {16{s5_fwd2[m]}});
+      cell_value = cell_value | (all_result[m] & {16{s5_fwd2[m]}});
     end
   end
-
-  assign cell_value = (|s5_fwd2) ? fwd2_data : s5_operand;
 
   mass_combine_fine u_combine (
     .clk       (clk),
