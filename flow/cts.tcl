@@ -45,6 +45,24 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# What each clock net drives now is the root of its register tree.
+set register_roots [dict create]
+foreach {branch masters pins target window} $cts_early_branches {
+  foreach entry [dict get $early_pins $branch] {
+    set net_name [lindex $entry 1]
+    if { [dict exists $register_roots $net_name] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    dict set register_roots $net_name $loads
+  }
+}
+
 # ------------------------------------------------------------------ Early branches
 # One buffer beside each macro's clock pins, fed by a common driver that the
 # clock net reaches first.  Buffers go in front of that driver until the
@@ -167,38 +185,71 @@ foreach {branch masters pins target window} $cts_early_branches {
 repair_clock_nets -max_wire_length $cts_branch_wire_um
 legalize_branches
 
-# Delay in front of each branch: one buffer to learn its step, then the
-# number that the remaining offset asks for, then single buffers.
-set clock_report {}
-foreach {branch masters pins target window} $cts_early_branches {
-  set target [branch_target $target]
-  set drivers [dict get $branch_drivers $branch]
-  set iterms [dict get $branch_iterms $branch]
-  set added 0
-  set step 0.0
-  while { 1 } {
-    set register_mean [mean_clock_arrival clk_map slow]
-    set branch_mean [mean_of [pin_arrivals $iterms]]
+# Delay goes in front of a branch that leads by too much, or in front of the
+# register trees when a branch leads by too little, one buffer a round,
+# until every branch is within its tolerance.
+proc delay_registers { name } {
+  set block [ord::get_db_block]
+  foreach net_name [dict keys $::register_roots] {
+    set loads [dict get $::register_roots $net_name]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set delay_net [odb::dbNet_create $block ${net_name}_registers_${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    set delay [buffer_at ${net_name}_registers_$name $::cts_branch_buffer \
+      [$block findNet $net_name] $delay_net $x $y]
+    dict set ::register_roots $net_name [list [$delay findITerm A]]
+  }
+}
+
+set register_delays 0
+for { set round 0 } { $round <= $cts_max_delay_buffers } { incr round } {
+  set register_mean [mean_clock_arrival clk_map slow]
+  set late {}
+  set early 0
+  set offsets [dict create]
+  foreach {branch masters pins target window} $cts_early_branches {
+    set target [branch_target $target]
+    set branch_mean [mean_of [pin_arrivals [dict get $branch_iterms $branch]]]
     set offset [expr {$register_mean - $branch_mean}]
-    utl::info FLW 81 [format "%s: registers %.3f ns, branch %.3f ns, offset %.3f ns, %d added" \
-      $branch $register_mean $branch_mean $offset $added]
-    if { $offset <= $target + $cts_offset_tolerance_ns || $added >= $cts_max_delay_buffers } {
-      break
-    }
-    set count 1
-    if { $added == 1 && $step > 0.0 } {
-      set count [expr {max(1, min($cts_max_delay_buffers - $added,
-                                  int(floor(($offset - $target) / $step))))}]
-    }
-    for { set i 0 } { $i < $count } { incr i } {
-      set drivers [add_delay $drivers delay$added]
-      incr added
-    }
-    legalize_branches
-    if { $added == 1 } {
-      set step [expr {[mean_of [pin_arrivals $iterms]] - $branch_mean}]
+    dict set offsets $branch $offset
+    utl::info FLW 81 [format "round %d, %s: registers %.3f ns, branch %.3f ns, offset %.3f ns" \
+      $round $branch $register_mean $branch_mean $offset]
+    if { $offset > $target + $cts_offset_tolerance_ns } {
+      lappend late $branch
+    } elseif { $offset < $target - $cts_offset_tolerance_ns } {
+      set early 1
     }
   }
+  if { (!$early && $late == {}) || $round == $cts_max_delay_buffers } {
+    break
+  }
+  if { $early } {
+    delay_registers delay$register_delays
+    incr register_delays
+  } else {
+    foreach branch $late {
+      dict set branch_drivers $branch \
+        [add_delay [dict get $branch_drivers $branch] delay$round]
+    }
+  }
+  legalize_branches
+}
+
+set clock_report [list [format "%-24s %d" register_tree_delays $register_delays]]
+foreach {branch masters pins target window} $cts_early_branches {
+  set target [branch_target $target]
+  set offset [dict get $offsets $branch]
   if { $offset < $target - $window || $offset > $target + $window } {
     utl::warn FLW 82 [format "%s: clock offset %.3f ns is outside %.2f +/- %.2f ns" \
       $branch $offset $target $window]
