@@ -684,3 +684,40 @@ TopMetal1 and TopMetal2 (4.0 um lines, below the 5 um width at which the
 kit's TM2.bR spacing applies), with Metal5 straps over its own SRAMs, and it
 joins each tile's TopMetal1 supply pins from TopMetal2. The static IR-drop
 limit of 3% per rail is shared as 1.5% in the tile and 1.5% in the top.
+
+14 Clock trees
+==============
+
+Each level's clk_map tree is built after placement. Because the kit's Liberty
+limits every net to a fanout of 8, clock nets included, each leaf cluster has
+at most 8 sinks, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8``,
+``_4`` and ``_2`` in the tree. The hclk tree at the top is built the same way.
+
+The SRAM clock pins are taken off the register tree and fed by a branch of
+their own: a driver on the clock net feeds one ``sg13g2_buf_8`` beside each
+macro's clock pins, with repeaters at most 250 um apart. The branch is
+clocked ahead of the registers by the offset given below, measured at the
+slow corner midway between early and late arrival, as the port budgets are.
+The offset adds its time to every read path and covers part of the macros'
+input hold. The rest of that hold is met by delay cells at the macro inputs.
+Where a branch arrives too early, buffers are added in front of it. Where it
+arrives too late, buffers are added in front of the register trees instead.
+
+At the top, the four tile clock pins get a branch of the same kind, which
+leads the top's registers by the tile's own register insertion delay, so that
+the registers of both levels are clocked together. The tile's slow view
+session writes that delay for the top's tree.
+
+The clock targets are given below. They hold at each level, in both modes.
+
+================================ ==================================== ===============
+Figure                           Limit                                Corner
+================================ ==================================== ===============
+SRAM clock offset                0.50 +/- 0.15 ns ahead of registers  slow
+Tile clock offset (top)          tile insertion +/- 0.15 ns           slow
+Register skew, each clock        at most 0.50 ns                      every corner
+Clock-pin slew                   at most 150 ps at every tree pin     every corner
+================================ ==================================== ===============
+
+The skew limit keeps every port register within the 0.5 ns of the mean
+arrival that the port budgets allow with macros present.
