@@ -160,7 +160,10 @@ first register within their budgets. ``query_rsp_ready`` enables the response
 output register and pops the response queue (2.72 ns available).
 ``query_req_valid`` and ``query_req_addr`` select the tiles before the request
 register, because that register drives the tile ports directly (2.97 ns
-available). The AHB address-phase inputs (``ahb_hsel``, ``ahb_htrans``,
+available). They reach only the router's own registers. The scroll
+controller takes the router's registered idle state, and only while
+``query_req_ready`` is low, so a query accepted on the edge after the scroll
+starts is still counted. The AHB address-phase inputs (``ahb_hsel``, ``ahb_htrans``,
 ``ahb_hready``, ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hwrite``) are decoded
 before their first register, so that ``ID``, ``CTRL`` and ``STATUS`` answer
 without wait states and ``ahb_hreadyout`` can insert wait states and start the

@@ -286,6 +286,7 @@ module grid_fuser
   // ----------------------------------------------------------------------------
   logic query_hold;
   logic query_idle;
+  logic query_empty;
   logic clear_active;
   logic ego_pending;
 
@@ -328,6 +329,7 @@ module grid_fuser
     .map_ready        (map_ready),
     .query_hold       (query_hold),
     .query_idle       (query_idle),
+    .query_empty      (query_empty),
     .query_req_valid  (query_req_valid),
     .query_req_ready  (query_req_ready),
     .query_req_addr   (query_req_addr),
@@ -508,7 +510,7 @@ module grid_fuser
         quiet <= quiet + 4'd1;
       end
       map_idle <= &ingest_empty && &raster_idle && fine_idle && coarse_queues_empty && coarse_idle
-               && !scroll_busy && !ego_pending && query_idle && quiet == 4'd12;
+               && !scroll_busy && !ego_pending && query_empty && quiet == 4'd12;
     end
   end
 

@@ -7,6 +7,7 @@ module query_router (
   input  logic        map_ready,
   input  logic        query_hold,
   output logic        query_idle,
+  output logic        query_empty,
   input  logic        query_req_valid,
   output logic        query_req_ready,
   input  logic [15:0] query_req_addr,
@@ -266,8 +267,9 @@ module query_router (
   end
 
   // Ready still reflects the old query_hold for one cycle, so a query can be
-  // accepted on the edge after query_hold rises. The accept is masked in here
-  // so that the scroll controller never sees idle on that edge.
-  assign query_idle = idle_held & ~accept;
+  // accepted on the edge after query_hold rises. The scroll controller sees
+  // idle only while ready is low, which keeps the request pins off its path.
+  assign query_idle  = idle_held & ~query_req_ready;
+  assign query_empty = idle_held;
 
 endmodule
