@@ -212,14 +212,14 @@ A query is a 16-bit address accepted when ``query_req_valid`` and
 ``query_req_ready`` are 1. Addresses are storage coordinates (world cell
 coordinate modulo the map size). Bit 15 selects the level, as given below.
 
-====== =========================================================== ==========================================================
+====== =========================================================== ================================================================
 Level  Address                                                     Response ``query_rsp_data``
-====== =========================================================== ==========================================================
+====== =========================================================== ================================================================
 Fine   ``[15]`` = 0, ``[14:13]`` ignored, ``[12:6]`` = ``wy``,     ``[15:0]`` cell (``2*X``, ``wy``), ``[31:16]`` cell
        ``[5:0]`` = X, naming cells ``wx`` = ``2*X`` and ``2*X+1``  (``2*X+1``, ``wy``), each ``{occ[7:0], free[7:0]}``
 Coarse ``[15]`` = 1, ``[14:10]`` ignored, ``[9:4]`` = ``cy``,      bits ``8*i+7:8*i`` hold coarse cell (``4*X+i``, ``cy``)
        ``[3:0]`` = X, naming cells ``cx`` = ``4*X`` to ``4*X+3``   as ``{occ[3:0], free[3:0]}``, ``i`` = 0 to 3
-====== =========================================================== ==========================================================
+====== =========================================================== ================================================================
 
 Responses leave in request order, each as one beat on ``query_rsp_valid`` and
 ``query_rsp_ready``. The router accepts at most one query in any two consecutive
@@ -640,8 +640,8 @@ record name.
 ============
 
 The outlines are derived at the floorplan from the synthesized netlist, with
-the synthesis buffers removed and the scan flops in. They are estimates until
-RTL freeze, when they are fixed.
+the synthesis buffers removed and the scan flops in. The figures below are
+those of the frozen RTL (section 15), and they are fixed.
 
 13.1 Partition
 --------------
@@ -649,17 +649,20 @@ RTL freeze, when they are fixed.
 The tile is a 1.5:1 rectangle whose core holds the standard cells and the
 four banks at a starting utilization of 52%. With a margin ``m`` around the
 core, the die height ``H`` solves ``(1.5 H - 2m)(H - 2m) = (cells + banks) / 0.52``.
-The present netlist gives the figures below.
+The frozen netlist gives the figures below.
 
-================================ ======================
+================================ ========================================
 Figure                           Value
-================================ ======================
-Cell area at the floorplan       251,610 um2
+================================ ========================================
+Cell area at the floorplan       262,941 um2
 Bank area (4 x 685.49 x 219.77)  602,601 um2
-Die                              1599.36 x 1065.96 um
-Core                             1579.20 x 1043.28 um
+Die                              1610.40 x 1073.52 um (1,728,817 um2)
+Core                             1590.24 x 1050.84 um (1,671,088 um2)
 Utilization                      51.8%
-================================ ======================
+================================ ========================================
+
+Utilization is the cell and bank area over the core. The core is rounded up to
+whole sites and rows, so it lands just under 52%.
 
 The banks sit in the core corners. The north pair is in R0 and the south pair
 in MX, so every pin row faces the logic band in the middle, where the lanes
@@ -676,10 +679,22 @@ The four tiles form a 2 x 2 cluster in the south of the block, all in R0,
 tile 0 south-west, 1 south-east, 2 north-west and 3 north-east, with channels
 of 39.84 um across and 39.90 um up (at most 40 um). The top's own cells and
 macros fill a strip along the north edge, with the sensor model tables at its
-west end and the coarse banks at its centre. The block is a 1.3:1 rectangle
-of 3882.24 x 2986.20 um. The top's cells (section 1) make the strip 750 um
+west end and the coarse banks at its centre. The strip is sized from the
+top's own cells and macros at 50% utilization, which makes it about 748 um
 high, so the 1.3:1 outline is wider than the cluster, which is centred with
-soft blockages at its sides. Stream and ego-motion pins are on the west edge,
+soft blockages at its sides. The frozen netlist gives the figures below.
+
+================================ ========================================
+Figure                           Value
+================================ ========================================
+Tile cluster                     3260.64 x 2186.94 um
+Top cell area at the floorplan   814,724 um2
+Die                              3897.12 x 2997.54 um (11,681,888 um2)
+Core                             3876.96 x 2974.86 um (11,533,418 um2)
+Utilization (tiles as macros)    70.5%
+================================ ========================================
+
+Stream and ego-motion pins are on the west edge,
 query pins on the east edge, and the AHB, clock, reset and scan pins on the
 north edge. The top routes signals up to TopMetal1, and its routes to the
 south tiles' ports run over the north tiles on TopMetal1. Its grid is on
@@ -724,3 +739,20 @@ Clock-pin slew                   at most 150 ps at every tree pin     every corn
 
 The skew limit keeps every port register within the 0.5 ns of the mean
 arrival that the port budgets allow with macros present.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at the commit that takes the scroll controller's query idle
+from registers. Every change since the trial netlist is listed below with the
+report line that asked for it. From now on an RTL change needs a reason from a
+report, a review or a failing test.
+
+=============================== ===================================================== =================================================
+Change                          Report line                                           Effect
+=============================== ===================================================== =================================================
+Faster fine combine             tile placed setup -1.136 ns, ``low_s1[4]`` to the     tile placed setup -0.055 ns
+                                lane result register
+Query idle from registers       top placed setup -0.209 ns, ``query_req_valid`` to    request pins reach only the router
+                                ``u_scroll.state[1]``
+=============================== ===================================================== =================================================
