@@ -231,13 +231,14 @@ for { set round 0 } { $round <= $cts_max_delay_buffers } { incr round } {
       set early 1
     }
   }
-  if { (!$early && $late == {}) || $round == $cts_max_delay_buffers } {
+  if { ((!$early || $register_delays >= $cts_max_register_delays) && $late == {})
+       || $round == $cts_max_delay_buffers } {
     break
   }
-  if { $early } {
+  if { $early && $register_delays < $cts_max_register_delays } {
     delay_registers delay$register_delays
     incr register_delays
-  } else {
+  } elseif { $late != {} } {
     foreach branch $late {
       dict set branch_drivers $branch \
         [add_delay [dict get $branch_drivers $branch] delay$round]

@@ -203,8 +203,63 @@ repeaters every 250 um. With those it arrived 0.30 ns ahead of the
 registers instead of 0.5 ns, so the clock tree script now adds buffers in
 front of the register tree roots as well as in front of a branch.
 
-8 CI
-====
+8 Routed tile (run 8)
+=====================
+
+The frozen tile went from placement to GDS with the stages of section 7
+fixed. The clock tree script added five buffers in front of the register
+tree before the SRAM branch led by 0.54 ns, and hold was met at both corners
+after the tree. Global routing had no overflow, detailed routing ended with no
+violation after 27 minutes on six threads, and no antenna violation was left.
+
+::
+
+   [INFO FLW-0081] round 5, sram: registers 1.901 ns, branch 1.358 ns, offset 0.543 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0060] slow       -0.229       -1.885     -0.037       -0.053
+
+The whole sign-off run (``signoff run signoff/grid_tile.toml``) passed every
+check of function, logic, layout and LVS except timing. Its setup slack at
+the slow corner, with 12% more capacitance than the flow's nominal
+extraction, is -0.473 ns over 107 endpoints, all in lane 1 from the
+forwarding select ``s5_fwd2[0]``, whose fan-out to the combine operand is
+buffered in four levels. One SRAM write-data pin misses hold by 24 ps at the
+slow corner. The table below compares the stages.
+
+============================= ========= ========= ========= ============ ===========
+Figure (tile)                 Placed    Tree      Global    Final (flow) Sign-off
+============================= ========= ========= ========= ============ ===========
+Setup WNS, slow               -0.055 ns -0.090 ns -0.593 ns -0.229 ns    -0.473 ns
+Setup TNS, slow               -0.20 ns  -0.21 ns  -61.88 ns -1.89 ns     -17.01 ns
+Hold WNS, worse corner        -0.535 ns 0.048 ns  0.050 ns  -0.037 ns    -0.024 ns
+============================= ========= ========= ========= ============ ===========
+
+The own checks on the routed tile passed: register skew 0.332 ns at the slow
+corner (limit 0.5 ns), SRAM clock offset 0.607 ns (0.5 +/- 0.15 ns), worst
+clock-pin slew 128.8 ps at the slow corner, both scan chains (600 and 599
+flops) shift every bit, utilization 51.8% at the floorplan, and no instance
+of the withdrawn SRAM in the final netlist.
+
+9 Repair on the routed tile (failed)
+====================================
+
+A repair stage on the routed database was tried for the last setup and hold
+misses. With an incremental global route open, ``repair_timing`` stopped on
+a net whose routes it could not follow, also after a fresh global route:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_39778_/Y'
+   and net '_08964_' at grid (558000, 702000): found route to 1 pins, expected 2
+
+Without the incremental route, working from the extracted wires, the resizer
+crashed (signal 11) in its first setup pass. The stage was taken out of the
+flow, and the misses stand in the pending list. The next attempt is in the
+RTL: one copy of the forwarding select register for each operand byte, so
+that no select drives more than about 16 loads.
+
+10 CI
+=====
 
 A clean clone of commit ``05ebdbe`` ran ``.ci/run`` with an empty ``HOME`` in
 1046 s (17 minutes) and exited 0: bench 16 of 16 items, mutants and coverage

@@ -80,14 +80,20 @@ set cts_buffer_distance_um    100
 
 # SRAM clock pins 0.5 ns ahead of the registers, as in the tile.  The tile
 # clock pins lead by the tile's own insertion delay, so that the tiles'
-# registers are clocked with the top's.
+# registers are clocked with the top's.  Left on the register tree, the tiles
+# were balanced by delaying every register of the top to 5.3 ns.
 #   branch  masters                                                           pins           offset                window
 set cts_early_branches {
   sram    {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}   {A_CLK B_CLK}  0.50                  0.15
   tiles   {grid_tile}                                                         {clk_map}      grid_tile_insertion   0.15
 }
-set cts_branch_buffer         sg13g2_buf_8
-set cts_branch_wire_um        250
+
+# The tile branch crosses the cluster, so its repeaters are the strongest
+# buffers at a longer spacing, and the register trees are delayed by at most
+# five buffers.
+set cts_branch_buffer         sg13g2_buf_16
+set cts_branch_wire_um        400
+set cts_max_register_delays   5
 
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.

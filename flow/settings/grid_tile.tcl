@@ -83,6 +83,7 @@ set cts_early_branches {
 }
 set cts_branch_buffer         sg13g2_buf_8
 set cts_branch_wire_um        250
+set cts_max_register_delays   8
 
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.
