@@ -19,14 +19,16 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt \
   -congestion_iterations 50 -verbose
 
 # ------------------------------------------------------------------ Repair
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ns -allow_setup_violations
-detailed_placement
-global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+if { $grt_repair } {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ns -allow_setup_violations
+  detailed_placement
+  global_connect
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+}
 
 # ------------------------------------------------------------------ Antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations \

@@ -110,6 +110,9 @@ set routing_adjustments {
   Metal5    0.15
   TopMetal1 0.15
 }
+# Repair at global route is left out at the top: hold repair on the tile
+# inputs made no progress in 20 minutes on one thread.
+set grt_repair            0
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    3
 set antenna_ratio_margin  30

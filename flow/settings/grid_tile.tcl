@@ -98,6 +98,7 @@ set routing_adjustments {
   Metal4    0.15
   Metal5    0.15
 }
+set grt_repair            1
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    3
 set antenna_ratio_margin  30
