@@ -6,10 +6,12 @@ Greigite-OGF run records
 ======
 
 Every run that decided something is listed below, failed ones too. Timing is
-at the slow corner for setup and the worse of both corners for hold, with
-estimated parasitics, ideal clocks, 5% derates and the SDC's uncertainties.
-No run has reached global routing, so overflow and DRC counts do not exist
-yet. Area is the standard-cell area after synthesis, buffers included.
+at the slow corner for setup and the worse corner for hold, with 5% derates
+and the SDC's uncertainties. Placement runs use estimated parasitics and ideal
+clocks. Sign-off runs use the sign-off command's extraction at each corner.
+Overflow is the global router's, and the DRC count is the detailed router's
+final count, or the kit deck's where it ran. Area is the standard-cell area at
+the floorplan (synthesis for runs 1 to 5).
 
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
 No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC count Area um2
@@ -19,6 +21,10 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 3   top     placement     no generic ABC -0.254 -0.46    -0.433  n/a      n/a       784,588
 4   tile    placement     write register -1.136 -77.92   -0.516  n/a      n/a       253,220
 5   top     placement     write register -0.055 -0.06    -0.442  n/a      n/a       782,794
+6   tile    sign-off      write register -1.341 -97.38   met     0        0         251,610
+7   tile    placement     combine fix    -0.055 -0.20    -0.535  n/a      n/a       262,941
+8   tile    sign-off      RTL freeze     -0.473 -17.01   -0.024  0        0         262,941
+9   top     detail route  RTL freeze     -1.750 -49.63   -0.818  0        0         814,724
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
 
 The function runs are listed below.
@@ -258,7 +264,52 @@ flow, and the misses stand in the pending list. The next attempt is in the
 RTL: one copy of the forwarding select register for each operand byte, so
 that no select drives more than about 16 loads.
 
-10 CI
+10 Routed top (run 9)
+=====================
+
+The frozen top was placed with the routed tile's views and met setup at
+placement (+0.053 ns), because the query request pins no longer reach the
+scroll controller. Its hold misses at placement (-0.447 ns at the sensor
+model table inputs) were repaired after the tree.
+
+The first clock tree left the tile clock pins on the register tree. The tree
+builder then balanced them by the tiles' insertion delay, 1.754 ns, by
+delaying every register of the top to a mean of 5.3 ns. On a branch of its
+own with ``sg13g2_buf_8`` repeaters every 250 um, the tile branch arrived at
+2.73 ns, and the loop raised the register trees to 4.7 ns to make up for it.
+With ``sg13g2_buf_16`` repeaters every 400 um the branch arrived at 2.47 ns.
+The register trees were then capped at five delay buffers (3.41 ns), which
+leaves the tiles' registers 0.8 ns behind the top's, and the SRAM branch
+ended 0.789 ns ahead after the loop's last round.
+
+::
+
+   [INFO FLW-0081] round 20, sram: registers 3.411 ns, branch 2.623 ns, offset 0.789 ns
+   [INFO FLW-0081] round 20, tiles: registers 3.411 ns, branch 2.466 ns, offset 0.945 ns
+
+Hold repair after global routing found 343 endpoints, most of them tile
+inputs at up to -0.87 ns, and made no progress in 20 minutes on its single
+thread, so repair at global route was switched off at the top. Global
+routing had no overflow. Detailed routing reached no violation, and the
+antenna rounds took 9 nets and then 1. The figures below are the flow's
+own, with estimated wires.
+
+============================= =========== =========== ===========
+Figure (top)                  Placed      Tree        Global
+============================= =========== =========== ===========
+Setup WNS, slow               +0.053 ns   -0.528 ns   -1.750 ns
+Hold WNS, worse corner        -0.447 ns   +0.043 ns   -0.818 ns
+============================= =========== =========== ===========
+
+The worst setup paths after the tree run from the tiles' last scan flops to
+``scan_out``, whose 4.2 ns output budget in ``func`` the pass-through can
+not meet from a register inside a tile. Gating ``scan_out`` with
+``scan_mode`` at the top, which the ``func`` mode holds at 0, would remove
+those paths. The scan shift simulation passes on the top netlist after global
+routing (12 chains, 13,212 flops). The top's final database, GDS, own clock
+checks, flat timing and sign-off run were not made in this pass.
+
+11 CI
 =====
 
 A clean clone of commit ``05ebdbe`` ran ``.ci/run`` with an empty ``HOME`` in

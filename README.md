@@ -11,82 +11,105 @@ crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. The memory release used here has no two-port 1024x32
 SRAM, so every bank is a two-port 512x32.
 
-![Placed top: four tiles in the south, the top's strip in the north](runs/grid_fuser_placed.png)
+![Routed tile: four banks in the corners, the lanes in the middle band](runs/grid_tile_routed.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels. Clock tree, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The tile has been taken from the frozen RTL
+to GDS, and its whole sign-off run passes every check except timing (setup
+-0.473 ns, hold -0.024 ns at the slow corner), with DRC and LVS clean. The top
+has been placed, given its clock tree and routed with the tile's views; its
+sign-off run has not been made. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets and measured results
 
-Every figure below was made at commit `0e47c5f` by the run named beside it.
-Timing figures at placement use estimated parasitics and ideal clocks, so
-they are estimates.
+RTL figures were made at commit `11b5549` (RTL freeze), layout figures by the
+runs named beside them, which are recorded in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml --only design,bench` (run test=workload,seed=1) |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 | same run (bench latency) |
-| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 by design (bank write register added) | not yet measured by a committed check |
-| Same-word forwarding into the combine input | within one cycle | by design (2-stage combine) | hazard run; no committed measurement |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in both synthesized netlists | `make ci` (check_withdrawn) |
-| clk_map setup at the slow corner, tile, placed | 0 ns (aim at placement -0.42 ns) | -1.136 ns (hold -0.516 ns) | `make place-tile`, run 4 |
-| clk_map setup at the slow corner, top, placed | 0 ns (aim at placement -0.42 ns) | -0.055 ns (hold -0.442 ns) | `make place-top`, run 5 |
-| Hold, both corners | 0 ns | not repaired before the clock tree | |
-| Tile outline | 1.5:1, 52% starting utilization | 1599.36 x 1065.96 um, 51.8% | `make floorplan-tile` |
-| Block outline | 1.3:1 | 3882.24 x 2986.20 um | `make floorplan-top` |
-| Channels between tiles | at most 40 um | 39.84 and 39.90 um | `make floorplan-top` |
-| Static IR drop | 3% per rail (1.5% per level) | not run | |
-| Setup and hold in both modes with OCV, routed | 0 ns | not run | |
-| Mutants caught | 26 of 30 and 14 of 20 | bars met | same run as the first row |
-| Tile cells (plan 16,000) | 48,000 by the sign-off limits | 21,378 logic cells | `make synth-tile` |
-| Top cells (plan 15,000) | 45,000 by the sign-off limits | 39,527 logic cells | `make synth-top` |
-
-The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
-top, twice the requirements' estimates of 16,000 and 15,000. The measured
-counts exceed the requirements' estimates. The specification, section 1,
-gives the cause (the two-cycle reciprocal combine in each lane, and the
-per-tile update queues at the top) and corrects the planned sizes.
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml --only lock,design,bench,mutants,coverage` at `11b5549` |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | same run; `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
+| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final tile netlists and in the top's synthesized netlist | `scripts/check_withdrawn`, run 8 |
+| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.473 ns / -0.024 ns (107 and 1 endpoints) | `signoff run signoff/grid_tile.toml`, run 8 |
+| Tile setup / hold, fast and typical corners | 0 ns | met / -0.007 ns (typical, one SRAM pin) | same run |
+| Top setup / hold, all corners and modes | 0 ns | not yet measured: after global routing (estimated wires) setup -1.750 ns on the tile scan chains to `scan_out`, hold -0.818 ns at the fast corner on the tile inputs | |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 8 |
+| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 9 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `make check-channels`, |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.789 ns after the tree (miss) | `make check-clocks-tile`, run 8; |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.332 ns (slow); top not yet measured on the routed top | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 128.8 ps (slow); top not yet measured on the routed top | same |
+| Static IR drop | 3% per rail (1.5% per level) | tile passes `ir`; top not run | run 8; |
+| DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 8; |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass; top: 12 chains, 13,212 flops pass (netlist of the top after global routing) | `make scan-shift-tile`, run 8 |
+| No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
+| Mutants caught | 26 of 30 and 14 of 20 | passed at the top (bars met) | first row's run |
+| Coverage | 90% lines and branches | passes | first row's run |
+| Tile cells (plan 16,000) | 48,000 by the sign-off limits | 24,245 synthesized (22,336 logic) | run 8 (`size`) |
+| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,253 synthesized (39,461 logic) | |
 
 ## What is closed and what is open
 
-Closed: the specification, interface document and design review record; the
-Murphi models of the lane pipeline and the coarse lanes; the reference model
-and the twelve-run testbench, which passes on the RTL; mutants; the exhaustive
-combine comparison; constraints by mode; the flow through placement at both
-levels with content stamps; the withdrawn-shape and floorplan checks.
+Closed: RTL freeze (specification, section 15) with the outlines fixed;
+scan chains at both levels with their shift simulation; the four-state
+simulation; the tile from RTL to GDS with its clock tree, SRAM clock offset,
+routing, antenna repair, fill, GDS and views, and its whole sign-off run; the
+own checks of every target that the sign-off command does not measure, each
+with a planted fault; flat timing across the levels as a script; and
+`make signoff`.
 
-CI (`.ci/run`) passed on a clean clone of `05ebdbe` in 17 minutes.
+CI (`.ci/run`) runs lock, design, bench, mutants and coverage, the tile flow
+through global placement, both early runs, the four-state simulation and the
+planted faults of the CI checks.
 
-Open, each listed in `signoff/pending` with its reason: every check that
-needs the routed database, the GDS or the final netlist (clock tree,
-routing, timing with extracted parasitics, power, IR drop, DRC, LVS,
-equivalence, crossings, gate simulation), coverage, and the levels check.
-The tile misses the placed setup aim (-1.136 ns against -0.42 ns) in the
-second stage of the reciprocal combine, after two RTL attempts; the cause and
-the next attempt are in `runs/README.rst`. Hold is not yet repaired at
-either level, because hold repair follows the clock tree.
+Open, each in `signoff/pending`:
+
+- Tile setup -0.473 ns at the slow corner (107 endpoints), all from the
+  forwarding select `g_lane[1].u_lane.s5_fwd2[0]`, whose fan-out to the
+  combine operand takes four buffer levels, and hold -0.024 ns on one SRAM
+  write-data pin. A repair on the routed database crashed the resizer (run
+  records, section 9). The next fix is one copy of the select register for
+  each operand byte.
+- The top: its final database, GDS and sign-off run. After global routing,
+  the tile chains' pass-through to `scan_out` (4.2 ns budget in `func`)
+  misses by up to 1.75 ns, and hold on the tile inputs misses by up to
+  0.82 ns at the fast corner, because the tile clock branch arrives 0.8 ns
+  later than the tiles' insertion delay asks. The SRAM branch ended 0.789 ns
+  ahead of the registers (target 0.5 +/- 0.15 ns).
+- Flat timing and the clock checks of the routed top have not been run.
+
+The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
+top, twice the requirements' estimates of 16,000 and 15,000. The measured
+counts exceed the requirements' estimates, and the specification, section 1,
+gives the cause.
 
 ## Using the repository
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench and mutants at the top, the tile flow through global placement, the early sign-off run of both levels, the withdrawn-shape and floorplan checks and their planted faults |
-| `make place` | both levels through placement, with the tile's views for the top |
+| `make ci` | the CI checks: lock, design, bench, mutants and coverage at the top, the tile flow through global placement, the early sign-off run of both levels, the four-state simulation, the withdrawn-shape and floorplan checks and their planted faults |
+| `make views-tile` | the tile from RTL to GDS, with its abstract, layout and timing views for the top |
+| `make gds-top` | the top from RTL to GDS, after the tile |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` at both levels, then every own check (hours, outside CI) |
+| `make own-checks`, `make own-check-cases` | the own target checks on the final files, and their planted faults |
 | `make model` | the Murphi models (about 9 minutes, outside CI) |
 | `make combine-check` | the exhaustive combine comparison against the reference model |
 | `.ci/run` | what CI runs on a clean clone (`make ci`) |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator, KLayout, rumur for `make model`, and the IHP SG13G2 kit in
-`$PDK_ROOT` with OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
+Verilator, Icarus Verilog, KLayout with its Python module, rumur for
+`make model`, and the IHP SG13G2 kit in `$PDK_ROOT` with
+OpenROAD-flow-scripts' platform files and utilities in `$FLOW_HOME`.
 `build/` is not committed; `make` rebuilds every result from the checkout.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | the design: clocks, resets, formats, walk, combine, scroll, partition pipeline, registers, floorplan |
+| `doc/specification.rst` | the design: clocks, resets, formats, walk, combine, scroll, partition pipeline, registers, floorplan, clock trees, RTL freeze |
 | `doc/interface.rst` | the port and register view, with the outcome wherever requests meet |
 | `doc/design_review.rst` | both reviews of the plan, with fixes and the runs that cover them |
 | `flow/README.rst` | the flow stages, floorplan derivation, grid and flow checks |
