@@ -312,10 +312,10 @@ checks, flat timing and sign-off run were not made in this pass.
 11 CI
 =====
 
-A clean clone of commit ``05ebdbe`` ran ``.ci/run`` with an empty ``HOME`` in
-1046 s (17 minutes) and exited 0: bench 16 of 16 items, mutants and coverage
-passed, the tile flow reached global placement, both early runs gave SIGNOFF
-PARTIAL with sdc, constrained and exceptions passing, and the withdrawn-shape
-and floorplan checks and their planted faults passed. The mutation check took
-1044 s of that with two jobs while other runs shared the machine, so CI now
-gives the sign-off six jobs.
+A clean clone of commit ``395f567`` ran ``.ci/run`` with an empty ``HOME`` in
+8 minutes 16 seconds and exited 0. Design, bench, mutants and coverage passed
+at the top, the tile flow reached global placement, both early runs gave
+SIGNOFF PARTIAL with their checks passing, and the four-state simulation, the
+withdrawn-shape and floorplan checks and the planted faults of all three
+passed. The lock check reads as not applicable in a clone that has no
+locked copy beside it.
