@@ -24,7 +24,7 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 6   tile    sign-off      write register -1.341 -97.38   met     0        0         251,610
 7   tile    placement     combine fix    -0.055 -0.20    -0.535  n/a      n/a       262,941
 8   tile    sign-off      RTL freeze     -0.473 -17.01   -0.024  0        0         262,941
-9   top     detail route  RTL freeze     -1.750 -49.63   -0.818  0        0         814,724
+9   top     GDS           RTL freeze     -1.817 -13.65   -0.163  0        0         814,724
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
 
 The function runs are listed below.
@@ -291,23 +291,27 @@ Hold repair after global routing found 343 endpoints, most of them tile
 inputs at up to -0.87 ns, and made no progress in 20 minutes on its single
 thread, so repair at global route was switched off at the top. Global
 routing had no overflow. Detailed routing reached no violation, and the
-antenna rounds took 9 nets and then 1. The figures below are the flow's
-own, with estimated wires.
+antenna rounds took 9 nets and then 1, and one net was left after the third
+round. The figures below are the flow's own, with estimated wires and, for the
+final database, its nominal extraction.
 
-============================= =========== =========== ===========
-Figure (top)                  Placed      Tree        Global
-============================= =========== =========== ===========
-Setup WNS, slow               +0.053 ns   -0.528 ns   -1.750 ns
-Hold WNS, worse corner        -0.447 ns   +0.043 ns   -0.818 ns
-============================= =========== =========== ===========
+============================= =========== =========== =========== ===========
+Figure (top)                  Placed      Tree        Global      Final
+============================= =========== =========== =========== ===========
+Setup WNS, slow               +0.053 ns   -0.528 ns   -1.750 ns   -1.817 ns
+Setup TNS, slow               0.00 ns     -0.75 ns    -49.63 ns   -13.65 ns
+Hold WNS, worse corner        -0.447 ns   +0.043 ns   -0.818 ns   -0.163 ns
+============================= =========== =========== =========== ===========
 
 The worst setup paths after the tree run from the tiles' last scan flops to
 ``scan_out``, whose 4.2 ns output budget in ``func`` the pass-through can
 not meet from a register inside a tile. Gating ``scan_out`` with
 ``scan_mode`` at the top, which the ``func`` mode holds at 0, would remove
 those paths. The scan shift simulation passes on the top netlist after global
-routing (12 chains, 13,212 flops). The top's final database, GDS, own clock
-checks, flat timing and sign-off run were not made in this pass.
+routing (12 chains, 13,212 flops). The final database and GDS were written,
+the channels measure 39.84 and 39.90 um on it, and its netlist holds no
+withdrawn SRAM. The top's own clock checks, flat timing and sign-off run were
+not made in this pass.
 
 11 CI
 =====

@@ -16,7 +16,7 @@ SRAM, so every bank is a two-port 512x32.
 The design is **not signed off**. The tile has been taken from the frozen RTL
 to GDS, and its whole sign-off run passes every check except timing (setup
 -0.473 ns, hold -0.024 ns at the slow corner), with DRC and LVS clean. The top
-has been placed, given its clock tree and routed with the tile's views; its
+has been taken to its final database and GDS with the tile's views; its
 sign-off run has not been made. Every open item stands in `signoff/pending`
 with its figure.
 
@@ -31,13 +31,13 @@ runs named beside them, which are recorded in `runs/README.rst`.
 | Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | same run; `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
 | Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final tile netlists and in the top's synthesized netlist | `scripts/check_withdrawn`, run 8 |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `scripts/check_withdrawn`, run 8 |
 | Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.473 ns / -0.024 ns (107 and 1 endpoints) | `signoff run signoff/grid_tile.toml`, run 8 |
 | Tile setup / hold, fast and typical corners | 0 ns | met / -0.007 ns (typical, one SRAM pin) | same run |
-| Top setup / hold, all corners and modes | 0 ns | not yet measured: after global routing (estimated wires) setup -1.750 ns on the tile scan chains to `scan_out`, hold -0.818 ns at the fast corner on the tile inputs | |
+| Top setup / hold, all corners and modes | 0 ns | flow extraction, nominal RC: setup -1.817 ns, only on the tile chains' pass-through to `scan_out` in `func`; hold -0.163 ns (fast) at `scan_in` into the tiles and -0.079 ns from the crossbar; sign-off run not made | |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 8 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 9 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `make check-channels`, |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `scripts/check_channels build/grid_fuser/final.odb`, run 9 |
 | SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.789 ns after the tree (miss) | `make check-clocks-tile`, run 8; |
 | Register clock skew, each corner | at most 0.50 ns | tile 0.332 ns (slow); top not yet measured on the routed top | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 128.8 ps (slow); top not yet measured on the routed top | same |
@@ -60,7 +60,7 @@ own checks of every target that the sign-off command does not measure, each
 with a planted fault; flat timing across the levels as a script; and
 `make signoff`.
 
-CI (`.ci/run`) runs lock, design, bench, mutants and coverage, the tile flow
+CI (`.ci/run`) passed on a clean clone of `395f567` in 8 minutes. It runs lock, design, bench, mutants and coverage, the tile flow
 through global placement, both early runs, the four-state simulation and the
 planted faults of the CI checks.
 
@@ -72,13 +72,14 @@ Open, each in `signoff/pending`:
   write-data pin. A repair on the routed database crashed the resizer (run
   records, section 9). The next fix is one copy of the select register for
   each operand byte.
-- The top: its final database, GDS and sign-off run. After global routing,
-  the tile chains' pass-through to `scan_out` (4.2 ns budget in `func`)
-  misses by up to 1.75 ns, and hold on the tile inputs misses by up to
-  0.82 ns at the fast corner, because the tile clock branch arrives 0.8 ns
-  later than the tiles' insertion delay asks. The SRAM branch ended 0.789 ns
-  ahead of the registers (target 0.5 +/- 0.15 ns).
-- Flat timing and the clock checks of the routed top have not been run.
+- The top's sign-off run, its DRC and LVS, its own clock checks and flat
+  timing have not been run on its final database and GDS. With the flow's
+  nominal extraction, setup misses by up to 1.817 ns only on the tile chains'
+  pass-through to `scan_out` (4.2 ns budget in `func`; gating `scan_out` with
+  `scan_mode` would remove those paths), and hold misses by up to 0.163 ns at
+  the fast corner into the tiles. The tile clock branch leads the top's
+  registers by 0.945 ns against the tiles' insertion of 1.754 ns, and the SRAM
+  branch ended 0.789 ns ahead (target 0.5 +/- 0.15 ns).
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
