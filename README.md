@@ -34,16 +34,16 @@ runs named beside them, which are recorded in `runs/README.rst`.
 | Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `scripts/check_withdrawn`, run 8 |
 | Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.473 ns / -0.024 ns (107 and 1 endpoints) | `signoff run signoff/grid_tile.toml`, run 8 |
 | Tile setup / hold, fast and typical corners | 0 ns | met / -0.007 ns (typical, one SRAM pin) | same run |
-| Top setup / hold, all corners and modes | 0 ns | flow extraction, nominal RC: setup -1.817 ns, only on the tile chains' pass-through to `scan_out` in `func`; hold -0.163 ns (fast) at `scan_in` into the tiles and -0.079 ns from the crossbar; sign-off run not made | |
+| Top setup / hold, all corners and modes | 0 ns | flow extraction, nominal RC: setup -1.817 ns, only on the tile chains' pass-through to `scan_out` in `func`; hold -0.163 ns (fast) at `scan_in` into the tiles and -0.079 ns from the crossbar; sign-off run not made | `flow/final.tcl`, run 9 (`runs/grid_fuser/final_run9.txt`) |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 8 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 9 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `scripts/check_channels build/grid_fuser/final.odb`, run 9 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.789 ns after the tree (miss) | `make check-clocks-tile`, run 8; |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.789 ns after the tree (miss) | `make check-clocks-tile`, run 8; top: `flow/cts.tcl` report, run 9 |
 | Register clock skew, each corner | at most 0.50 ns | tile 0.332 ns (slow); top not yet measured on the routed top | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 128.8 ps (slow); top not yet measured on the routed top | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile passes `ir`; top not run | run 8; |
-| DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 8; |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass; top: 12 chains, 13,212 flops pass (netlist of the top after global routing) | `make scan-shift-tile`, run 8 |
+| Static IR drop | 3% per rail (1.5% per level) | tile passes `ir`; top not run | run 8 |
+| DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 8 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass; top: 12 chains, 13,212 flops pass (netlist of the top after global routing) | `make scan-shift-tile`, run 8; `scripts/scan_shift grid_fuser`, run 9 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at the top (bars met) | first row's run |
 | Coverage | 90% lines and branches | passes | first row's run |
