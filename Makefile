@@ -65,9 +65,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: place kit
 .PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile views-tile
-.PHONY: cts-tile grt-tile route-tile final-tile gds-tile
+.PHONY: cts-tile grt-tile route-tile eco-tile final-tile gds-tile
 .PHONY: synth-top floorplan-top pdn-top gpl-top place-top
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 .PHONY: picture-tile picture-top flow-cases
 
 place: place-tile place-top
@@ -116,8 +116,17 @@ route-tile: grt-tile
 	$(call stage,$(TILE)/8_route.odb,flow/detail_route.tcl $(TILE_COMMON) $(TILE)/7_grt.odb, \
 	  env $(TILE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_route.log)
 
-final-tile: route-tile
-	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_route.odb, \
+# The ECO repairs on sign-off's own extraction of the routed database.
+eco-tile: route-tile
+	$(call stage,$(TILE)/8_route_slow.spef,signoff/grid_tile.toml $(TILE)/8_route.odb, \
+	  $(SIGNOFF) run signoff/grid_tile.toml --only parasitics -D routed=8_route --out $(TILE)/routed && \
+	  cp $(TILE)/routed/parasitics/slow_1p08V_125C.spef $(TILE)/8_route_slow.spef && \
+	  cp $(TILE)/routed/parasitics/fast_1p32V_m40C.spef $(TILE)/8_route_fast.spef)
+	$(call stage,$(TILE)/8_eco.odb,flow/eco.tcl $(TILE_COMMON) $(TILE)/8_route.odb $(TILE)/8_route_slow.spef, \
+	  env $(TILE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TILE)/logs/8_eco.log)
+
+final-tile: eco-tile
+	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco.odb, \
 	  env $(TILE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
 
 gds-tile: final-tile
@@ -171,8 +180,16 @@ route-top: grt-top
 	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
 
-final-top: route-top
-	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_route.odb, \
+eco-top: route-top
+	$(call stage,$(TOP)/8_route_slow.spef,signoff/grid_fuser.toml $(TOP)/8_route.odb, \
+	  $(SIGNOFF) run signoff/grid_fuser.toml --only parasitics -D routed=8_route --out $(TOP)/routed && \
+	  cp $(TOP)/routed/parasitics/slow_1p08V_125C.spef $(TOP)/8_route_slow.spef && \
+	  cp $(TOP)/routed/parasitics/fast_1p32V_m40C.spef $(TOP)/8_route_fast.spef)
+	$(call stage,$(TOP)/8_eco.odb,flow/eco.tcl $(TOP_COMMON) $(TOP)/8_route.odb $(TOP)/8_route_slow.spef, \
+	  env $(TOP_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/8_eco.log)
+
+final-top: eco-top
+	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
 
 gds-top: final-top

@@ -45,7 +45,65 @@ proc load_checkpoint { odb corners } {
   read_db $odb
   read_timing $corners
   read_constraints $::env(SDC_FILE)
-  source $::platform/setRC.tcl
+  read_wire_rc $corners
+}
+
+# The platform's wire values are nominal, and its via values a tenth of the
+# technology LEF's.  Sign-off extracts with the LEF's via resistance and
+# scales the nominal capacitance by 1.12 at the slow corner and 0.88 at the
+# fast one, so the estimates here do the same.
+set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
+
+proc read_wire_rc { corners } {
+  set handle [open $::platform/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach corner $corners {
+    set scale [dict get $::corner_capacitance $corner]
+    set wires 0
+    foreach line $lines {
+      if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c] } {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        incr wires
+      } elseif { [regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c] } {
+        set_wire_rc -corner $corner -$kind -resistance $r -capacitance [expr {$c * $scale}]
+        incr wires
+      }
+    }
+    if { $wires != 7 } {
+      utl::error FLW 5 "setRC.tcl gave $wires wire values, not 7"
+    }
+    dict for {via ohms} [lef_via_resistance] {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# The database's cut layers hold whatever an earlier set_layer_rc wrote, so
+# the values are read from the technology LEF itself.
+proc lef_via_resistance {} {
+  set handle [open $::platform/lef/sg13g2_tech.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set vias [dict create]
+  set layer ""
+  foreach line $lines {
+    if { [regexp {^LAYER (\S+)} $line -> name] } {
+      set layer $name
+      set cut 0
+    } elseif { [regexp {^\s+TYPE\s+CUT\s*;} $line] } {
+      set cut 1
+    } elseif { $layer != "" && $layer != "Cont" && $cut
+               && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] } {
+      dict set vias $layer $ohms
+    } elseif { [regexp {^END (\S+)} $line -> name] && $name == $layer } {
+      set layer ""
+    }
+  }
+  if { [dict size $vias] != 6 } {
+    utl::error FLW 6 "the technology LEF gave [dict size $vias] via resistances, not 6"
+  }
+  return $vias
 }
 
 # ------------------------------------------------------------------ Checks
@@ -144,6 +202,28 @@ proc check_supplies { stage } {
     }
     check_power_grid -net $net -error_file $::build_dir/reports/${stage}_$net.rpt
   }
+}
+
+# ------------------------------------------------------------------ Routing
+# Diodes added here change the fill, so each repair is followed by a new
+# round of routing.
+proc route_with_antenna_repair { report } {
+  global antenna_iterations antenna_diode antenna_ratio_margin filler_cells droute_end_iteration
+  detailed_route -output_drc $::build_dir/reports/${report}_drc.rpt \
+    -droute_end_iter $droute_end_iteration -verbose 1
+  for { set round 1 } { $round <= $antenna_iterations } { incr round } {
+    if { [check_antennas] == 0 } {
+      break
+    }
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $::build_dir/reports/${report}_drc.rpt \
+      -droute_end_iter $droute_end_iteration -verbose 1
+  }
+  check_antennas -report_file $::build_dir/reports/${report}_antenna.rpt
 }
 
 # ------------------------------------------------------------------ Output

@@ -185,8 +185,8 @@ foreach {branch masters pins target window} $cts_early_branches {
 repair_clock_nets -max_wire_length $cts_branch_wire_um
 legalize_branches
 
-# Delay goes in front of a branch that leads by too much, or in front of the
-# register trees when a branch leads by too little, one buffer a round,
+# Each round puts one buffer in front of every branch that leads by too much,
+# and one in front of the register trees while a branch leads by too little,
 # until every branch is within its tolerance.
 proc delay_registers { name } {
   set block [ord::get_db_block]
@@ -238,11 +238,10 @@ for { set round 0 } { $round <= $cts_max_delay_buffers } { incr round } {
   if { $early && $register_delays < $cts_max_register_delays } {
     delay_registers delay$register_delays
     incr register_delays
-  } elseif { $late != {} } {
-    foreach branch $late {
-      dict set branch_drivers $branch \
-        [add_delay [dict get $branch_drivers $branch] delay$round]
-    }
+  }
+  foreach branch $late {
+    dict set branch_drivers $branch \
+      [add_delay [dict get $branch_drivers $branch] delay$round]
   }
   legalize_branches
 }

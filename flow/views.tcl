@@ -48,8 +48,12 @@ if { $view == "lef" } {
 # slow clock-to-output.  Drivers are left out of the SDC, because the model
 # would count the driving cell into every arc.
 read_timing [list $view]
-source $platform/setRC.tcl
+read_wire_rc [list $view]
+
+# Capacitance is scaled for the corner as sign-off scales its extraction.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set scale [dict get $corner_capacitance $view]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $build_dir/grid_tile_$view.spef
 read_spef $build_dir/grid_tile_$view.spef
 set ::sdc_without_drivers 1

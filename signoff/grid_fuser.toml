@@ -4,9 +4,18 @@
 include = "signoff/grid_fuser.limits.toml"
 design  = "designs/grid_fuser.json"
 
+# The decks and netlist simulations of the whole block outlast the default
+# time-outs.
+patience = 4
+
+# The ECO stage repairs on sign-off's own extraction of the routed database,
+# which a parasitics run with -D routed=8_route writes.
+[vars]
+routed = "final"
+
 [files]
 synth = "build/grid_fuser/synth.v"
-odb   = "build/grid_fuser/final.odb"
+odb   = "build/grid_fuser/$routed.odb"
 gds   = "build/grid_fuser/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -83,6 +92,25 @@ reason = "request fields held in hclk and taken in clk_map only after the synchr
 scheme = "qualified"
 from   = ["*u_regfile.rdata_hold*"]
 reason = "read data held in clk_map and taken in hclk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["radar_tdata[49]", "radar_tdata[50]", "radar_tdata[51]", "radar_tdata[52]", "radar_tdata[53]", "radar_tdata[54]", "radar_tdata[55]", "radar_tdata[56]", "radar_tdata[57]", "radar_tdata[58]", "radar_tdata[59]", "radar_tdata[60]", "radar_tdata[61]", "radar_tdata[62]", "radar_tdata[63]",
+          "lidar_tdata[49]", "lidar_tdata[50]", "lidar_tdata[51]", "lidar_tdata[52]", "lidar_tdata[53]", "lidar_tdata[54]", "lidar_tdata[55]", "lidar_tdata[56]", "lidar_tdata[57]", "lidar_tdata[58]", "lidar_tdata[59]", "lidar_tdata[60]", "lidar_tdata[61]", "lidar_tdata[62]", "lidar_tdata[63]"]
+reason = "bits 63 to 49 of a stream beat are reserved and ignored, so that the beat stays 64 bits wide for later fields"
+
+[[allow]]
+what   = "unread_input"
+names  = ["query_req_addr[13]", "query_req_addr[14]"]
+reason = "bits 14 and 13 of a query address are ignored at both levels: a fine address ignores bits 14 to 13 and a coarse one bits 14 to 10"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ start the same single transfer, so only htrans[1] tells an active transfer from IDLE or BUSY"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -4,9 +4,14 @@
 include = "signoff/grid_tile.limits.toml"
 design  = "designs/grid_tile.json"
 
+# The ECO stage repairs on sign-off's own extraction of the routed database,
+# which a parasitics run with -D routed=8_route writes.
+[vars]
+routed = "final"
+
 [files]
 synth = "build/grid_tile/synth.v"
-odb   = "build/grid_tile/final.odb"
+odb   = "build/grid_tile/$routed.odb"
 gds   = "build/grid_tile/final.gds"
 
 # ----------------------------------------------------------------------------

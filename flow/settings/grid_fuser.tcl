@@ -89,16 +89,17 @@ set cts_early_branches {
 }
 
 # The tile branch crosses the cluster, so its repeaters are the strongest
-# buffers at a longer spacing, and the register trees are delayed by at most
-# five buffers.
+# buffers at a longer spacing.  It arrives about 2.5 ns after the root, so
+# the register trees need about 1.4 ns of delay in front of them to meet the
+# tiles' registers.
 set cts_branch_buffer         sg13g2_buf_16
 set cts_branch_wire_um        400
-set cts_max_register_delays   5
+set cts_max_register_delays   14
 
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.
 set cts_offset_tolerance_ns   0.05
-set cts_max_delay_buffers     20
+set cts_max_delay_buffers     40
 set hold_margin_ns            0.05
 
 # ------------------------------------------------------------------ Routing
@@ -118,3 +119,10 @@ set antenna_iterations    3
 set antenna_ratio_margin  30
 set filler_cells          {sg13g2_fill_1 sg13g2_fill_2}
 set droute_end_iteration  64
+
+# ------------------------------------------------------------------ ECO
+# As in the tile, on sign-off's own extraction of the routed database
+set eco_setup_moves       sizeup,swap
+set eco_setup_margin_ns   0.05
+set eco_hold_margin_ns    0.05
+set eco_max_passes        10000

@@ -104,3 +104,11 @@ set antenna_iterations    3
 set antenna_ratio_margin  30
 set filler_cells          {sg13g2_fill_1 sg13g2_fill_2}
 set droute_end_iteration  64
+
+# ------------------------------------------------------------------ ECO
+# Sign-off's slow extraction has 12% more wire capacitance than the flow's
+# nominal one, so the routed database is repaired on sign-off's own files.
+set eco_setup_moves       sizeup,swap
+set eco_setup_margin_ns   0.05
+set eco_hold_margin_ns    0.05
+set eco_max_passes        10000
