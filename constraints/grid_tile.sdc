@@ -53,7 +53,11 @@ if {$sdc_mode eq "func"} {
 if {![info exists sdc_without_drivers] || !$sdc_without_drivers} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.020 [all_outputs]
+
+# Each output drives a route to the top's logic, which for a south tile runs
+# over the north tile on TopMetal1. Those routes load the tile's output pins
+# with up to 0.74 pF in the top's extracted layout.
+set_load 0.750 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets

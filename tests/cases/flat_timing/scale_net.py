@@ -14,7 +14,7 @@ def unescape(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("source", help="SPEF file, or a folder holding CORNER.spef")
+    parser.add_argument("source", help="SPEF file, or a folder holding CORNER.spef or CORNER_*.spef")
     parser.add_argument("corner")
     parser.add_argument("net")
     parser.add_argument("factor", type=float)
@@ -23,7 +23,9 @@ def main():
 
     source = pathlib.Path(options.source)
     if source.is_dir():
-        source = source / f"{options.corner}.spef"
+        named = sorted(source.glob(f"{options.corner}_*.spef"))
+        plain = source / f"{options.corner}.spef"
+        source = named[0] if not plain.exists() and len(named) == 1 else plain
     if not source.is_file():
         sys.exit(f"scale_net: {source} is missing")
     target = pathlib.Path(options.out_dir) / f"{options.corner}.spef"
