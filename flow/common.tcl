@@ -45,13 +45,17 @@ proc load_checkpoint { odb corners } {
   read_db $odb
   read_timing $corners
   read_constraints $::env(SDC_FILE)
-  read_wire_rc $corners
+  if { $::signoff_estimates } {
+    read_wire_rc $corners
+  } else {
+    source $::platform/setRC.tcl
+  }
 }
 
 # The platform's wire values are nominal, and its via values a tenth of the
 # technology LEF's.  Sign-off extracts with the LEF's via resistance and
 # scales the nominal capacitance by 1.12 at the slow corner and 0.88 at the
-# fast one, so the estimates here do the same.
+# fast one, and these estimates do the same.
 set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
 
 proc read_wire_rc { corners } {

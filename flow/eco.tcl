@@ -5,6 +5,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $build_dir/8_route.odb {slow fast}
+read_wire_rc {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

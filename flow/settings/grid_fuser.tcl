@@ -7,6 +7,10 @@ set design                grid_fuser
 set threads               8
 set clock_period_ns       8.47
 
+# Wires before routing are estimated as sign-off extracts them at each
+# corner (run 10).
+set signoff_estimates     1
+
 # ------------------------------------------------------------------ Synthesis
 set synth_blackboxes      {grid_tile}
 

@@ -7,6 +7,11 @@ set design                grid_tile
 set threads               6
 set clock_period_ns       8.47
 
+# Wires before routing are estimated with the platform's values.  With
+# sign-off's corner scaling the tree stage ended at -0.55 ns, against
+# -0.09 ns with them, on the same netlist (runs 8 and 10).
+set signoff_estimates     0
+
 # ------------------------------------------------------------------ Synthesis
 set synth_blackboxes      {}
 
