@@ -57,6 +57,54 @@ set before [placement_snapshot]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin_ns \
   -repair_tns 100 -skip_last_gasp -max_passes $eco_max_passes
+
+# The kit has a single drive of most three- and four-input gates, so sizing
+# leaves a slow edge where one of them drives a long wire.  On each failing
+# path, a buffer beside such a gate takes its wire, and sizing follows.  A
+# short net is left alone, since there the buffer costs more than it saves.
+proc buffer_slow_drivers { round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set paths [find_timing_paths -path_delay max -group_path_count $::eco_buffer_paths \
+    -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set cell [get_cells -of_objects $pin]
+      if { $slew < $::eco_buffer_slew_ns
+           || [lsearch -glob $::eco_buffer_skip [get_property $cell ref_name]] >= 0 } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set box [[sta::sta_to_db_net $net] getTermBBox]
+      if { [$box dx] + [$box dy] < $::eco_buffer_wire_um * $dbu } {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $::eco_buffer_cell -net $net \
+        -buffer_name eco_slow_${round}_$count -net_name eco_slow_net_${round}_$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
+  }
+  utl::info FLW 91 "round $round: $count slow drivers buffered"
+  return $count
+}
+
+for { set round 1 } { $round <= $eco_buffer_rounds } { incr round } {
+  if { [buffer_slow_drivers $round] == 0 } {
+    break
+  }
+  repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin_ns \
+    -repair_tns 100 -skip_last_gasp -max_passes $eco_max_passes
+}
+report_timing_summary 8_eco_buffered
+
 repair_timing -hold -hold_margin $eco_hold_margin_ns -allow_setup_violations
 report_timing_summary 8_eco_repaired
 detailed_placement
