@@ -134,9 +134,9 @@ set eco_max_passes        10000
 # A failing path's driver is buffered where its output edge is slower than
 # this and its net spans more than the wire length, unless it is a buffer or
 # an inverter, which sizing serves.
-set eco_buffer_rounds     8
+set eco_buffer_rounds     3
 set eco_buffer_paths      500
-set eco_buffer_slew_ns    0.20
-set eco_buffer_wire_um    30
+set eco_buffer_slew_ns    0.25
+set eco_buffer_wire_um    40
 set eco_buffer_cell       sg13g2_buf_8
 set eco_buffer_skip       {sg13g2_buf_* sg13g2_inv_*}
