@@ -7,6 +7,11 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w*$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp\w*$")
+AND_GATE = re.compile(r"sg13g2_(n?)and2_\w+$")
+
+# Ports held at 1 in shift, through which a two-input AND passes its other
+# input (the top gates the tile chains' outputs with scan_mode).
+SHIFT_HIGH = ("scan_mode",)
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -270,6 +275,17 @@ def trace_source(module, net, through_gates=False):
             net = instance.net("A")
         elif through_gates and CLOCK_GATE.match(instance.cell) and pin == "GCLK":
             net = instance.net("CLK")
+        elif AND_GATE.match(instance.cell) and pin in ("X", "Y"):
+            passed = None
+            for data, enable in (("A", "B"), ("B", "A")):
+                kind, value, enable_inverted = trace_source(module, instance.net(enable))
+                if kind == "port" and value in SHIFT_HIGH and not enable_inverted:
+                    passed = instance.net(data)
+            if passed is None:
+                return "pin", (instance, pin), inverted
+            if AND_GATE.match(instance.cell).group(1):
+                inverted = not inverted
+            net = passed
         else:
             return "pin", (instance, pin), inverted
     raise NetlistError(f"{module.name}: buffer loop at {net}")
@@ -290,6 +306,11 @@ def trace_chain(modules, module, out_bit, path="", chain=None):
     where = f"{path}{out_bit}"
     for _ in range(1000000):
         kind, value, inverted = trace_source(module, net)
+        if kind == "pin":
+            instance, pin = value
+            if not (SCAN_FLOP.match(instance.cell) and pin == "Q") and instance.cell not in modules:
+                chain.errors.append(f"{where} driven by {instance.cell} {path}{instance.name}/{pin}")
+                return chain, None
         if inverted:
             chain.errors.append(f"inverted scan path at {where}")
             return chain, None
