@@ -25,7 +25,20 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 7   tile    placement     combine fix    -0.055 -0.20    -0.535  n/a      n/a       262,941
 8   tile    sign-off      RTL freeze     -0.473 -17.01   -0.024  0        0         262,941
 9   top     GDS           RTL freeze     -1.817 -13.65   -0.163  0        0         814,724
+10  tile    tree          RTL freeze     -0.551 -32.66   0.050   n/a      n/a       262,941
+11  tile    global route  output load    -1.190 -185.04  0.099   n/a      n/a       262,941
+12  tile    sign-off      run 8, ECO     -0.379 -7.81    0.046   0        0         262,941
+13  top     sign-off      scan gated     -0.374 -16.15   0.050   0        0         815,112
+14  tile    sign-off      run 8, ECO     -0.115 -1.28    0.046   0        0         262,941
+15  tile    sign-off      run 8, ECO     -0.171 -1.87    0.053   0        0         262,941
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
+
+Runs 10 and 11 estimate wires as sign-off extracts them (section 13). Runs
+12, 14 and 15 are run 8's routed tile taken through three versions of the
+ECO stage (section 14); run 15 was timed by sign-off's ``slack`` check
+alone, and run 14 is the tile of record. Run 13 is the top with the gated
+scan outputs (section 16); its sign-off run left out ``drc`` and ``lvs``,
+and its DRC count is the detailed router's.
 
 The function runs are listed below.
 
@@ -323,3 +336,210 @@ SIGNOFF PARTIAL with their checks passing, and the four-state simulation, the
 withdrawn-shape and floorplan checks and the planted faults of all three
 passed. The lock check reads as not applicable in a clone that has no
 locked copy beside it.
+
+12 Top sign-off (run 9)
+=======================
+
+The whole sign-off run of the routed top (``signoff run
+signoff/grid_fuser.toml -j 8``) was started on the final database and GDS of
+run 9, with the run 8 tile's views. It did not finish. Its DRC processes took
+15 and 20 GB each while other runs shared the machine, and the kernel's
+out-of-memory killer stopped the run itself and two of its KLayout processes
+26 minutes in. ``drc``, ``lvs``, ``ir`` and ``rtl`` therefore gave no result,
+and the run wrote no report or record. A run of the top's decks needs the
+machine's memory to itself.
+
+The checks that had printed their results before then passed as follows:
+bench 16 of 16, gate simulation 24 of 24, equivalence, crossings, coverage,
+mutants, placement, macros, grid, routing, power and the timing set-up checks
+(``corners``, ``clocks``, ``constrained``, ``sdc``). The checks that failed
+are given below with the tool's own lines.
+
+::
+
+   FAIL  structure  33 unread inputs not listed under [[allow]] what = "unread_input":
+                    ahb_htrans[0], lidar_tdata[49], lidar_tdata[50], ...
+   FAIL  antenna    coarse_qry_addr[3] on Metal3 at place22616/A (ratio 367.05, at most 200.00)
+   FAIL  electrical slew/func/slow_1p08V_125C: 193 pins over; worst place21738/X 4.857 ns
+                    capacitance/func/slow_1p08V_125C: 145 pins over; worst place21738/X 770 fF
+                    fanout: u_crossbar.g_tile[3].u_lanes.present_0[18]$_DFF_PN0_/Q 9 (at most 8)
+   OPEN  slack      setup/func/slow_1p08V_125C: -1.5176 ns, u_tile1/rsp_data[0] to query_rsp_data[16]
+                    output_setup/func/slow_1p08V_125C: -2.185 ns, u_tile1/scan_out[0] to scan_out[2]
+                    hold/func/fast_1p32V_m40C: -0.095057 ns, scan_in[7] to u_tile3/scan_in[1]
+   FAIL  exceptions 1 of 10 exceptions match no path in any mode: set_max_delay at
+                    constraints/grid_fuser.sdc:163
+
+The unread inputs are the reserved bits 63 to 49 of both stream beats, query
+address bits 14 and 13, which both levels ignore, and ``ahb_htrans[0]``.
+They are now listed under ``[[allow]]`` with those reasons. The unmatched
+exception bounded ``map_rst_n`` into ``hclk``, which the raw reset never
+reaches, and was removed.
+
+The slew and capacitance misses are all on nets between the top and the
+south tiles, which run over the north tiles on TopMetal1. The worst,
+``place21738``, is a ``sg13g2_buf_1`` driving 1,159 um to
+``u_tile1/upd_occ[15]``. Placement estimated such a net at about 200 fF, and
+the extraction gives 770 fF. The same holds in the other direction: the tile's
+own output buffer ``u_tile1/output17490`` (``sg13g2_buf_1``) drives 0.743 pF
+in 3.24 ns on the worst setup path. The tile's SDC now loads every output
+with 0.75 pF, and the ECO stage (section 13) repairs slew and capacitance on
+the extracted wires.
+
+The ``scan_out`` misses are the tile chains' pass-through in ``func``, which
+the RTL now gates with ``scan_mode`` (specification, section 15).
+
+13 Estimates at sign-off's corner scaling (runs 10 and 11)
+==========================================================
+
+Sign-off extracts with the technology LEF's via resistance (20 ohm a cut on
+Via1 to Via4) and scales the nominal capacitance by 1.12 at the slow corner.
+The platform's estimates use 2 ohm a cut and the nominal capacitance, and
+``set_layer_rc`` writes the via values into every saved database. Run 10
+repeated the tile from synthesis with estimates made as sign-off extracts;
+run 11 added the 0.75 pF output load as well.
+
+============================= ========= ========= =========
+Figure (tile, slow corner)    Run 8     Run 10    Run 11
+============================= ========= ========= =========
+Setup WNS, placed             -0.055 ns -0.540 ns -0.758 ns
+Setup WNS, after the tree     -0.090 ns -0.551 ns -0.796 ns
+Setup WNS, global route       -0.593 ns stopped   -1.190 ns
+============================= ========= ========= =========
+
+The estimates came closer to sign-off's figure, but the repairs did not gain
+what they lost, and both runs were stopped before detailed routing. The tile
+keeps the platform's estimates (setting ``signoff_estimates``), and the ECO
+stage and the timing views use sign-off's scaling. Two further placements
+held each lane's registers in one half of the band with an inclusive region,
+because lane 1's combine registers lay 680 um east of its operand registers;
+the global placer diverged both times (GPL-0307), also with a smaller step
+limit, and the regions were dropped.
+
+14 ECO on the routed tile (runs 12, 14, 15 and 16)
+==================================================
+
+The ECO stage (``flow/eco.tcl``) works on the routed database with the
+parasitics that sign-off extracts from it, one file for each corner, so that
+it starts from sign-off's own slack. It first runs a full global route, since
+without it the resizer's moves crashed (signal 11 in the pin swap and in
+buffer removal). A changed net is estimated from placement, because a global
+route rebuilt from a routed database misses pins on some nets and the resizer
+then stops:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place14399/X'
+   and net 'net14399' at grid (500400, 522000): found route to 2 pins, expected 3
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The resizer's buffering moves fail in both ways, so setup is repaired by
+sizing and pin swaps, and hold by buffers, which the resizer places without
+those routes. Each touched net loses its wires and is routed again with the
+rest kept.
+
+On run 8's routed tile, sizing met hold and left setup at -0.379 ns (run 12).
+The worst paths then ran through ``sg13g2_nand3_1`` and ``sg13g2_nand4_1``
+gates, of which the kit has one drive, pulling 25 to 49 fF of wire with edges
+of 0.49 to 0.68 ns, and the slow edge at the endpoint also raised the flop's
+setup time to 0.49 ns. The stage therefore puts a ``sg13g2_buf_8`` beside
+each such gate on a failing path, in rounds with sizing between them.
+
+=============================== ========== ========== ========== ==========
+Figure (tile, sign-off, slow)   Run 8      Run 12     Run 14     Run 15
+=============================== ========== ========== ========== ==========
+Setup WNS                       -0.473 ns  -0.379 ns  -0.115 ns  -0.171 ns
+Failing endpoints               107        66         18         36
+Hold WNS                        -0.024 ns  +0.046 ns  +0.046 ns  +0.053 ns
+Buffers beside slow gates       none       none       29         67
+=============================== ========== ========== ========== ==========
+
+Run 14 buffered gates whose edge was over 0.25 ns on nets spanning over
+40 um, in three rounds. Run 15 went down to 0.20 ns and 30 um in up to eight
+rounds, and the extra buffers cost more than they saved. Run 16 keeps a
+buffer only where the path's endpoint gains.
+
+Run 12 was also signed off in full: every check passed except slack, with
+DRC (75 minutes) and LVS clean.
+
+15 Flat timing and the top's own checks (run 9)
+===============================================
+
+Flat timing (``make flat-timing``) read the top's and the run 8 tile's
+netlists with sign-off's parasitics of each level, at the slow and fast
+corners in both modes. It failed in ``func``:
+
+::
+
+   FAIL  func   slow  setup       WNS   -1.893 ns  TNS   -118.572 ns
+   FAIL  func   slow  hold        WNS   -0.018 ns  TNS     -0.072 ns
+   FAIL  func   fast  hold        WNS   -0.038 ns  TNS     -0.038 ns
+   PASS  shift  slow  setup       WNS   23.837 ns
+   FAIL  shift  fast  hold        WNS   -0.038 ns
+
+The worst setup paths are the tile chains' pass-through to ``scan_out`` and
+the query responses from the tiles (-1.518 ns at
+``query_rsp_data[16]``), on which the tile's registers were clocked at
+4.37 ns against the top's 3.16 ns, and the tile's ``sg13g2_buf_1`` output
+buffer drove the route over the north tile. The hold misses run from the
+crossbar's ``present_0`` registers into ``u_tile3``'s skid buffers.
+
+The top's clock check (``make check-clocks-top``) on the same database passed
+skew (0.434 ns at the slow corner, 0.053 ns on hclk) and failed the rest:
+19 tree pins over 150 ps, the worst 732 ps on a repeater of the tile branch
+where it crosses a tile, one tree driver without parasitics in the flow's
+extraction, the SRAM offset at 0.823 ns and the tile offset at 1.017 ns
+against the tiles' 1.754 ns. The TopMetal2 check on the top's GDS passed: its
+119 TopMetal2 shapes are all 4 um wide. Excerpts are in
+``runs/grid_fuser/``.
+
+16 Top with gated scan outputs (run 13)
+=======================================
+
+The top was rebuilt from synthesis with ``scan_out[7:0]`` gated by
+``scan_mode``, without the unmatched reset exception, with estimates at
+sign-off's corner scaling, and with the clock tree loop changed so that a
+round delays the register trees and every late branch together, up to 14
+register tree buffers. Placement and routing used run 8's tile views, and the
+ECO stage and GDS run 14's. The tree stage ended with the SRAM branch 0.506 ns
+and the tile branch 1.603 ns ahead of the registers.
+
+::
+
+   [INFO FLW-0081] round 23, sram: registers 3.784 ns, branch 3.278 ns, offset 0.506 ns
+   [INFO FLW-0081] round 23, tiles: registers 3.784 ns, branch 2.181 ns, offset 1.603 ns
+
+Detailed routing ended with no violation and two antenna nets after three
+rounds. On sign-off's extraction, the ECO stage found 114 slew, 21
+capacitance and 4 fanout misses and 55 failing setup endpoints, repaired them
+to +0.051 ns, and then added 76 hold buffers, which took setup back to
+-0.259 ns in its own estimate. Its antenna rounds left none.
+
+A sign-off run without ``drc`` and ``lvs`` passed 22 checks, bench, gate
+simulation, mutants, coverage, equivalence, crossings, antenna, clocks and
+exceptions among them. Against run 9, the ``scan_out`` and tile response
+paths are gone, hold is met at every corner, and slew is within its limits.
+
+::
+
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 28 pins over; worst place22032/X 758.4 fF (at most 600)
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.37376 ns, query_req_valid to
+                      u_router.slot_have_high[2]$_DFFE_PN0P_/D; 77 of 17528 endpoints miss
+   FAIL  ir           drop/VSS: 1.5929 % (at most 1.5), 19.1 mV at wire31337 (2726.16, 1122.27)
+
+The worst setup path enters at ``query_req_valid`` through a
+``sg13g2_dlygate4sd3_1`` (0.59 ns) that hold repair put on the input, and the
+router's registers are clocked 0.45 ns before the mean arrival that the input
+budget counts from. The drop peaks at a repeater of the tile clock branch in
+the channel between the tiles.
+
+The own checks on run 13 gave the channels at 39.84 and 39.90 um, no
+withdrawn SRAM in any netlist, TopMetal2 lines all 4 um wide, register skew
+0.443 ns, and the tile clock offset at 1.909 ns against the tiles' 1.780 ns.
+The SRAM offset grew to 0.747 ns after routing, 160 tree pins exceed 150 ps
+of slew (753.7 ps at the worst, on the tile branch where it crosses the
+tiles), and one tree driver has no parasitics in the flow's extraction.
+Flat timing with run 14's tiles met hold everywhere and missed setup in
+``func`` at the slow corner by 0.871 ns, from ``u_map_reset.stage2`` to the
+tiles' SRAM enable registers, over a ``sg13g2_buf_2`` driving 0.63 pF into
+``u_tile0``'s input delay cell. The tile's timing view does not show this
+path's internal part as flat timing does.

@@ -13,73 +13,80 @@ SRAM, so every bank is a two-port 512x32.
 
 ![Routed tile: four banks in the corners, the lanes in the middle band](runs/grid_tile_routed.png)
 
-The design is **not signed off**. The tile has been taken from the frozen RTL
-to GDS, and its whole sign-off run passes every check except timing (setup
--0.473 ns, hold -0.024 ns at the slow corner), with DRC and LVS clean. The top
-has been taken to its final database and GDS with the tile's views; its
-sign-off run has not been made. Every open item stands in `signoff/pending`
+The design is **not signed off**. The tile, after the ECO stage on its routed
+database (run 14), passes every check of its whole sign-off run except setup
+at the slow corner: -0.115 ns on 18 endpoints of the fine combine. The top,
+rebuilt with the tile scan outputs gated (run 13), passes every check of a
+sign-off run without the decks except setup (-0.374 ns on 77 endpoints),
+capacitance on 28 pins and its VSS drop (1.593% against its 1.5% share); its
+DRC and LVS have not been run. Every open item stands in `signoff/pending`
 with its figure.
 
 ## Targets and measured results
 
-RTL figures were made at commit `11b5549` (RTL freeze), layout figures by the
-runs named beside them, which are recorded in `runs/README.rst`.
+Function figures were made at commit `11b5549` (RTL freeze) and again on the
+top of run 13. Layout figures name their run, recorded in `runs/README.rst`.
+Run 14 is the tile of run 8 (commit `8780b7b`) taken through the ECO stage of
+commit `a31341f`; run 13 is the top of branch commit `db97e24` with run 8's
+tile views up to routing and run 14's after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml --only lock,design,bench,mutants,coverage` at `11b5549` |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | same run; `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, run 13 (bench) |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | run 13 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
 | Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `scripts/check_withdrawn`, run 8 |
-| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.473 ns / -0.024 ns (107 and 1 endpoints) | `signoff run signoff/grid_tile.toml`, run 8 |
-| Tile setup / hold, fast and typical corners | 0 ns | met / -0.007 ns (typical, one SRAM pin) | same run |
-| Top setup / hold, all corners and modes | 0 ns | flow extraction, nominal RC: setup -1.817 ns, only on the tile chains' pass-through to `scan_out` in `func`; hold -0.163 ns (fast) at `scan_in` into the tiles and -0.079 ns from the crossbar; sign-off run not made | `flow/final.tcl`, run 9 (`runs/grid_fuser/final_run9.txt`) |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `make check-withdrawn`, runs 13 and 14 |
+| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.115 ns (18 endpoints) / +0.046 ns | `signoff run signoff/grid_tile.toml`, run 14 |
+| Tile setup / hold, fast and typical corners | 0 ns | met / met | same run |
+| Top setup / hold, all corners and modes | 0 ns | setup -0.374 ns (slow, 77 endpoints, query request input); hold met | `signoff run signoff/grid_fuser.toml` without `drc` and `lvs`, run 13 |
+| Flat setup / hold, top with four tiles | 0 ns | setup -0.871 ns (slow, map reset into the tiles' SRAM enables); hold met | `make flat-timing`, runs 13 and 14 |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 8 |
-| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 9 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `scripts/check_channels build/grid_fuser/final.odb`, run 9 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.789 ns after the tree (miss) | `make check-clocks-tile`, run 8; top: `flow/cts.tcl` report, run 9 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.332 ns (slow); top not yet measured on the routed top | same |
-| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 128.8 ps (slow); top not yet measured on the routed top | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile passes `ir`; top not run | run 8 |
-| DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 8 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass; top: 12 chains, 13,212 flops pass (netlist of the top after global routing) | `make scan-shift-tile`, run 8; `scripts/scan_shift grid_fuser`, run 9 |
+| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 13 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `make check-channels`, run 13 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.606 ns; top 0.747 ns (miss) | `make check-clocks-tile`, run 14; `make check-clocks-top`, run 13 |
+| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.909 ns against 1.780 ns | `make check-clocks-top`, run 13 |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.337 ns, top 0.443 ns (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 130.2 ps; top 753.7 ps on the tile branch (miss, 160 pins) | same |
+| Static IR drop | 3% per rail (1.5% per level) | tile passes; top VSS 1.593% (miss) | runs 14 and 13 |
+| DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 14 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass (run 9 netlist after global routing) | `make scan-shift-tile`, run 14; `scripts/scan_shift grid_fuser`, run 9 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed at the top (bars met) | first row's run |
-| Coverage | 90% lines and branches | passes | first row's run |
-| Tile cells (plan 16,000) | 48,000 by the sign-off limits | 24,245 synthesized (22,336 logic) | run 8 (`size`) |
-| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,253 synthesized (39,461 logic) | |
+| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 13 and 14 |
+| Coverage | 90% lines and branches | passes | runs 13 and 14 |
+| Tile cells (plan 16,000) | 48,000 by the sign-off limits | 24,245 synthesized (22,336 logic) | run 14 (`size`) |
+| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,357 synthesized | run 13 (`size`) |
 
 ## What is closed and what is open
 
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
-simulation; the tile from RTL to GDS with its clock tree, SRAM clock offset,
-routing, antenna repair, fill, GDS and views, and its whole sign-off run; the
-own checks of every target that the sign-off command does not measure, each
-with a planted fault; flat timing across the levels as a script; and
+simulation; both levels from RTL to GDS with their clock trees, SRAM clock
+offsets, routing, antenna repair, fill and the ECO stage; the tile's whole
+sign-off run; the own checks of every target that the sign-off command does
+not measure, each with a planted fault; flat timing across the levels; and
 `make signoff`.
-
-CI (`.ci/run`) passed on a clean clone of `395f567` in 8 minutes. It runs lock, design, bench, mutants and coverage, the tile flow
-through global placement, both early runs, the four-state simulation and the
-planted faults of the CI checks.
 
 Open, each in `signoff/pending`:
 
-- Tile setup -0.473 ns at the slow corner (107 endpoints), all from the
-  forwarding select `g_lane[1].u_lane.s5_fwd2[0]`, whose fan-out to the
-  combine operand takes four buffer levels, and hold -0.024 ns on one SRAM
-  write-data pin. A repair on the routed database crashed the resizer (run
-  records, section 9). The next fix is one copy of the select register for
-  each operand byte.
-- The top's sign-off run, its DRC and LVS, its own clock checks and flat
-  timing have not been run on its final database and GDS. With the flow's
-  nominal extraction, setup misses by up to 1.817 ns only on the tile chains'
-  pass-through to `scan_out` (4.2 ns budget in `func`; gating `scan_out` with
-  `scan_mode` would remove those paths), and hold misses by up to 0.163 ns at
-  the fast corner into the tiles. The tile clock branch leads the top's
-  registers by 0.945 ns against the tiles' insertion of 1.754 ns, and the SRAM
-  branch ended 0.789 ns ahead (target 0.5 +/- 0.15 ns).
+- Tile setup, -0.115 ns on 18 endpoints of the fine combine. Sizing on the
+  routed database took it from -0.473 to -0.379 ns, and buffers beside the
+  kit's single-drive three- and four-input gates to -0.115 ns (run records,
+  section 14).
+- The top's setup on the query request input (-0.374 ns) passes a hold delay
+  cell that the tree stage added, capacitance on the routes over the north
+  tiles, VSS drop at the tile branch's repeaters, the SRAM clock offset after
+  routing and clock slew on the tile branch. The top's DRC and LVS have not
+  been run: the whole run of run 9 was stopped by the out-of-memory killer
+  (run records, section 12).
+- Flat timing finds -0.871 ns from the top's map reset synchronizer into the
+  tiles' SRAM enable registers, which the tile's timing view does not show.
+
+Not shown yet: that `make` from a clean checkout rebuilds run 14. Run 14 is
+run 8's routed tile, made before the tile's SDC gave its outputs a 0.75 pF
+load, taken through the committed ECO stage. A tile placed by the committed
+flow reads -0.116 ns at placement against run 8's -0.055 ns, so the rebuild
+will differ from run 14.
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
