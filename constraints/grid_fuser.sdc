@@ -156,11 +156,11 @@ if {$sdc_mode eq "flow"} {
 # Raw map reset
 # ----------------------------------------------------------------------------
 # map_rst_n is asserted and released at any time and reaches only the two-flop
-# reset synchronizers of both domains. It has no input delay and is bounded to
-# one period of each clock, so that every synchronizer sees an edge within one
-# cycle. With no launching clock it has no hold check.
+# clk_map reset synchronizers of the top and the register file. The hclk side
+# takes it from those through its own synchronizer. It has no input delay and
+# is bounded to one clk_map period, so that every synchronizer sees an edge
+# within one cycle. With no launching clock it has no hold check.
 set_max_delay $map_period -ignore_clock_latency -from [get_ports map_rst_n] -to [get_clocks clk_map]
-set_max_delay $bus_period -ignore_clock_latency -from [get_ports map_rst_n] -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk_map and hclk

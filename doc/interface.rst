@@ -61,7 +61,8 @@ The two modes are given below.
 Mode       ``scan_mode`` ``scan_en`` Use
 ========== ============= =========== ==================================================
 ``func``   0             0           normal operation, ``scan_in`` ignored,
-                                     ``scan_out`` not defined
+                                     ``scan_out[7:0]`` low, ``scan_out[11:8]``
+                                     not defined
 ``shift``  1             1           scan shift at 25 MHz on both clocks, internal
                                      resets held inactive, SRAM enables off
 ========== ============= =========== ==================================================
@@ -74,7 +75,7 @@ top.
 Bits           Chain                                                        Clock
 ============== ============================================================ ===========
 ``2t+1:2t``    the two chains of tile ``t`` (``u_tile0`` to ``u_tile3``),   ``clk_map``
-               passed straight through
+               gated by ``scan_mode`` at the top
 ``10:8``       the top chains                                               ``clk_map``
 ``11``         the top chain                                                ``hclk``
 ============== ============================================================ ===========

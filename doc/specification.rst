@@ -743,7 +743,7 @@ arrival that the port budgets allow with macros present.
 15 RTL freeze
 =============
 
-The RTL is frozen at the commit that takes the scroll controller's query idle
+The RTL was frozen at the commit that takes the scroll controller's query idle
 from registers. Every change since the trial netlist is listed below with the
 report line that asked for it. From now on an RTL change needs a reason from a
 report, a review or a failing test.
@@ -755,4 +755,6 @@ Faster fine combine             tile placed setup -1.136 ns, ``low_s1[4]`` to th
                                 lane result register
 Query idle from registers       top placed setup -0.209 ns, ``query_req_valid`` to    request pins reach only the router
                                 ``u_scroll.state[1]``
+Tile scan outputs gated         top sign-off output setup -2.185 ns in ``func``,      no path from a tile to ``scan_out`` in ``func``
+                                ``u_tile1/scan_out[0]`` to ``scan_out[2]``
 =============================== ===================================================== =================================================

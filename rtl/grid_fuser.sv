@@ -387,13 +387,15 @@ module grid_fuser
   // ----------------------------------------------------------------------------
   // Tiles
   // ----------------------------------------------------------------------------
+  logic [7:0] tile_scan_out;
+
   grid_tile u_tile0 (
     .clk_map   (clk_map),
     .map_rst_n (rst_n),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[1:0]),
-    .scan_out  (scan_out[1:0]),
+    .scan_out  (tile_scan_out[1:0]),
     .upd_valid (upd_valid[0*LANES +: LANES]),
     .upd_ready (upd_ready[0*LANES +: LANES]),
     .upd_cell  (upd_cell[0*12*LANES +: 12*LANES]),
@@ -416,7 +418,7 @@ module grid_fuser
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[3:2]),
-    .scan_out  (scan_out[3:2]),
+    .scan_out  (tile_scan_out[3:2]),
     .upd_valid (upd_valid[1*LANES +: LANES]),
     .upd_ready (upd_ready[1*LANES +: LANES]),
     .upd_cell  (upd_cell[1*12*LANES +: 12*LANES]),
@@ -439,7 +441,7 @@ module grid_fuser
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[5:4]),
-    .scan_out  (scan_out[5:4]),
+    .scan_out  (tile_scan_out[5:4]),
     .upd_valid (upd_valid[2*LANES +: LANES]),
     .upd_ready (upd_ready[2*LANES +: LANES]),
     .upd_cell  (upd_cell[2*12*LANES +: 12*LANES]),
@@ -462,7 +464,7 @@ module grid_fuser
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[7:6]),
-    .scan_out  (scan_out[7:6]),
+    .scan_out  (tile_scan_out[7:6]),
     .upd_valid (upd_valid[3*LANES +: LANES]),
     .upd_ready (upd_ready[3*LANES +: LANES]),
     .upd_cell  (upd_cell[3*12*LANES +: 12*LANES]),
@@ -478,6 +480,11 @@ module grid_fuser
     .rsp_data  (tile_rsp_data[3*16 +: 16]),
     .init_done (init_done[3])
   );
+
+  // The tile chains leave the block only in scan mode.  Functional mode holds
+  // scan_out[7:0] low, because the path from a tile's last scan flop cannot
+  // meet the port budget through the tile's clock insertion.
+  assign scan_out[7:0] = tile_scan_out & {8{scan_mode}};
 
   // The top's own chains are stitched by the flow
   assign scan_out[11:8] = 4'b0000;
