@@ -724,7 +724,11 @@ arrives too late, buffers are added in front of the register trees instead.
 At the top, the four tile clock pins get a branch of the same kind, which
 leads the top's registers by the tile's own register insertion delay, so that
 the registers of both levels are clocked together. The tile's slow view
-session writes that delay for the top's tree.
+session writes that delay for the top's tree. The top's branches use
+``sg13g2_buf_16`` repeaters at most 400 um apart. Its tile branch arrives
+about 2.2 ns after the clock root, so up to 14 buffers go in front of the
+top's register trees, and in each round every branch that leads by too much
+is delayed as well.
 
 The clock targets are given below. They hold at each level, in both modes.
 
