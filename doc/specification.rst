@@ -724,7 +724,11 @@ arrives too late, buffers are added in front of the register trees instead.
 At the top, the four tile clock pins get a branch of the same kind, which
 leads the top's registers by the tile's own register insertion delay, so that
 the registers of both levels are clocked together. The tile's slow view
-session writes that delay for the top's tree.
+session writes that delay for the top's tree. The top's branches use
+``sg13g2_buf_16`` repeaters at most 400 um apart. Its tile branch arrives
+about 2.2 ns after the clock root, so up to 14 buffers go in front of the
+top's register trees, and in each round every branch that leads by too much
+is delayed as well.
 
 The clock targets are given below. They hold at each level, in both modes.
 
@@ -743,7 +747,7 @@ arrival that the port budgets allow with macros present.
 15 RTL freeze
 =============
 
-The RTL is frozen at the commit that takes the scroll controller's query idle
+The RTL was frozen at the commit that takes the scroll controller's query idle
 from registers. Every change since the trial netlist is listed below with the
 report line that asked for it. From now on an RTL change needs a reason from a
 report, a review or a failing test.
@@ -755,4 +759,6 @@ Faster fine combine             tile placed setup -1.136 ns, ``low_s1[4]`` to th
                                 lane result register
 Query idle from registers       top placed setup -0.209 ns, ``query_req_valid`` to    request pins reach only the router
                                 ``u_scroll.state[1]``
+Tile scan outputs gated         top sign-off output setup -2.185 ns in ``func``,      no path from a tile to ``scan_out`` in ``func``
+                                ``u_tile1/scan_out[0]`` to ``scan_out[2]``
 =============================== ===================================================== =================================================
