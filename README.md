@@ -26,9 +26,10 @@ with its figure.
 
 Function figures were made at commit `11b5549` (RTL freeze) and again on the
 top of run 13. Layout figures name their run, recorded in `runs/README.rst`.
-Run 14 is the tile of run 8 (commit `8780b7b`) taken through the ECO stage of
-commit `a31341f`; run 13 is the top of branch commit `db97e24` with run 8's
-tile views up to routing and run 14's after it.
+Run 14 is run 8's routed tile (RTL freeze, `11b5549`) taken through the ECO
+stage as committed in `a31341f`. Run 13 is the top with the RTL and constraints of
+commit `107d4dd`, the flow of `1b5ea68` up to routing and the ECO stage of
+`bfd6014`, with run 8's tile views up to routing and run 14's after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,6 +67,11 @@ offsets, routing, antenna repair, fill and the ECO stage; the tile's whole
 sign-off run; the own checks of every target that the sign-off command does
 not measure, each with a planted fault; flat timing across the levels; and
 `make signoff`.
+
+CI (`.ci/run`) passed on a clean clone of `6c694bf` with an empty `HOME` in 8
+minutes. It runs lock, design, bench, mutants and coverage at the top, the
+tile flow through global placement, both early runs, the four-state
+simulation and the planted faults of the CI checks.
 
 Open, each in `signoff/pending`:
 
