@@ -330,7 +330,9 @@ not made in this pass.
 =====
 
 A clean clone of commit ``395f567`` ran ``.ci/run`` with an empty ``HOME`` in
-8 minutes 16 seconds and exited 0. Design, bench, mutants and coverage passed
+8 minutes 16 seconds and exited 0, and one of commit ``6c694bf``, with the
+gated scan outputs, the ECO stage and the tile's output load, in 8 minutes
+3 seconds, also with exit 0. Design, bench, mutants and coverage passed
 at the top, the tile flow reached global placement, both early runs gave
 SIGNOFF PARTIAL with their checks passing, and the four-state simulation, the
 withdrawn-shape and floorplan checks and the planted faults of all three
