@@ -545,3 +545,31 @@ Flat timing with run 14's tiles met hold everywhere and missed setup in
 tiles' SRAM enable registers, over a ``sg13g2_buf_2`` driving 0.63 pF into
 ``u_tile0``'s input delay cell. The tile's timing view does not show this
 path's internal part as flat timing does.
+
+17 Tile rebuilt by make (run 17)
+================================
+
+Run 14 is run 8's routed database taken through the ECO stage, and run 8 was
+routed before the tile's outputs carried the 0.75 pF load. ``make
+views-tile`` was therefore run from an empty build folder on the committed
+flow, as a clean checkout would run it. It took 72 minutes on six threads, 21
+of them in detailed routing and 14 in the ECO stage.
+
+============================= ==========
+Figure (tile, slow corner)    Run 17
+============================= ==========
+Setup WNS, placed             -0.116 ns
+Setup WNS, after the tree     -0.113 ns
+Setup WNS, global route       -0.558 ns
+Setup WNS, routed (sign-off)  -0.521 ns
+Setup WNS, ECO estimate       -0.023 ns
+Setup WNS, sign-off           -0.084 ns
+Hold WNS, sign-off            +0.042 ns
+============================= ==========
+
+Global routing had no overflow and detailed routing no violation. The ECO
+stage buffered 37, 6 and 1 slow drivers in its three rounds. The sign-off
+figures are those of ``signoff run signoff/grid_tile.toml --only
+parasitics,slack,electrical`` on the final database; 16 endpoints miss, by
+0.52 ns in all, the worst from lane 1's ``free_s1[10]`` into the bank write
+register ``g_bank[0].lane_data[22]``.

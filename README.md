@@ -51,7 +51,7 @@ commit `107d4dd`, the flow of `1b5ea68` up to routing and the ECO stage of
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 130.2 ps; top 753.7 ps on the tile branch (miss, 160 pins) | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VSS 1.593% (miss) | runs 14 and 13 |
 | DRC and LVS (kit decks) | no error | tile: both pass; top: not run | run 14 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass (run 9 netlist after global routing) | `make scan-shift-tile`, run 14; `scripts/scan_shift grid_fuser`, run 9 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists | `make scan-shift-tile`, run 14; `make scan-shift-top`, run 13 (`runs/grid_fuser/scan_shift_run13.txt`) |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 13 and 14 |
 | Coverage | 90% lines and branches | passes | runs 13 and 14 |
