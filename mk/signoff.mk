@@ -3,6 +3,10 @@
 # ============================================================================
 
 SIGNOFF_RUN_JOBS ?= 8
+
+# The top's DRC processes take 15 to 20 GB each, and eight jobs beside other
+# runs ran the 48 GB machine out of memory, so the top runs two at a time.
+SIGNOFF_TOP_JOBS ?= 2
 SIGNOFF_OUT      ?= build/signoff
 
 .PHONY: signoff signoff-tile signoff-top own-signoff-checks
@@ -16,7 +20,7 @@ signoff-tile: views-tile
 	$(SIGNOFF) run signoff/grid_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_tile
 
 signoff-top: gds-top signoff-tile
-	$(SIGNOFF) run signoff/grid_fuser.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
+	$(SIGNOFF) run signoff/grid_fuser.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
 
 # The own checks read the final files of both levels.
 own-signoff-checks: export SCAN_TILE_NETLIST = $(TILE)/final.v
