@@ -31,12 +31,15 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 13  top     sign-off      scan gated     -0.374 -16.15   0.050   0        0         815,112
 14  tile    sign-off      run 8, ECO     -0.115 -1.28    0.046   0        0         262,941
 15  tile    sign-off      run 8, ECO     -0.171 -1.87    0.053   0        0         262,941
+17  tile    sign-off      make rebuild   -0.084 -0.52    0.042   0        0         262,941
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
 
 Runs 10 and 11 estimate wires as sign-off extracts them (section 13). Runs
 12, 14 and 15 are run 8's routed tile taken through three versions of the
 ECO stage (section 14); run 15 was timed by sign-off's ``slack`` check
-alone, and run 14 is the tile of record. Run 13 is the top with the gated
+alone. Run 16 kept only the buffers whose endpoint gained and was judged by
+its own estimate, before routing. Run 17 is the tile as ``make`` builds it
+from an empty build folder (section 17), and the tile of record. Run 13 is the top with the gated
 scan outputs (section 16); its sign-off run left out ``drc`` and ``lvs``,
 and its DRC count is the detailed router's.
 
@@ -531,7 +534,10 @@ paths are gone, hold is met at every corner, and slew is within its limits.
 The worst setup path enters at ``query_req_valid`` through a
 ``sg13g2_dlygate4sd3_1`` (0.59 ns) that hold repair put on the input, and the
 router's registers are clocked 0.45 ns before the mean arrival that the input
-budget counts from. The drop peaks at a repeater of the tile clock branch in
+budget counts from. With the cell, the query inputs keep 0.29 ns of hold slack
+at the fast corner (``tile_qry_valid[0]``, ``u_router.tag_write[4]``), about
+what the cell adds there, so it cannot simply go: the delay belongs on those
+short paths alone. The drop peaks at a repeater of the tile clock branch in
 the channel between the tiles.
 
 The own checks on run 13 gave the channels at 39.84 and 39.90 um, no
@@ -568,8 +574,12 @@ Hold WNS, sign-off            +0.042 ns
 ============================= ==========
 
 Global routing had no overflow and detailed routing no violation. The ECO
-stage buffered 37, 6 and 1 slow drivers in its three rounds. The sign-off
-figures are those of ``signoff run signoff/grid_tile.toml --only
-parasitics,slack,electrical`` on the final database; 16 endpoints miss, by
-0.52 ns in all, the worst from lane 1's ``free_s1[10]`` into the bank write
-register ``g_bank[0].lane_data[22]``.
+stage buffered 37, 6 and 1 slow drivers in its three rounds. The whole sign-off run (``signoff run signoff/grid_tile.toml
+--record``) gave SIGNOFF OPEN: every check passed, DRC and LVS among them,
+except slack. 16 endpoints miss, by 0.52 ns in all, the worst from lane 1's
+``free_s1[10]`` into the bank write register ``g_bank[0].lane_data[22]``.
+The own checks on it passed: register skew 0.321 ns, clock-pin slew
+136.7 ps and SRAM offset 0.596 ns at the slow corner, utilization 51.8% at
+the floorplan, both scan chains on the final netlist, and no withdrawn SRAM.
+Excerpts are in ``runs/grid_tile/signoff_run17.txt`` and
+``runs/grid_tile/own_checks_run17.txt``.
