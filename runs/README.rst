@@ -335,7 +335,8 @@ not made in this pass.
 A clean clone of commit ``395f567`` ran ``.ci/run`` with an empty ``HOME`` in
 8 minutes 16 seconds and exited 0, and one of commit ``6c694bf``, with the
 gated scan outputs, the ECO stage and the tile's output load, in 8 minutes
-3 seconds, also with exit 0. Design, bench, mutants and coverage passed
+3 seconds, also with exit 0. A clone of ``6bfb628``, with run 17's records,
+passed in 8 minutes 14 seconds. Design, bench, mutants and coverage passed
 at the top, the tile flow reached global placement, both early runs gave
 SIGNOFF PARTIAL with their checks passing, and the four-state simulation, the
 withdrawn-shape and floorplan checks and the planted faults of all three

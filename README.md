@@ -68,7 +68,7 @@ sign-off run; the own checks of every target that the sign-off command does
 not measure, each with a planted fault; flat timing across the levels; and
 `make signoff`.
 
-CI (`.ci/run`) passed on a clean clone of `6c694bf` with an empty `HOME` in 8
+CI (`.ci/run`) passed on a clean clone of `6bfb628` with an empty `HOME` in 8
 minutes. It runs lock, design, bench, mutants and coverage at the top, the
 tile flow through global placement, both early runs, the four-state
 simulation and the planted faults of the CI checks.
