@@ -44,6 +44,18 @@ define stage
 	    echo "$(notdir $(1)) $$SECONDS s" >> $(dir $(1))logs/runtimes.txt; }'
 endef
 
+# One ECO round: sign-off's parasitics of the database FROM, then the ECO
+# stage from FROM to TO.
+#   $(call eco_round,LEVEL_DIR,CONFIG,ENV,COMMON,FROM,TO)
+define eco_round
+	$(call stage,$(1)/$(5)_slow.spef,$(2) $(1)/$(5).odb, \
+	  $(SIGNOFF) run $(2) --only parasitics -D routed=$(5) --out $(1)/parasitics_$(5) && \
+	  cp $(1)/parasitics_$(5)/parasitics/slow_1p08V_125C.spef $(1)/$(5)_slow.spef && \
+	  cp $(1)/parasitics_$(5)/parasitics/fast_1p32V_m40C.spef $(1)/$(5)_fast.spef)
+	$(call stage,$(1)/$(6).odb,flow/eco.tcl $(4) $(1)/$(5).odb $(1)/$(5)_slow.spef, \
+	  env $(3) ECO_FROM=$(5) ECO_TO=$(6) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/logs/$(6).log)
+endef
+
 KIT_SOURCES := $(sort $(foreach view,lef lib gds verilog, \
                  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(view)/RM_IHPSG13_*)))
 KIT_VIEWS   := $(KIT)/manifest.sha256
@@ -116,18 +128,15 @@ route-tile: grt-tile
 	$(call stage,$(TILE)/8_route.odb,flow/detail_route.tcl $(TILE_COMMON) $(TILE)/7_grt.odb, \
 	  env $(TILE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_route.log)
 
-# The ECO repairs on sign-off's own extraction of the routed database.
+# Each ECO round repairs on sign-off's own extraction of the database before
+# it.  The second round mends what re-routing cost the first.
 eco-tile: route-tile
-	$(call stage,$(TILE)/8_route_slow.spef,signoff/grid_tile.toml $(TILE)/8_route.odb, \
-	  $(SIGNOFF) run signoff/grid_tile.toml --only parasitics -D routed=8_route --out $(TILE)/routed && \
-	  cp $(TILE)/routed/parasitics/slow_1p08V_125C.spef $(TILE)/8_route_slow.spef && \
-	  cp $(TILE)/routed/parasitics/fast_1p32V_m40C.spef $(TILE)/8_route_fast.spef)
-	$(call stage,$(TILE)/8_eco.odb,flow/eco.tcl $(TILE_COMMON) $(TILE)/8_route.odb $(TILE)/8_route_slow.spef, \
-	  env $(TILE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TILE)/logs/8_eco.log)
+	$(call eco_round,$(TILE),signoff/grid_tile.toml,$(TILE_ENV),$(TILE_COMMON),8_route,8_eco)
+	$(call eco_round,$(TILE),signoff/grid_tile.toml,$(TILE_ENV),$(TILE_COMMON),8_eco,8_eco2)
 
 final-tile: eco-tile
-	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco.odb, \
-	  env $(TILE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
+	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco2.odb, \
+	  env $(TILE_ENV) ECO_LAST=8_eco2 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
 
 gds-tile: final-tile
 	$(call stage,$(TILE)/final.gds,flow/stream.sh $(TILE)/final.odb, \
@@ -181,16 +190,12 @@ route-top: grt-top
 	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
 
 eco-top: route-top
-	$(call stage,$(TOP)/8_route_slow.spef,signoff/grid_fuser.toml $(TOP)/8_route.odb, \
-	  $(SIGNOFF) run signoff/grid_fuser.toml --only parasitics -D routed=8_route --out $(TOP)/routed && \
-	  cp $(TOP)/routed/parasitics/slow_1p08V_125C.spef $(TOP)/8_route_slow.spef && \
-	  cp $(TOP)/routed/parasitics/fast_1p32V_m40C.spef $(TOP)/8_route_fast.spef)
-	$(call stage,$(TOP)/8_eco.odb,flow/eco.tcl $(TOP_COMMON) $(TOP)/8_route.odb $(TOP)/8_route_slow.spef, \
-	  env $(TOP_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/8_eco.log)
+	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_route,8_eco)
+	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco,8_eco2)
 
 final-top: eco-top
-	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
+	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco2.odb, \
+	  env $(TOP_ENV) ECO_LAST=8_eco2 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
 
 gds-top: final-top
 	$(call stage,$(TOP)/final.gds,flow/stream.sh $(TOP)/final.odb $(TILE)/grid_tile.gds, \

@@ -208,6 +208,41 @@ proc check_supplies { stage } {
   }
 }
 
+# ------------------------------------------------------------------ Clock branches
+# Arrival midway between early and late at the slow corner, the measure
+# that the registers' mean arrival uses
+proc pin_arrivals { iterms } {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    lappend arrivals [sta::time_sta_ui [dict get $times clk_map slow]]
+  }
+  return $arrivals
+}
+
+proc mean_of { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A branch to hardened blocks is offset by the block's own insertion delay,
+# which its slow view session records.
+proc branch_target { target } {
+  if { [string is double -strict $target] } {
+    return $target
+  }
+  set file $::env(TILE_DIR)/${target}.txt
+  set handle [open $file]
+  set value [string trim [read $handle]]
+  close $handle
+  if { ![string is double -strict $value] } {
+    utl::error FLW 84 "$file holds no delay"
+  }
+  return $value
+}
+
 # ------------------------------------------------------------------ Routing
 # Diodes added here change the fill, so each repair is followed by a new
 # round of routing.
@@ -228,6 +263,68 @@ proc route_with_antenna_repair { report } {
       -droute_end_iter $droute_end_iteration -verbose 1
   }
   check_antennas -report_file $::build_dir/reports/${report}_antenna.rpt
+}
+
+# The abstract of a hardened block has no antenna areas, so neither the router
+# nor sign-off sees the gates behind its inputs.  A diode beside each input
+# pin, outside the block, keeps the top's long routes into it within the
+# kit's ratios.  Inputs that already have a diode are left alone.
+proc protect_block_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster $::antenna_diode]
+  set gap [expr {round(2.0 * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $::protected_blocks [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if { [$mterm getIoType] != "INPUT" || [$mterm getSigType] in {POWER GROUND} || $net == "NULL" } {
+        continue
+      }
+      set protected 0
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] getName] == $::antenna_diode } {
+          set protected 1
+        }
+      }
+      if { $protected } {
+        continue
+      }
+
+      # Just outside the edge that holds the pin
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if { [$pin yMax] >= [$outline yMax] } {
+        set y [expr {[$outline yMax] + $gap}]
+      } elseif { [$pin yMin] <= [$outline yMin] } {
+        set y [expr {[$outline yMin] - $gap - [$diode getHeight]}]
+      } elseif { [$pin xMax] >= [$outline xMax] } {
+        set x [expr {[$outline xMax] + $gap}]
+      } else {
+        set x [expr {[$outline xMin] - $gap - [$diode getWidth]}]
+      }
+      # A diode that repair has left on a net of its own goes back to the pin.
+      set name block_antenna_[regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[$mterm getName]" _]
+      set cell [$block findInst $name]
+      if { $cell == "NULL" } {
+        set cell [odb::dbInst_create $block $diode $name]
+      } else {
+        [$cell findITerm A] disconnect
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr count
+    }
+  }
+  utl::info FLW 93 "$count block inputs given a diode"
+  return $count
 }
 
 # ------------------------------------------------------------------ Output

@@ -68,24 +68,6 @@ foreach {branch masters pins target window} $cts_early_branches {
 # clock net reaches first.  Buffers go in front of that driver until the
 # branch arrives within its window ahead of the registers' mean arrival at
 # the slow corner.
-# Arrival midway between early and late at the slow corner, the measure
-# that the registers' mean arrival uses
-proc pin_arrivals { iterms } {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach iterm $iterms {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    lappend arrivals [sta::time_sta_ui [dict get $times clk_map slow]]
-  }
-  return $arrivals
-}
-
-proc mean_of { values } {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc buffer_at { name master input output x y } {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
@@ -93,22 +75,6 @@ proc buffer_at { name master input output x y } {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# A branch to hardened blocks is offset by the block's own insertion delay,
-# which its slow view session records.
-proc branch_target { target } {
-  if { [string is double -strict $target] } {
-    return $target
-  }
-  set file $::env(TILE_DIR)/${target}.txt
-  set handle [open $file]
-  set value [string trim [read $handle]]
-  close $handle
-  if { ![string is double -strict $value] } {
-    utl::error FLW 84 "$file holds no delay"
-  }
-  return $value
 }
 
 proc add_delay { drivers name } {

@@ -4,35 +4,16 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $build_dir/8_route.odb {slow fast}
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+load_checkpoint $build_dir/$eco_from.odb {slow fast}
 read_wire_rc {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# ------------------------------------------------------------------ Parasitics
-# The global router follows every change for the incremental route at the
-# end, so it is run first on the whole design.  Without it, the resizer's
-# moves crash (signal 11).  The resizer itself estimates a changed net from
-# its placement, because the routes rebuilt here from a routed database miss
-# pins on some nets (RSZ-0074).
-remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 \
-  -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
-global_route -start_incremental
-estimate_parasitics -placement
-
-# Every unchanged net keeps the wires that sign-off extracted from this same
-# database, one file for each corner, so the repair starts from sign-off's
-# slack.
-read_spef -corner slow $build_dir/8_route_slow.spef
-read_spef -corner fast $build_dir/8_route_fast.spef
-report_timing_summary 8_eco_before
-
-# ------------------------------------------------------------------ Repair
+# ------------------------------------------------------------------ Netlist
+# Every instance is recorded first, so that the nets of each new, resized,
+# moved or swapped one are routed again at the end.
 proc instance_state { inst } {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -52,6 +33,132 @@ proc placement_snapshot {} {
 
 set before [placement_snapshot]
 
+# Diodes that the routed database lacks at hardened block inputs
+protect_block_inputs
+
+# A route into a hardened block, over the blocks in between, can come out
+# longer when it is routed again, and the resizer sizes its driver only to
+# the load that it sees.  Buffers and inverters on such nets are therefore
+# sized for the longest route per micron of span (0.76 pF on 1,150 um at the
+# top of run 13).
+proc reaches_block { net } {
+  foreach iterm [$net getITerms] {
+    if { [lsearch -exact $::protected_blocks [[[$iterm getInst] getMaster] getName]] >= 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc size_for_span {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family drive] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getIoType] != "OUTPUT" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || ![reaches_block $net] } {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+      set load [expr {$span * $::eco_wire_cap_ff_per_um / (1.0 - $::cap_margin_pct / 100.0)}]
+      set size $drive
+      while { $::eco_drive_cap_ff * $size < $load && $size < 16 } {
+        set size [expr {$size * 2}]
+      }
+      if { $size > $drive } {
+        $inst swapMaster [[ord::get_db] findMaster ${family}_$size]
+        incr count
+      }
+    }
+  }
+  utl::info FLW 94 "$count buffers and inverters sized for their span"
+}
+size_for_span
+
+# ------------------------------------------------------------------ Parasitics
+# The global router follows every change for the incremental route at the
+# end, so it is run first on the whole design.  Without it, the resizer's
+# moves crash (signal 11).  The resizer itself estimates a changed net from
+# its placement, because the routes rebuilt here from a routed database miss
+# pins on some nets (RSZ-0074).
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
+global_route -start_incremental
+estimate_parasitics -placement
+
+# Every unchanged net keeps the wires that sign-off extracted from this same
+# database, one file for each corner, so the repair starts from sign-off's
+# slack.
+read_spef -corner slow $build_dir/${eco_from}_slow.spef
+read_spef -corner fast $build_dir/${eco_from}_fast.spef
+report_timing_summary ${eco_to}_before
+
+# ------------------------------------------------------------------ Clock branches
+# Routing slows the register trees more than the short early branches (SRAM
+# offset 0.506 ns after the tree and 0.747 ns routed, top of run 13).  A
+# branch that leads by more than its window gets one buffer more in front of
+# each macro's clock pins, a round at a time, until it is within tolerance.
+proc branch_pins { masters pins } {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        dict lappend groups [$inst getName] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach {branch masters pins target window} $cts_early_branches {
+  set target [branch_target $target]
+  set groups [branch_pins $masters $pins]
+  for { set round 0 } { $round <= $eco_branch_rounds } { incr round } {
+    set offset [expr {[mean_clock_arrival clk_map slow] - [mean_of [pin_arrivals [concat {*}[dict values $groups]]]]}]
+    utl::info FLW 95 [format "%s, round %d: offset %.3f ns, target %.3f ns" $branch $round $offset $target]
+    set limit [expr {$round == 0 ? $window : $cts_offset_tolerance_ns}]
+    if { $offset <= $target + $limit || $round == $eco_branch_rounds } {
+      break
+    }
+    dict for {macro iterms} $groups {
+      set names {}
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lappend names $macro/[[$iterm getMTerm] getName]
+        lassign [$iterm getAvgXY] ok px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set x [expr {double($x) / [llength $iterms] / $dbu}]
+      set y [expr {double($y) / [llength $iterms] / $dbu}]
+      set name [regsub -all {[^A-Za-z0-9_]} $macro _]_eco_clk_$round
+      insert_buffer -buffer_cell $eco_branch_buffer -load_pins [get_pins $names] \
+        -buffer_name $name -net_name ${name}_net -location [list $x $y]
+    }
+  }
+}
+
+# ------------------------------------------------------------------ Repair
 # Slew and capacitance come first, on the extracted loads.  Setup is then
 # repaired by sizing and pin swaps, which keep the placement of the design.
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
@@ -103,11 +210,97 @@ for { set round 1 } { $round <= $eco_buffer_rounds } { incr round } {
   repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin_ns \
     -repair_tns 100 -skip_last_gasp -max_passes $eco_max_passes
 }
-report_timing_summary 8_eco_buffered
+report_timing_summary ${eco_to}_buffered
 
+# Useful skew.  The capture register of a path within the window, whose own
+# paths have setup slack to give and whose input has hold slack to give, gets
+# a clock buffer on its leaf.  Re-routing the repaired nets cost the tile
+# about 0.1 ns at its bank write registers (runs 19 and 21), which the window
+# covers.  A sg13g2_buf_2 on a leaf of eight registers adds about 0.19 ns at
+# the slow corner (run 22).
+proc skew_capture_clocks { round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set paths [find_timing_paths -path_delay max -group_path_count $::eco_buffer_paths \
+    -endpoint_path_count 1 -slack_max $::eco_skew_window_ns]
+
+  # Names first, since the pin queries below free the paths
+  set ends {}
+  foreach path $paths {
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if { $start == "" } {
+      continue
+    }
+    lappend ends [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  }
+
+  set groups [dict create]
+  foreach end [lsort -unique $ends] {
+    set clock_pin [get_pins -quiet $end/CLK]
+    set output_pin [get_pins -quiet $end/Q]
+    set input_pin [get_pins -quiet $end/D]
+    if { $clock_pin == "" || $output_pin == "" || $input_pin == "" } {
+      continue
+    }
+    set cost [expr {$::eco_skew_delay_ns + $::eco_skew_margin_ns}]
+    if { [get_property $output_pin slack_max] < $cost || [get_property $input_pin slack_min] < $cost } {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend groups $net $clock_pin
+  }
+
+  set count 0
+  dict for {net pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {double($x) / [llength $pins] / $dbu}]
+    set y [expr {double($y) / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell $::eco_skew_cell -load_pins $pins \
+      -buffer_name eco_skew_${round}_$count -net_name eco_skew_net_${round}_$count \
+      -location [list $x $y]
+    incr count
+  }
+  utl::info FLW 92 "round $round: [llength [concat {*}[dict values $groups]]] capture clocks delayed on $count leaves"
+  return $count
+}
+
+for { set round 1 } { $round <= $eco_skew_rounds } { incr round } {
+  if { [skew_capture_clocks $round] == 0 } {
+    break
+  }
+  repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin_ns \
+    -repair_tns 100 -skip_last_gasp -max_passes $eco_max_passes
+}
+report_timing_summary ${eco_to}_skewed
+
+# Hold delay goes first where setup can take it.  With setup violations
+# allowed from the start, delay on a shared input net took the top's setup
+# from +0.051 to -0.259 ns (run 13), so that pass only mends what is left.
+repair_timing -hold -hold_margin $eco_hold_margin_ns -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns -allow_setup_violations
-report_timing_summary 8_eco_repaired
+report_timing_summary ${eco_to}_repaired
+
+# Unchanged cells are locked while the new and resized ones are legalized, so
+# that their nets keep sign-off's routes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] == [instance_state $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------ Wires
@@ -135,13 +328,13 @@ dict for {name net} $touched {
 }
 utl::info FLW 90 "[dict size $touched] nets lose their wires"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
 
 # ------------------------------------------------------------------ Route
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-route_with_antenna_repair 8_eco
-check_supplies eco
+route_with_antenna_repair $eco_to
+check_supplies $eco_to
 
-save_checkpoint 8_eco
+save_checkpoint $eco_to

@@ -4,7 +4,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $build_dir/8_eco.odb {slow fast}
+load_checkpoint $build_dir/$::env(ECO_LAST).odb {slow fast}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------ Checks

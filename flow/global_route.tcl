@@ -8,6 +8,12 @@ load_checkpoint $build_dir/6_cts.odb {slow fast}
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------ Diodes
+if { [protect_block_inputs] > 0 } {
+  detailed_placement
+  global_connect
+}
+
 # ------------------------------------------------------------------ Route
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest
 # to keep the detailed router out of crowded regions.

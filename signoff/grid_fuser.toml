@@ -8,8 +8,8 @@ design  = "designs/grid_fuser.json"
 # time-outs.
 patience = 4
 
-# The ECO stage repairs on sign-off's own extraction of the routed database,
-# which a parasitics run with -D routed=8_route writes.
+# Each ECO round repairs on sign-off's own extraction of the database before it,
+# which a parasitics run with -D routed=8_route or -D routed=8_eco writes.
 [vars]
 routed = "final"
 

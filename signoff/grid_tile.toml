@@ -4,8 +4,8 @@
 include = "signoff/grid_tile.limits.toml"
 design  = "designs/grid_tile.json"
 
-# The ECO stage repairs on sign-off's own extraction of the routed database,
-# which a parasitics run with -D routed=8_route writes.
+# Each ECO round repairs on sign-off's own extraction of the database before it,
+# which a parasitics run with -D routed=8_route or -D routed=8_eco writes.
 [vars]
 routed = "final"
 

@@ -105,6 +105,8 @@ set routing_adjustments {
 }
 set grt_repair            1
 set antenna_diode         sg13g2_antennanp
+# Hardened blocks whose inputs get a diode outside their edge
+set protected_blocks      {}
 set antenna_iterations    3
 set antenna_ratio_margin  30
 set filler_cells          {sg13g2_fill_1 sg13g2_fill_2}
@@ -118,6 +120,12 @@ set eco_setup_margin_ns   0.05
 set eco_hold_margin_ns    0.05
 set eco_max_passes        10000
 
+# Routed wire per micron of net span, and the load that a drive of 1 may
+# carry (sg13g2_buf_1, 0.3 pF at the slow corner).  The tile's re-routed nets
+# stay within their limits (run 17), so no driver is sized for its span.
+set eco_wire_cap_ff_per_um 0.0
+set eco_drive_cap_ff      300.0
+
 # A failing path's driver is buffered where its output edge is slower than
 # this and its net spans more than the wire length, unless it is a buffer or
 # an inverter, which sizing serves.
@@ -127,3 +135,15 @@ set eco_buffer_slew_ns    0.25
 set eco_buffer_wire_um    40
 set eco_buffer_cell       sg13g2_buf_8
 set eco_buffer_skip       {sg13g2_buf_* sg13g2_inv_*}
+
+# Early clock branches get up to this many buffers more
+set eco_branch_rounds     4
+set eco_branch_buffer     sg13g2_buf_2
+
+# The capture register of a path within the window gets a clock buffer of
+# about this delay where its own paths and its input keep the margin besides.
+set eco_skew_rounds       1
+set eco_skew_window_ns    0.15
+set eco_skew_cell         sg13g2_buf_2
+set eco_skew_delay_ns     0.20
+set eco_skew_margin_ns    0.02
