@@ -140,11 +140,11 @@ foreach {branch masters pins target window} $cts_early_branches {
       break
     }
     dict for {macro iterms} $groups {
-      set names {}
+      set loads {}
       set x 0
       set y 0
       foreach iterm $iterms {
-        lappend names $macro/[[$iterm getMTerm] getName]
+        lappend loads [sta::find_pin $macro/[[$iterm getMTerm] getName]]
         lassign [$iterm getAvgXY] ok px py
         set x [expr {$x + $px}]
         set y [expr {$y + $py}]
@@ -152,7 +152,7 @@ foreach {branch masters pins target window} $cts_early_branches {
       set x [expr {double($x) / [llength $iterms] / $dbu}]
       set y [expr {double($y) / [llength $iterms] / $dbu}]
       set name [regsub -all {[^A-Za-z0-9_]} $macro _]_eco_clk_$round
-      insert_buffer -buffer_cell $eco_branch_buffer -load_pins [get_pins $names] \
+      insert_buffer -buffer_cell $eco_branch_buffer -load_pins $loads \
         -buffer_name $name -net_name ${name}_net -location [list $x $y]
     }
   }
@@ -216,8 +216,7 @@ report_timing_summary ${eco_to}_buffered
 # paths have setup slack to give and whose input has hold slack to give, gets
 # a clock buffer on its leaf.  Re-routing the repaired nets cost the tile
 # about 0.1 ns at its bank write registers (runs 19 and 21), which the window
-# covers.  A sg13g2_buf_2 on a leaf of eight registers adds about 0.19 ns at
-# the slow corner (run 22).
+# covers.
 proc skew_capture_clocks { round } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -285,6 +284,10 @@ report_timing_summary ${eco_to}_skewed
 repair_timing -hold -hold_margin $eco_hold_margin_ns -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $eco_hold_margin_ns -allow_setup_violations
 report_timing_summary ${eco_to}_repaired
+
+# Repair can leave a diode on the far side of a new buffer, so the diodes are
+# checked again.
+protect_block_inputs
 
 # Unchanged cells are locked while the new and resized ones are legalized, so
 # that their nets keep sign-off's routes.

@@ -140,10 +140,12 @@ set eco_buffer_skip       {sg13g2_buf_* sg13g2_inv_*}
 set eco_branch_rounds     4
 set eco_branch_buffer     sg13g2_buf_2
 
-# The capture register of a path within the window gets a clock buffer of
-# about this delay where its own paths and its input keep the margin besides.
+# The capture register of a path within the window gets a clock buffer where
+# its own paths and its input keep this delay and the margin besides.  The
+# buffer adds about 0.19 ns, but charging all of it skewed fewer registers and
+# left the tile 12 ps worse (runs 23 and 24).
 set eco_skew_rounds       1
 set eco_skew_window_ns    0.15
 set eco_skew_cell         sg13g2_buf_2
-set eco_skew_delay_ns     0.20
+set eco_skew_delay_ns     0.10
 set eco_skew_margin_ns    0.02
