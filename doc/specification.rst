@@ -730,6 +730,13 @@ about 2.2 ns after the clock root, so up to 14 buffers go in front of the
 top's register trees, and in each round every branch that leads by too much
 is delayed as well.
 
+Routing slows the register trees more than the branches. After routing, a
+branch that leads by more than its window gets one ``sg13g2_buf_2`` more in
+front of each macro, round by round, until it is within 0.05 ns of its
+target. A register that captures a failing or marginal path, and whose own
+paths and input have slack to give, is clocked later through a
+``sg13g2_buf_2`` on its leaf (useful skew), within the register skew limit.
+
 The clock targets are given below. They hold at each level, in both modes.
 
 ================================ ==================================== ===============

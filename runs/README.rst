@@ -32,6 +32,13 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 14  tile    sign-off      run 8, ECO     -0.115 -1.28    0.046   0        0         262,941
 15  tile    sign-off      run 8, ECO     -0.171 -1.87    0.053   0        0         262,941
 17  tile    sign-off      make rebuild   -0.084 -0.52    0.042   0        0         262,941
+18  top     ECO, stopped  run 13 routed  -0.259 -8.46    0.050   n/a      n/a       815,112
+19  tile    sign-off      run 17 routed  -0.102 -0.57    0.048   0        0         262,941
+20  top     sign-off      run 13 routed  TOPWNS TOPTNS   TOPHLD  0        TOPDRC    815,112
+21  tile    sign-off      run 19 routed  -0.080 -0.31    0.051   0        0         262,941
+22  tile    sign-off      run 17 routed  -0.058 -0.29    0.051   0        0         262,941
+23  tile    sign-off      run 17 routed  -0.052 -0.19    0.054   0        0         262,941
+24  tile    sign-off      run 17 routed  -0.064 -0.42    0.053   0        0         262,941
 === ======= ============= ============== ====== ======== ======= ======== ========= ============
 
 Runs 10 and 11 estimate wires as sign-off extracts them (section 13). Runs
@@ -39,9 +46,15 @@ Runs 10 and 11 estimate wires as sign-off extracts them (section 13). Runs
 ECO stage (section 14); run 15 was timed by sign-off's ``slack`` check
 alone. Run 16 kept only the buffers whose endpoint gained and was judged by
 its own estimate, before routing. Run 17 is the tile as ``make`` builds it
-from an empty build folder (section 17), and the tile of record. Run 13 is the top with the gated
+from an empty build folder (section 17). Run 13 is the top with the gated
 scan outputs (section 16); its sign-off run left out ``drc`` and ``lvs``,
-and its DRC count is the detailed router's.
+and its DRC count is the detailed router's. Runs 19 and 21 to 24 take run
+17's routed tile through versions of the two-round ECO stage (section 18),
+and runs 19, 21, 22 and 24 were timed by sign-off's ``parasitics`` and
+``slack`` checks alone. Run 18 took run 13's routed top through the old ECO
+stage and was stopped in detailed routing, so its figures are the stage's
+own estimate. Run 20 takes run 13's routed top through both rounds (section
+19). Run 23 is the tile of record and run 20 the top of record.
 
 The function runs are listed below.
 
@@ -584,3 +597,139 @@ The own checks on it passed: register skew 0.321 ns, clock-pin slew
 the floorplan, both scan chains on the final netlist, and no withdrawn SRAM.
 Excerpts are in ``runs/grid_tile/signoff_run17.txt`` and
 ``runs/grid_tile/own_checks_run17.txt``.
+
+18 ECO rounds on the tile (runs 19 and 21 to 24)
+================================================
+
+Every tile run below starts from run 17's routed database and its sign-off
+extraction, so the detailed routes before the ECO stage are those of run 17.
+In run 17 the ECO stage estimated -0.023 ns and sign-off then measured
+-0.084 ns. The worst paths end at bank 0's write registers
+(``g_bank[0].u_bank.lane_data``), whose clock arrives 0.27 ns before the
+launching combine register's once the derates are applied, while their own
+paths keep 0.1 to 0.2 ns.
+
+::
+
+   Startpoint: g_lane[1].u_lane.u_combine.free_s1[10]$_DFF_P_
+   Endpoint: g_bank[0].u_bank.lane_data[22]$_DFF_P_
+                     0.0396    0.0004    2.0467 ^ g_lane[1].u_lane.u_combine.free_s1[10]$_DFF_P_/CLK
+                     0.0501    0.0013   10.2464 ^ g_bank[0].u_bank.lane_data[22]$_DFF_P_/CLK
+                                        -0.0845   slack (VIOLATED)
+
+Three changes followed. A clock buffer delays the capture register of a
+failing or marginal path where its own paths and its input can give the
+delay (useful skew). Unchanged cells are locked while new and resized ones
+are legalized, so that fewer nets lose their routes. And a second ECO round
+repairs on sign-off's extraction of the first round's result, because each
+round's estimate came out about 0.1 ns better than the routed result.
+
+=== ===================================================== ============= ============ ==========
+Run ECO stage                                             ECO estimate  Sign-off     Endpoints
+=== ===================================================== ============= ============ ==========
+17  one round, no skew                                    -0.023 ns     -0.084 ns    16
+19  one round, skew where capture leads launch by 30 ps   +0.005 ns     -0.102 ns    18
+21  run 19 and a second round                             +0.021 ns     -0.080 ns    18
+22  two rounds, skew within 0.05 ns, 0.10 ns charged      +0.053 ns     -0.058 ns    13
+23  two rounds, skew within 0.15 ns, 0.10 ns charged      +0.038 ns     -0.052 ns    8
+24  two rounds, skew within 0.15 ns, 0.20 ns charged      +0.053 ns     -0.064 ns    16
+=== ===================================================== ============= ============ ==========
+
+Sign-off figures are the ``slack`` check of ``signoff run
+signoff/grid_tile.toml --only parasitics,slack`` on each final database.
+Hold stayed between +0.048 and +0.054 ns. The first round re-routed 2,928 to
+3,121 nets and the second 97 to 306. In run 23 the first round delayed 51
+capture clocks on 23 leaves and the second 37 on 23. Its worst path then ran
+out of a delayed register, ``lane_data[18]``, into lane 1's combine
+(``free_s1[8]``): a ``sg13g2_buf_2`` on a leaf of eight registers adds
+0.19 ns at the slow corner, not the 0.10 ns charged. Charging 0.20 ns in run
+24 delayed fewer registers (20 and 4) and left the bank write registers
+themselves 12 ps worse, so the stage charges 0.10 ns.
+
+The miss stays open at -0.052 ns (run 23). Each round's estimate of a
+changed net is its placement estimate, whose capacitance came out within 7%
+of sign-off's on the median net of run 22, yet each re-route cost the
+repaired paths 0.09 to 0.11 ns. The cause of that gap was not found.
+
+19 Top ECO with diodes and setup-first hold repair (runs 18 and 20)
+===================================================================
+
+Run 18 took run 13's routed top through the unchanged ECO stage with run
+17's tile views. Its estimate repeated run 13's: sizing reached +0.051 ns,
+and 80 hold buffers then took setup to -0.259 ns, because hold repair with
+setup misses allowed put the delay on ``query_req_valid`` ahead of the input
+buffer that feeds both the short and the long paths. It was stopped in
+detailed routing.
+
+Run 20 took the same database through the new ECO stage. Hold repair now
+first keeps the setup margin, and only a second pass may break setup.
+
+::
+
+   [INFO FLW-0093] 316 block inputs given a diode
+   [INFO FLW-0094] 116 buffers and inverters sized for their span
+   [INFO RSZ-0046] Found 80 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 61 hold buffers.
+   [INFO FLW-0060] slow        0.051        0.000      0.167        0.000
+   [INFO FLW-0060] fast        1.719        0.000      0.050        0.000
+
+The diodes stand beside the 79 inputs of each tile. The tile abstract has no
+antenna areas, so neither the router's antenna check nor sign-off's sees the
+gates behind those pins, which the top reaches over about a millimetre of
+TopMetal1. The sized drivers are the buffers and inverters on nets into the
+tiles, sized for 0.70 fF per um of span, after run 13's 0.59 pF route into
+``u_tile1`` came back at 0.76 pF when it was routed again.
+
+The first round re-routed 1,312 nets. On its sign-off extraction the flow
+SDC's worst path was ``u_tile1`` to ``scan_out[2]`` at -0.150 ns, a path that
+exists only with ``scan_mode`` free, as the flow leaves it: sign-off's
+``func`` mode holds it at 0 and its ``shift`` mode times it at 25 MHz. Six
+diodes had been left on the far side of new buffers; they go back to their
+pins at the start of each round and again after repair.
+
+The second round ran with run 22's tile views and a skew budget of 0.20 ns,
+as in run 24. It brought the SRAM branch from 0.776 to 0.479 ns ahead of the
+registers in three buffers, delayed 50 capture clocks on 29 leaves, added 19
+hold buffers and re-routed 1,354 nets.
+
+::
+
+   [INFO FLW-0095] sram, round 0: offset 0.776 ns, target 0.500 ns
+   [INFO FLW-0095] sram, round 3: offset 0.479 ns, target 0.500 ns
+   [INFO FLW-0095] tiles, round 0: offset 1.837 ns, target 1.778 ns
+   [INFO FLW-0060] slow        0.053        0.000      0.168        0.000
+
+20 Whole sign-off of the tile (run 23)
+======================================
+
+The whole sign-off run of run 23 (``signoff run signoff/grid_tile.toml
+--record``) gave SIGNOFF OPEN: 26 checks passed, DRC (77 minutes, extra
+rules included) and LVS among them, and only slack stayed open.
+
+::
+
+   PASS  electrical   19 of 19 items passed, 90 s
+   OPEN  slack        41 of 42 items passed, 91 s
+           fail setup/func/slow_1p08V_125C: -0.052446 ns (at least 0),
+           g_bank[0].u_bank.lane_data[18]$_DFF_P_/Q to g_lane[1].u_lane.u_combine.free_s1[8]$_DFF_P_/D;
+           8 of 2746 endpoints miss, by 0.1935 ns in all
+   PASS  lvs          10 of 10 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 4596 s
+   SIGNOFF OPEN grid_tile (not signed off): 26 passed; open: slack
+
+=========================== ========== ==========
+Figure (tile, sign-off)     Run 17     Run 23
+=========================== ========== ==========
+Setup WNS, slow             -0.084 ns  -0.052 ns
+Setup TNS, slow             -0.52 ns   -0.19 ns
+Failing endpoints           16         8
+Hold WNS                    +0.042 ns  +0.054 ns
+Cell area                   361,129    361,657
+Power                       14.65 mW   14.80 mW
+=========================== ========== ==========
+
+The own checks on run 23 passed: register skew 0.383 ns (0.321 ns in run 17,
+the difference being the useful skew), clock-pin slew 136.7 ps and SRAM
+offset 0.607 ns at the slow corner, both scan chains on the final netlist,
+no withdrawn SRAM, and 51.8% utilization at the floorplan. Excerpts are in
+``runs/grid_tile/signoff_run23.txt`` and ``runs/grid_tile/own_checks_run23.txt``.
