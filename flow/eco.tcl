@@ -36,11 +36,11 @@ set before [placement_snapshot]
 # Diodes that the routed database lacks at hardened block inputs
 protect_block_inputs
 
-# A route into a hardened block, over the blocks in between, can come out
-# longer when it is routed again, and the resizer sizes its driver only to
-# the load that it sees.  Buffers and inverters on such nets are therefore
-# sized for the longest route per micron of span (0.76 pF on 1,150 um at the
-# top of run 13).
+# A route into or out of a hardened block, over the blocks in between, can
+# come out longer when it is routed again, and the resizer sizes its driver
+# only to the load that it sees.  Buffers and inverters on such nets are
+# therefore sized for the longest route per micron of span (0.76 pF on
+# 1,150 um at the top of run 13, 0.63 pF out of u_tile0 in run 20).
 proc reaches_block { net } {
   foreach iterm [$net getITerms] {
     if { [lsearch -exact $::protected_blocks [[[$iterm getInst] getMaster] getName]] >= 0 } {
@@ -59,12 +59,20 @@ proc size_for_span {} {
     if { ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family drive] } {
       continue
     }
+    # A buffer on a tile output counts too, since it carries the route on.
+    set touches 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net != "NULL" && [reaches_block $net] } {
+        set touches 1
+      }
+    }
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getIoType] != "OUTPUT" } {
         continue
       }
       set net [$iterm getNet]
-      if { $net == "NULL" || ![reaches_block $net] } {
+      if { $net == "NULL" || !($touches || [reaches_block $net]) } {
         continue
       }
       set box [$net getTermBBox]

@@ -34,7 +34,7 @@ No  Level   Stage reached Netlist        WNS ns TNS ns   Hold ns Overflow DRC co
 17  tile    sign-off      make rebuild   -0.084 -0.52    0.042   0        0         262,941
 18  top     ECO, stopped  run 13 routed  -0.259 -8.46    0.050   n/a      n/a       815,112
 19  tile    sign-off      run 17 routed  -0.102 -0.57    0.048   0        0         262,941
-20  top     sign-off      run 13 routed  TOPWNS TOPTNS   TOPHLD  0        TOPDRC    815,112
+20  top     sign-off      run 13 routed  0.129  0.00     0.027   0        0         815,112
 21  tile    sign-off      run 19 routed  -0.080 -0.31    0.051   0        0         262,941
 22  tile    sign-off      run 17 routed  -0.058 -0.29    0.051   0        0         262,941
 23  tile    sign-off      run 17 routed  -0.052 -0.19    0.054   0        0         262,941
@@ -54,7 +54,9 @@ and runs 19, 21, 22 and 24 were timed by sign-off's ``parasitics`` and
 ``slack`` checks alone. Run 18 took run 13's routed top through the old ECO
 stage and was stopped in detailed routing, so its figures are the stage's
 own estimate. Run 20 takes run 13's routed top through both rounds (section
-19). Run 23 is the tile of record and run 20 the top of record.
+19); its whole sign-off run had not ended its DRC (section 21), so its DRC
+count is the detailed router's. Run 23 is the tile of record and run 20 the
+top of record.
 
 The function runs are listed below.
 
@@ -733,3 +735,87 @@ the difference being the useful skew), clock-pin slew 136.7 ps and SRAM
 offset 0.607 ns at the slow corner, both scan chains on the final netlist,
 no withdrawn SRAM, and 51.8% utilization at the floorplan. Excerpts are in
 ``runs/grid_tile/signoff_run23.txt`` and ``runs/grid_tile/own_checks_run23.txt``.
+
+21 Sign-off of the top (run 20)
+===============================
+
+The whole sign-off run of run 20 (``signoff run signoff/grid_fuser.toml -j 2
+--record``) was started beside the tile's whole run of run 23. The decks
+decide which macros they trust once, when the run starts, and the tile's run
+had not yet written its report then. The top's DRC therefore checked the
+inside of the four tiles as well: its extra rules ran as one flat KLayout
+process that grew to 30 GB, and its front-end rules had read 3.4 million
+poly shapes. Its LVS could not judge the tiles' insides. With the machine's
+memory and a temporary swap file nearly full, the run was stopped after 130
+minutes, its DRC not ended, so it gave no verdict and no record.
+
+::
+
+   OPEN  lvs          12 of 13 items passed, 6461 s
+           error inside/grid_tile: nothing shows that this macro is clean: give its SPICE as
+           netlist, or give its gds and sign that off first
+
+The checks that ended in the whole run passed, except those below. The
+timing, electrical and LVS checks were also run on their own once the tile's
+report existed (``--only``), and the ``ir``, ``routing``, ``macros``,
+``rtl``, ``bench``, ``gatesim``, ``mutants`` and ``coverage`` checks in a
+third run.
+
+::
+
+   PASS  design, size, structure, equiv, placement, crossings, grid, power, parasitics, corners
+   OPEN  electrical   capacitance/func/slow_1p08V_125C: 2 pins over; worst place21624/X 629.9 fF
+                      (at most 600), u_coarse.g_lane[0].u_lane.u_bank.u_macro/A_DOUT[23] 65.6 fF (at most 64)
+   FAIL  slack        pending/*: nothing fails under the pending row grid_fuser:slack: remove the row
+   PASS  antenna, exceptions, clocks, constrained, sdc (the run of its own)
+   FAIL  lvs          pending/*: nothing fails under the pending row grid_fuser:lvs: remove the row
+                      (the run of its own: every LVS item passed with the tile trusted, and the
+                      thirteenth item is the pending row)
+
+The third run passed ``routing``, ``macros``, ``rtl``, ``coverage``,
+``bench`` (16 of 16), ``gatesim`` (24 of 24) and ``mutants``, and the IR drop
+came within the top's share: VDD 0.15% and VSS 1.21% (14.5 mV), against
+1.593% in run 13, whose peak was at a tile branch repeater. Its ``ir`` check
+then failed only on the pending row.
+
+::
+
+   FAIL  ir           2 of 3 items passed, 1339 s
+           fail pending/*: nothing fails under the pending row grid_fuser:ir: remove the row
+
+Setup and hold are met at every corner in both modes, so the slack, LVS and
+IR rows are gone from ``signoff/pending``.
+
+===================================== =========== =========== ===========
+Figure (top, sign-off)                Run 9       Run 13      Run 20
+===================================== =========== =========== ===========
+Setup WNS, slow, ``func``             -1.518 ns   -0.374 ns   +0.129 ns
+Hold WNS, fast, ``func``              -0.095 ns   met         +0.027 ns
+Capacitance misses, slow              many        28          2
+IR drop, VSS                          not ended   1.593%      1.21%
+LVS                                   not ended   not run     clean
+DRC                                   not ended   not run     not ended
+===================================== =========== =========== ===========
+
+The worst setup path now runs from ``query_req_addr[15]`` to the router's
+tag register. One capacitance miss is a ``sg13g2_buf_2`` that carries
+``u_tile0``'s ``upd_ready[0]`` over the north tile: the span sizing of the
+ECO stage took only nets that touch a tile, and now also takes buffers whose
+input comes from one. The other is a coarse bank's read data pin driving
+65.6 fF against the macro's 64 fF.
+
+The own checks on run 20 gave the channels at 39.84 and 39.90 um, TopMetal2
+lines all 4 um wide, no withdrawn SRAM, register skew 0.437 ns, the SRAM
+offset at 0.431 ns and the tile offset at 1.854 ns against the tiles'
+1.787 ns, and all 12 scan chains (13,212 flops) shifting on the final
+netlists. Clock-pin slew still fails on the tile branch: the repeater
+``wire31337`` in the channel between the tile rows drives 1,184 um of wire
+across ``u_tile3`` to the strip, and ``wire31335`` at its far end sees
+834.7 ps. The tree stage also left ``wire31308`` and the repeater before it
+without loads. Flat timing with run 23's tiles missed setup only inside the
+tiles (-0.052 ns in each), kept +0.366 ns across the boundary and met hold
+(+0.026 ns), where run 13 with run 14's tiles had missed by 0.871 ns on the
+map reset into the tiles. Excerpts are in ``runs/grid_fuser/``.
+
+A whole run of the top should start only after the tile's whole run has
+written its report, and with the machine to itself.

@@ -16,7 +16,10 @@ SRAM, so every bank is a two-port 512x32.
 The design is **not signed off**. The tile of record (run 23) passes every
 check of its whole sign-off run except setup at the slow corner: -0.052 ns on
 8 endpoints around bank 0's write registers. The top of record (run 20)
-passes flat timing across the boundary and its own SRAM and tile clock offsets; its whole sign-off run was still running when this was written, and the figures of the top below come from run 13 where run 20 has none yet. Every open item stands in `signoff/pending` with its figure.
+meets setup and hold at every corner in both modes (+0.129 ns and +0.027 ns),
+its LVS is clean and flat timing across the boundary holds, but two pins
+exceed their capacitance limit, clock-pin slew on the tile branch exceeds
+150 ps, and its whole sign-off run was stopped before its DRC ended. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -32,14 +35,14 @@ with a skew budget of 0.20 ns, and streamed with run 23's tile.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, run 20 (bench) |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml --only` the function checks, run 20 (bench) |
 | Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | run 20 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
 | Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
 | Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `make check-withdrawn`, runs 20 and 23 |
 | Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, run 23 |
 | Tile setup / hold, fast and typical corners | 0 ns | met / met | same run |
-| Top setup / hold, all corners and modes | 0 ns | run 13: setup -0.374 ns (slow, 77 endpoints, query request input); hold met | `signoff run signoff/grid_fuser.toml`, run 20 |
+| Top setup / hold, all corners and modes | 0 ns | setup +0.129 ns (slow, `func`), hold +0.027 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run and a run of the timing checks, run 20 |
 | Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.366 ns across the boundary); hold met (+0.026 ns) | `make flat-timing`, runs 20 and 23 |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 23 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 20 |
@@ -48,8 +51,8 @@ with a skew budget of 0.20 ns, and streamed with run 23's tile.
 | Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.854 ns against 1.787 ns | `make check-clocks-top`, run 20 |
 | Register clock skew, each corner | at most 0.50 ns | tile 0.383 ns, top 0.437 ns (slow) | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 136.7 ps; top 834.7 ps on the tile branch (miss, 160 pins) | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile passes (run 23); top VSS 1.593% (run 13, miss) | runs 23 and 20 |
-| DRC and LVS (kit decks) | no error | tile: both pass (run 23); top: running (run 20) | runs 23 and 20 |
+| Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.15%, VSS 1.21% | runs 23 and 20 |
+| DRC and LVS (kit decks) | no error | tile: both pass; top: LVS clean, DRC not ended | runs 23 and 20 |
 | Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run20.txt`) | `make scan-shift-tile`, run 23; `make scan-shift-top`, run 20 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 20 and 23 |
@@ -62,8 +65,9 @@ with a skew budget of 0.20 ns, and streamed with run 23's tile.
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
 simulation; both levels from RTL to GDS with their clock trees, SRAM clock
-offsets, routing, antenna repair, fill and two ECO rounds; whole sign-off
-runs of both levels, DRC and LVS included; the own checks of every target
+offsets, routing, antenna repair, fill and two ECO rounds; the tile's whole
+sign-off run, DRC and LVS included, and every sign-off check of the top but
+DRC; the own checks of every target
 that the sign-off command does not measure, each with a planted fault; flat
 timing across the levels; and `make signoff`.
 
@@ -80,7 +84,13 @@ Open, each in `signoff/pending`:
   beside the kit's single-drive gates, and useful skew with a second ECO
   round. Each round's re-routing cost the repaired paths about 0.1 ns (run
   records, sections 14, 17 and 18).
-- The top's whole sign-off run (run 20) had not ended when this was written.
+- The top's DRC. Its whole sign-off run started before the tile's run had
+  written the report that lets the decks trust the tile, so its DRC checked
+  inside the tiles as well, and the run was stopped after 130 minutes before
+  its DRC ended (run records, section 21). No whole run of the top has therefore ended.
+- Two capacitance misses at the top: a buffer carrying a tile output over
+  the north tile (629.9 fF of 600 fF) and a coarse bank's read data pin
+  (65.6 fF of 64 fF).
 - Clock-pin slew on the top's tile branch: 160 tree pins over 150 ps, worst
   834.7 ps where a repeater drives across a tile, on which no repeater can
   stand.
