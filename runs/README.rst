@@ -815,7 +815,9 @@ across ``u_tile3`` to the strip, and ``wire31335`` at its far end sees
 without loads. Flat timing with run 23's tiles missed setup only inside the
 tiles (-0.052 ns in each), kept +0.366 ns across the boundary and met hold
 (+0.026 ns), where run 13 with run 14's tiles had missed by 0.871 ns on the
-map reset into the tiles. Excerpts are in ``runs/grid_fuser/``.
+map reset into the tiles. Excerpts are in ``runs/grid_fuser/``, and the
+routed top is pictured in ``runs/grid_fuser_routed.png``.
 
 A whole run of the top should start only after the tile's whole run has
-written its report, and with the machine to itself.
+written its report, as ``make signoff`` orders them, and with the machine to
+itself.

@@ -71,7 +71,7 @@ DRC; the own checks of every target
 that the sign-off command does not measure, each with a planted fault; flat
 timing across the levels; and `make signoff`.
 
-CI (`.ci/run`) passed on a clean clone of `a2c0029` with an empty `HOME` in 7
+CI (`.ci/run`) passed on a clean clone of `46ae6cc` with an empty `HOME` in 7
 minutes. It runs lock, design, bench, mutants and coverage at the top, the
 tile flow through global placement, both early runs, the four-state
 simulation and the planted faults of the CI checks.
