@@ -189,13 +189,16 @@ route-top: grt-top
 	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
 
+# The top's third round lays the tile clock branch along the channels and
+# mends the capacitance that the second round's re-routing left.
 eco-top: route-top
 	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_route,8_eco)
 	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco,8_eco2)
+	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco2,8_eco3)
 
 final-top: eco-top
-	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco2.odb, \
-	  env $(TOP_ENV) ECO_LAST=8_eco2 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
+	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco3.odb, \
+	  env $(TOP_ENV) ECO_LAST=8_eco3 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
 
 gds-top: final-top
 	$(call stage,$(TOP)/final.gds,flow/stream.sh $(TOP)/final.odb $(TILE)/grid_tile.gds, \

@@ -730,10 +730,19 @@ about 2.2 ns after the clock root, so up to 14 buffers go in front of the
 top's register trees, and in each round every branch that leads by too much
 is delayed as well.
 
+The tile branch is laid again on the routed top, because its repeaters, placed
+on straight lines across the cluster and then legalized off the tiles, left
+hops of about 1,200 um that routed around a tile. The new branch runs from its
+root along the vertical channel to the row of each tile's clock buffer, and
+then along that row, the north pair's above the tiles and the south pair's in
+the horizontal channel, with ``sg13g2_buf_16`` repeaters spaced evenly at most
+400 um apart. A root buffer beside the ``clk_map`` pin drives the three
+branches that leave it.
+
 Routing slows the register trees more than the branches. After routing, a
-branch that leads by more than its window gets one ``sg13g2_buf_2`` more in
-front of each macro, round by round, until it is within 0.05 ns of its
-target. A register that captures a failing or marginal path, and whose own
+branch that leads by more than its window gets one buffer more in front of
+each macro (``sg13g2_buf_2`` in the tile, ``sg13g2_buf_4`` at the top), round
+by round, until it is within 0.05 ns of its target. A register that captures a failing or marginal path, and whose own
 paths and input have slack to give, is clocked later through a
 ``sg13g2_buf_2`` on its leaf (useful skew), within the register skew limit.
 

@@ -92,6 +92,277 @@ proc size_for_span {} {
 }
 size_for_span
 
+# ------------------------------------------------------------------ Clock helpers
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# ------------------------------------------------------------------ Clock slew
+# A tree buffer whose loads see a slow edge in sign-off's extraction is taken
+# up a size, since routing lengthened some branches after the tree (crossbar
+# queue gates at 180 ps, top of run 20).  It is sized before the parasitics
+# are estimated, because the estimator rejects later edits (EST-0104).
+proc upsize_clock_drivers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![regexp {^(sg13g2_buf)_(\d+)$} [[$driver getMaster] getName] -> family drive] || $drive >= 16 } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if { $worst > $::eco_clock_slew_ns } {
+      $driver swapMaster [[ord::get_db] findMaster ${family}_[expr {$drive * 2}]]
+      incr count
+    }
+  }
+  utl::info FLW 104 "$count clock tree buffers sized up for their slew"
+}
+
+if { $eco_clock_slew_ns != "" } {
+  read_spef -corner slow $build_dir/${eco_from}_slow.spef
+  read_spef -corner fast $build_dir/${eco_from}_fast.spef
+  upsize_clock_drivers
+}
+
+# ------------------------------------------------------------------ Clock structure
+# Nets that lose a load here keep a stub of their old route, so they are
+# routed again with the touched ones.
+set rerouted_nets {}
+
+# The tree stage can leave repeaters that drive nothing where it rebuilt a
+# branch (wire31308 and the two before it, top of run 20).
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  while { 1 } {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if { ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[output_iterm $inst] getNet]
+      if { $net == "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0) } {
+        lappend dead $inst
+      }
+    }
+    if { $dead == {} } {
+      break
+    }
+    foreach inst $dead {
+      set output [[output_iterm $inst] getNet]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if { $output != "NULL" } {
+        odb::dbNet_destroy $output
+      }
+      if { $input != "NULL" } {
+        lappend ::rerouted_nets [$input getName]
+      }
+      incr count
+    }
+  }
+  utl::info FLW 96 "$count buffers without loads removed"
+}
+remove_dead_buffers
+
+# A clock port that feeds several branches carries their whole wire on the
+# port's own driver (276.6 ps at clk_map, top of run 20).  A root buffer
+# beside the port takes them.
+proc buffer_clock_ports {} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] < 2 } {
+        continue
+      }
+      set name [get_full_name $port]_root
+      set root_net [odb::dbNet_create $block ${name}_net]
+      $root_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      set master [[ord::get_db] findMaster $::cts_root_buffer]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $root_net
+
+      # Inside the core, next to the pin
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 97 "[get_full_name $port]: root buffer for [llength $loads] branches"
+    }
+  }
+}
+buffer_clock_ports
+
+# The tree stage buffers a branch to hardened blocks in straight lines, and
+# repeaters that would stand on a block are legalized to its edge.  The tile
+# branch of run 20 therefore ran 1,184 um around a tile on Metal3 to Metal5
+# (834.7 ps).  Each such branch is laid again from its root, first along the
+# root's channel to the row of the block's clock buffer, then along that row,
+# with repeaters spaced evenly at most the branch wire length apart.
+proc channel_points { from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {max(1, int(ceil(double($length) / $::cts_branch_wire_um / [[ord::get_db_block] getDbUnitsPerMicron])))}]
+  set points {}
+  for { set piece 1 } { $piece <= $pieces } { incr piece } {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $piece / $pieces}] [expr {$y0 + ($y1 - $y0) * $piece / $pieces}]]
+  }
+  return $points
+}
+
+proc lay_branch_in_channels { branch masters pins } {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if { [string match *_${branch}_root [$inst getName]] } {
+      lappend roots $inst
+    }
+  }
+  if { [llength $roots] != 1 } {
+    utl::error FLW 98 "$branch: [llength $roots] branch roots found, not 1"
+  }
+  set root [lindex $roots 0]
+
+  # Leaves are the buffers beside the block pins, as the tree stage named them.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    set leaf [$block findInst [$inst getName]_clk_buf]
+    if { $leaf == "NULL" } {
+      utl::error FLW 99 "$branch: no clock buffer beside [$inst getName]"
+    }
+    lappend leaves $leaf
+  }
+
+  # Repeaters between root and leaves are taken out, with their nets.
+  set between [dict create]
+  foreach leaf $leaves {
+    set driver [driver_of [[$leaf findITerm A] getNet]]
+    while { $driver != $root } {
+      if { $driver == "NULL" || [lsearch -exact $leaves $driver] >= 0 } {
+        utl::error FLW 100 "$branch: [$leaf getName] is not fed from [$root getName]"
+      }
+      dict set between [$driver getName] $driver
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+  }
+  set old_nets [dict create]
+  foreach inst [concat $root [dict values $between]] {
+    set net [[output_iterm $inst] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && ![dict exists $between [$load getName]] && [lsearch -exact $leaves $load] < 0 } {
+        utl::error FLW 101 "$branch: [$net getName] also drives [$load getName]"
+      }
+    }
+    dict set old_nets [$net getName] $net
+  }
+  dict for {name inst} $between {
+    odb::dbInst_destroy $inst
+  }
+  dict for {name net} $old_nets {
+    odb::dbNet_destroy $net
+  }
+
+  # New repeaters, shared where two leaves' paths meet
+  set master [[ord::get_db] findMaster $::cts_branch_buffer]
+  set root_net [odb::dbNet_create $block [$root getName]_channel_net]
+  $root_net setSigType CLOCK
+  [output_iterm $root] connect $root_net
+  lassign [$root getLocation] root_x root_y
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $masters } {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set repeaters [dict create]
+  set count 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set corner [list $root_x $leaf_y]
+    set points [concat [channel_points [list $root_x $root_y] $corner] \
+                       [lrange [channel_points $corner [list $leaf_x $leaf_y]] 0 end-1]]
+    set net $root_net
+    foreach point $points {
+      lassign $point x y
+      foreach outline $outlines {
+        if { $x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax] } {
+          utl::error FLW 102 "$branch: a repeater at ($x, $y) would stand on a block"
+        }
+      }
+      set key [join $point ,]
+      if { ![dict exists $repeaters $key] } {
+        set repeater [odb::dbInst_create $block $master [$root getName]_channel_$count]
+        set output [odb::dbNet_create $block [$root getName]_channel_${count}_net]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        dict set repeaters $key $output
+        incr count
+      }
+      set net [dict get $repeaters $key]
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+  }
+  utl::info FLW 103 "$branch: [dict size $between] repeaters replaced by $count along the channels"
+}
+
+foreach {branch masters pins target window} $cts_early_branches {
+  if { $branch in $eco_channel_branches } {
+    lay_branch_in_channels $branch $masters $pins
+  }
+}
+
+# The port budgets count from the registers' mean clock arrival, which the
+# clock edits above move, so the constraints are read again on the new tree.
+read_constraints $::env(SDC_FILE)
+
 # ------------------------------------------------------------------ Parasitics
 # The global router follows every change for the incremental route at the
 # end, so it is run first on the whole design.  Without it, the resizer's
@@ -200,7 +471,9 @@ proc buffer_slow_drivers { round } {
       if { [$box dx] + [$box dy] < $::eco_buffer_wire_um * $dbu } {
         continue
       }
-      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      # At the driving pin, since a tile's origin lies up to 1.1 mm from its
+      # outputs (run 25)
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -buffer_cell $::eco_buffer_cell -net $net \
         -buffer_name eco_slow_${round}_$count -net_name eco_slow_net_${round}_$count \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -329,6 +602,12 @@ foreach inst [$block getInsts] {
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $rerouted_nets {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

@@ -148,9 +148,11 @@ set eco_buffer_wire_um    40
 set eco_buffer_cell       sg13g2_buf_8
 set eco_buffer_skip       {sg13g2_buf_* sg13g2_inv_*}
 
-# Early clock branches get up to this many buffers more
-set eco_branch_rounds     4
-set eco_branch_buffer     sg13g2_buf_2
+# Early clock branches get up to this many buffers more.  The tile branch
+# laid along the channels arrives 0.77 ns early (run 25), and a buffer of
+# size 4 adds about 0.08 ns while keeping the edge at the tile pins fast.
+set eco_branch_rounds     12
+set eco_branch_buffer     sg13g2_buf_4
 
 # The capture register of a path within the window gets a clock buffer where
 # its own paths and its input keep this delay and the margin besides.  The
@@ -161,3 +163,9 @@ set eco_skew_window_ns    0.15
 set eco_skew_cell         sg13g2_buf_2
 set eco_skew_delay_ns     0.10
 set eco_skew_margin_ns    0.02
+
+# Early branches laid again along the channels, and the clock edge above
+# which a tree buffer is taken up a size (150 ps limit less 20 ps for the
+# next extraction)
+set eco_channel_branches  {tiles}
+set eco_clock_slew_ns     0.13
