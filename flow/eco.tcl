@@ -142,9 +142,9 @@ proc upsize_clock_drivers {} {
   utl::info FLW 104 "$count clock tree buffers sized up for their slew"
 }
 
+read_spef -corner slow $build_dir/${eco_from}_slow.spef
+read_spef -corner fast $build_dir/${eco_from}_fast.spef
 if { $eco_clock_slew_ns != "" } {
-  read_spef -corner slow $build_dir/${eco_from}_slow.spef
-  read_spef -corner fast $build_dir/${eco_from}_fast.spef
   upsize_clock_drivers
 }
 
@@ -230,7 +230,9 @@ proc buffer_clock_ports {} {
     }
   }
 }
-buffer_clock_ports
+if { $eco_clock_slew_ns != "" } {
+  buffer_clock_ports
+}
 
 # The tree stage buffers a branch to hardened blocks in straight lines, and
 # repeaters that would stand on a block are legalized to its edge.  The tile
@@ -288,6 +290,18 @@ proc lay_branch_in_channels { branch masters pins } {
       set driver [driver_of [[$driver findITerm A] getNet]]
     }
   }
+  # A branch that an earlier round laid is left as it is.
+  set laid 1
+  dict for {name inst} $between {
+    if { ![string match [$root getName]_channel_* $name] } {
+      set laid 0
+    }
+  }
+  if { $laid } {
+    utl::info FLW 105 "$branch: already laid along the channels"
+    return
+  }
+
   set old_nets [dict create]
   foreach inst [concat $root [dict values $between]] {
     set net [[output_iterm $inst] getNet]
@@ -359,6 +373,78 @@ foreach {branch masters pins target window} $cts_early_branches {
   }
 }
 
+# A branch can also come out late once its own new wires are routed (tile
+# offset 1.590 ns against 1.787 ns, run 25).  A branch that trails by more
+# than its window loses the buffers that earlier rounds put in front of each
+# macro, one at a time, while the offset stays within tolerance of its target.
+proc branch_pins { masters pins } {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        dict lappend groups [$inst getName] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+proc branch_offset { groups } {
+  return [expr {[mean_clock_arrival clk_map slow] - [mean_of [pin_arrivals [concat {*}[dict values $groups]]]]}]
+}
+
+proc trim_late_branch { branch masters pins target window } {
+  set groups [branch_pins $masters $pins]
+  set offset [branch_offset $groups]
+  if { $offset >= $target - $window } {
+    return
+  }
+  set removed 0
+  while { $offset < $target - $::cts_offset_tolerance_ns } {
+    set buffers {}
+    set savings {}
+    dict for {macro iterms} $groups {
+      set driver [driver_of [[lindex $iterms 0] getNet]]
+      if { $driver == "NULL" || ![string match *_eco*_clk_* [$driver getName]] } {
+        set buffers {}
+        break
+      }
+      lappend buffers $driver
+      lappend savings [expr {[mean_of [pin_arrivals $iterms]] - [mean_of [pin_arrivals [list [$driver findITerm A]]]]}]
+    }
+    if { $buffers == {} || $offset + [mean_of $savings] > $target + $::cts_offset_tolerance_ns } {
+      break
+    }
+    foreach buffer $buffers {
+      set input [[$buffer findITerm A] getNet]
+      set output [[output_iterm $buffer] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+      lappend ::rerouted_nets [$input getName]
+      incr removed
+    }
+    set offset [branch_offset $groups]
+  }
+  utl::info FLW 106 [format "%s: %d branch buffers removed, offset %.3f ns, target %.3f ns" $branch $removed $offset $target]
+}
+
+foreach {branch masters pins target window} $cts_early_branches {
+  trim_late_branch $branch $masters $pins [branch_target $target] $window
+}
+
 # The port budgets count from the registers' mean clock arrival, which the
 # clock edits above move, so the constraints are read again on the new tree.
 read_constraints $::env(SDC_FILE)
@@ -391,28 +477,12 @@ report_timing_summary ${eco_to}_before
 # offset 0.506 ns after the tree and 0.747 ns routed, top of run 13).  A
 # branch that leads by more than its window gets one buffer more in front of
 # each macro's clock pins, a round at a time, until it is within tolerance.
-proc branch_pins { masters pins } {
-  set groups [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] ni $masters } {
-      continue
-    }
-    foreach pin $pins {
-      set iterm [$inst findITerm $pin]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        dict lappend groups [$inst getName] $iterm
-      }
-    }
-  }
-  return $groups
-}
-
 set dbu [$block getDbUnitsPerMicron]
 foreach {branch masters pins target window} $cts_early_branches {
   set target [branch_target $target]
   set groups [branch_pins $masters $pins]
   for { set round 0 } { $round <= $eco_branch_rounds } { incr round } {
-    set offset [expr {[mean_clock_arrival clk_map slow] - [mean_of [pin_arrivals [concat {*}[dict values $groups]]]]}]
+    set offset [branch_offset $groups]
     utl::info FLW 95 [format "%s, round %d: offset %.3f ns, target %.3f ns" $branch $round $offset $target]
     set limit [expr {$round == 0 ? $window : $cts_offset_tolerance_ns}]
     if { $offset <= $target + $limit || $round == $eco_branch_rounds } {
@@ -430,7 +500,7 @@ foreach {branch masters pins target window} $cts_early_branches {
       }
       set x [expr {double($x) / [llength $iterms] / $dbu}]
       set y [expr {double($y) / [llength $iterms] / $dbu}]
-      set name [regsub -all {[^A-Za-z0-9_]} $macro _]_eco_clk_$round
+      set name [regsub -all {[^A-Za-z0-9_]} $macro _]_${eco_to}_clk_$round
       insert_buffer -buffer_cell $eco_branch_buffer -load_pins $loads \
         -buffer_name $name -net_name ${name}_net -location [list $x $y]
     }
@@ -589,7 +659,16 @@ check_placement -verbose
 
 # ------------------------------------------------------------------ Wires
 # Every net on a new, resized, moved or swapped instance loses its wires and
-# is routed again.  The rest keep theirs.
+# is routed again.  On a cell that stayed as it was, only the nets whose pins
+# changed do, so that a new clock buffer in front of a tile leaves the tile's
+# other pins routed as sign-off extracted them.  The rest keep theirs.
+proc touch_net { name } {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    dict set ::touched $name $net
+  }
+}
+
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -597,18 +676,24 @@ foreach inst [$block getInsts] {
   if { [dict exists $before $name] && [dict get $before $name] == $now } {
     continue
   }
+  if { [dict exists $before $name] && [lrange [dict get $before $name] 0 1] == [lrange $now 0 1] } {
+    foreach old [lindex [dict get $before $name] 2] new [lindex $now 2] {
+      if { $old != $new } {
+        touch_net $old
+        touch_net $new
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+    if { $net != "NULL" } {
+      touch_net [$net getName]
     }
   }
 }
 foreach name $rerouted_nets {
-  set net [$block findNet $name]
-  if { $net != "NULL" } {
-    dict set touched $name $net
-  }
+  touch_net $name
 }
 dict for {name net} $touched {
   set wire [$net getWire]

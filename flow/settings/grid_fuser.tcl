@@ -166,6 +166,7 @@ set eco_skew_margin_ns    0.02
 
 # Early branches laid again along the channels, and the clock edge above
 # which a tree buffer is taken up a size (150 ps limit less 20 ps for the
-# next extraction)
+# next extraction).  With the edge set, a clock port that feeds several
+# branches also gets a root buffer.
 set eco_channel_branches  {tiles}
 set eco_clock_slew_ns     0.13

@@ -151,6 +151,6 @@ set eco_skew_delay_ns     0.10
 set eco_skew_margin_ns    0.02
 
 # The tile's tree meets the 150 ps clock slew limit (136.7 ps, run 23), so
-# its clock structure is left as the tree stage built it.
+# its tree buffers and its clock port are left as the tree stage built them.
 set eco_channel_branches  {}
 set eco_clock_slew_ns     ""
