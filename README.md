@@ -20,7 +20,8 @@ meets setup and hold at every corner in both modes (+0.150 ns and
 +0.048 ns) and every own clock target, and flat timing across the boundary
 holds. One coarse bank read data pin drives 67.0 fF against its 64 fF limit.
 Its whole sign-off run passed every check that had ended but
-capacitance, and its DRC had not ended when the work stopped. Every open item stands in `signoff/pending` with its figure.
+capacitance, and its DRC had not ended when the work stopped.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -70,7 +71,7 @@ scan chains at both levels with their shift simulation; the four-state
 simulation; both levels from RTL to GDS with their clock trees, SRAM clock
 offsets, routing, antenna repair, fill and ECO rounds; the tile's whole
 sign-off run, DRC and LVS included; every check of the top's
-whole sign-off run but DRC, which had not ended;the own checks of every target
+whole sign-off run but DRC, which had not ended; the own checks of every target
 that the sign-off command does not measure, each with a planted fault; flat
 timing across the levels; and `make signoff`.
 
@@ -96,6 +97,7 @@ Open, each in `signoff/pending`:
   open.
 - The top's DRC, whose decks had not ended in run 26's whole run (run
   records, section 23), so no whole run of the top has ended.
+
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
 counts exceed the requirements' estimates, and the specification, section 1,
