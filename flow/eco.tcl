@@ -507,6 +507,98 @@ foreach {branch masters pins target window} $cts_early_branches {
   }
 }
 
+# ------------------------------------------------------------------ Macro outputs
+# The resizer counts a macro output over its capacitance limit on the routed
+# database but buffers none (the coarse bank's A_DOUT[23] at 67.0 fF of
+# 64 fF, sign-off of run 26).  Each output of a listed macro whose extracted
+# load at the slow corner exceeds its Liberty limit less the repair margin
+# gets a buffer just outside the macro's edge at that pin, which then drives
+# the old wire.
+proc liberty_cap_limits { lib } {
+  set handle [open $lib]
+  set lines [split [read $handle] \n]
+  close $handle
+  set limits [dict create]
+  set group ""
+  foreach line $lines {
+    if { [regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name] } {
+      set group $name
+    } elseif { $group != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit] } {
+      dict set limits $group $limit
+    }
+  }
+  return $limits
+}
+
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set scale [expr {1.0 - $::cap_margin_pct / 100.0}]
+  set cell_limits [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $::eco_macro_output_masters {
+      if { [string match $pattern $master] } {
+        set listed 1
+      }
+    }
+    if { !$listed } {
+      continue
+    }
+    if { ![dict exists $cell_limits $master] } {
+      set corner [dict get $::corner_macros slow]
+      set lib $::kit_dir/lib/${master}_$corner.lib
+      if { ![file exists $lib] } {
+        utl::error FLW 107 "no slow Liberty view for $master at $lib"
+      }
+      set limits [liberty_cap_limits $lib]
+      if { [dict size $limits] == 0 } {
+        utl::error FLW 108 "$lib gives no output capacitance limit"
+      }
+      dict set cell_limits $master $limits
+    }
+    set limits [dict get $cell_limits $master]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set mterm [[$iterm getMTerm] getName]
+      set port [regsub {\[\d+\]$} $mterm ""]
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || ![dict exists $limits $port] } {
+        continue
+      }
+      set limit [expr {[dict get $limits $port] * 1e-12}]
+      set pin [get_pins [$inst getName]/$mterm]
+      set net [get_nets -of_objects $pin]
+      set load [$net capacitance $scene max]
+      if { $load <= $limit * $scale } {
+        continue
+      }
+      # Outside the macro, on the side of the edge that holds the pin
+      lassign [$iterm getAvgXY] found x y
+      set step [expr {round($::eco_macro_output_gap_um * $dbu)}]
+      if { $y - [$box yMin] < [$box yMax] - $y } {
+        set y [expr {[$box yMin] - $step}]
+      } else {
+        set y [expr {[$box yMax] + $step}]
+      }
+      utl::info FLW 109 [format "%s/%s: %.1f fF against %.1f fF, buffered" \
+        [$inst getName] $mterm [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      insert_buffer -buffer_cell $::eco_macro_output_cell -net $net \
+        -buffer_name ${::eco_to}_macro_out_$count -net_name ${::eco_to}_macro_out_net_$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
+  }
+  utl::info FLW 110 "$count macro outputs buffered"
+  return $count
+}
+
+if { $eco_macro_output_masters != {} } {
+  buffer_macro_outputs
+}
+
 # ------------------------------------------------------------------ Repair
 # Slew and capacitance come first, on the extracted loads.  Setup is then
 # repaired by sizing and pin swaps, which keep the placement of the design.

@@ -170,3 +170,11 @@ set eco_skew_margin_ns    0.02
 # branches also gets a root buffer.
 set eco_channel_branches  {tiles}
 set eco_clock_slew_ns     0.13
+
+# Macros whose outputs get a buffer at the pin when their extracted load at
+# the slow corner exceeds the Liberty limit less the capacitance margin
+# (coarse bank A_DOUT[23], 67.0 fF of 64 fF, sign-off of run 26), the buffer,
+# and its distance from the macro's edge.
+set eco_macro_output_masters {RM_IHPSG13_*}
+set eco_macro_output_cell    sg13g2_buf_8
+set eco_macro_output_gap_um  2.0

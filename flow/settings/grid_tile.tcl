@@ -154,3 +154,9 @@ set eco_skew_margin_ns    0.02
 # its tree buffers and its clock port are left as the tree stage built them.
 set eco_channel_branches  {}
 set eco_clock_slew_ns     ""
+
+# No macro output is buffered at the tile, whose SRAM outputs meet their
+# limit (run 23).
+set eco_macro_output_masters {}
+set eco_macro_output_cell    sg13g2_buf_8
+set eco_macro_output_gap_um  2.0
