@@ -586,7 +586,7 @@ proc buffer_macro_outputs {} {
       utl::info FLW 109 [format "%s/%s: %.1f fF against %.1f fF, buffered" \
         [$inst getName] $mterm [expr {$load * 1e15}] [expr {$limit * 1e15}]]
       insert_buffer -buffer_cell $::eco_macro_output_cell -net $net \
-        -buffer_name ${::eco_to}_macro_out_$count -net_name ${::eco_to}_macro_out_net_$count \
+        -buffer_name eco_macro_out_${::eco_to}_$count -net_name eco_macro_out_net_${::eco_to}_$count \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr count
     }
