@@ -743,9 +743,10 @@ Routing slows the register trees more than the branches. After routing, a
 branch that leads by more than its window gets one buffer more in front of
 each macro (``sg13g2_buf_2`` in the tile, ``sg13g2_buf_4`` at the top), round
 by round, until it is within 0.05 ns of its target. A branch that trails by
-more than its window loses those buffers again, one at a time. A register that captures a failing or marginal path, and whose own
-paths and input have slack to give, is clocked later through a
-``sg13g2_buf_2`` on its leaf (useful skew), within the register skew limit.
+more than its window loses those buffers again, one at a time. A register
+that captures a failing or marginal path, and whose own paths and input have
+slack to give, is clocked later through a ``sg13g2_buf_2`` on its leaf
+(useful skew), within the register skew limit.
 
 The clock targets are given below. They hold at each level, in both modes.
 

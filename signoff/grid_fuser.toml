@@ -19,11 +19,12 @@ routed = "final"
 # The kit's extra rule decks (its maximal rule set) run flat on one thread
 # each.  On the top's layout of run 26 the front-end set and the latchup
 # rules LU.c and LU.c1 had not ended after 170 minutes, and on the tile,
-# a quarter of the top's area, they took 45 and 72 minutes, so a whole run
-# of the top with them outlasts a working day.  The top therefore runs the
-# main rules alone, as a release of over 10,000 cells does; the tile's whole
-# run passes every extra rule deck, and the top's own run of them is in the
-# run records.
+# about a seventh of the top's area, they took 45 and 72 minutes.  The other
+# extra decks took five to ten times as long on the top as on the tile, which
+# puts these two at 4 to 12 hours.  The top therefore runs
+# the main rules alone, as a release of over 10,000 cells does.  The tile's
+# whole run passes every extra rule deck, and the four of the top's that
+# ended on run 26 found no error (run records, section 23).
 [decks]
 extra_rules = false
 
