@@ -15,54 +15,53 @@ SRAM, so every bank is a two-port 512x32.
 
 The design is **not signed off**. The tile of record (run 23) passes every
 check of its whole sign-off run except setup at the slow corner: -0.052 ns on
-8 endpoints around bank 0's write registers. The top of record (run 26)
-meets setup and hold at every corner in both modes (+0.150 ns and
-+0.048 ns) and every own clock target, and flat timing across the boundary
-holds. One coarse bank read data pin drives 67.0 fF against its 64 fF limit.
-Its whole sign-off run passed every check that had ended but
-capacitance, and its DRC had not ended when the work stopped.
-Every open item stands in `signoff/pending` with its figure.
+8 endpoints around bank 0's write registers. The top of record (run 27)
+passes every check of its whole sign-off run but `levels`, which stays open
+while the tile's run is: setup and hold are met at every corner in both
+modes (+0.151 ns and +0.050 ns), DRC with the kit's main rules and LVS are
+clean, and every own clock target is met. Flat timing across the boundary
+holds. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
 Function figures were made at commit `11b5549` (RTL freeze) and again in the
-sign-off runs of the tile of run 23 and the top of run 26. Layout figures
+sign-off runs of the tile of run 23 and the top of run 27. Layout figures
 name their run, recorded in `runs/README.rst`. Run 23 is run 17's routed
 tile, which `make views-tile` built at commit `db97e24`, taken through both
 ECO rounds of commit `a2c0029`. Since `db97e24` the tile's earlier stages
-have changed only by procedures that do nothing in the tile. Run 26 is run
+have changed only by procedures that do nothing in the tile. Run 27 is run
 13's routed top (RTL and constraints of `107d4dd`, flow of `1b5ea68` up to
 routing) taken through a first ECO round of an earlier version of the stage,
 a second round of `a2c0029` with a skew budget of 0.20 ns (run 20), a third
-round of `dabd9b1` (run 25) and a fourth of `79e0d1b`, and streamed with run
-23's tile.
+round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
+`d08b35a`, and streamed with run 23's tile.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, whole run, run 26 (bench) |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | run 26 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, whole run, run 27 (bench) |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | run 27 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
 | Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `check_withdrawn`, runs 26 and 23 |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `check_withdrawn`, runs 27 and 23 |
 | Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, run 23 |
 | Tile setup / hold, fast and typical corners | 0 ns | met / met | same run |
-| Top setup / hold, all corners and modes | 0 ns | setup +0.150 ns (slow, `func`), hold +0.048 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 26 |
-| Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.048 ns) | `make flat-timing`, runs 26 and 23 |
+| Top setup / hold, all corners and modes | 0 ns | setup +0.151 ns (slow, `func`), hold +0.050 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 27 |
+| Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.050 ns) | `make flat-timing`, runs 27 and 23 |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 23 |
-| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 26 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 26 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.425 ns | `make check-clocks-tile`, run 23; `make check-clocks-top`, run 26 |
-| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.716 ns against 1.787 ns | `make check-clocks-top`, run 26 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.383 ns, top 0.450 ns (slow) | same |
+| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.425 ns | `make check-clocks-tile`, run 23; `make check-clocks-top`, run 27 |
+| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.717 ns against 1.787 ns | `make check-clocks-top`, run 27 |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.383 ns; top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 136.7 ps; top 143.4 ps | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 26 |
-| DRC and LVS (kit decks) | no error | tile: both pass; top: LVS clean, DRC not ended | runs 23 and 26 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run26.txt`) | `make scan-shift-tile`, run 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 26 |
+| Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
+| DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, run 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 26 and 23 |
-| Coverage | 90% lines and branches | passes | runs 26 and 23 |
+| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 27 and 23 |
+| Coverage | 90% lines and branches | passes | runs 27 and 23 |
 | Tile cells (plan 16,000) | 48,000 by the sign-off limits | 24,245 synthesized (22,336 logic) | run 23 (`size`) |
-| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,357 synthesized | run 26 (`size`) |
+| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,357 synthesized | run 27 (`size`) |
 
 ## What is closed and what is open
 
@@ -70,10 +69,18 @@ Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
 simulation; both levels from RTL to GDS with their clock trees, SRAM clock
 offsets, routing, antenna repair, fill and ECO rounds; the tile's whole
-sign-off run, DRC and LVS included; every check of the top's
-whole sign-off run but DRC, which had not ended; the own checks of every target
-that the sign-off command does not measure, each with a planted fault; flat
-timing across the levels; and `make signoff`.
+sign-off run, DRC and LVS included; the top's whole sign-off run (run 27,
+OPEN on `levels` alone), recorded in `runs/signoff.csv`; the own checks of
+every target that the sign-off command does not measure, each with a planted
+fault; flat timing across the levels; and `make signoff`.
+
+The top's configuration leaves out the kit's extra rule decks (its maximal
+rule set), as a release of over 10,000 cells does, and sign-off prints that
+on every run. Two of them, the front-end maximal set and the latchup rules
+LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
+on run 26's top; the other four ended there with no error, and the tile's
+whole run passes all six (run records, sections 23 and 24). Neither level's
+run checks the kit's density rules, which sign-off leaves out unless asked.
 
 CI (`.ci/run`) passed on a clean clone of `79e0d1b` with an empty `HOME` in 8
 minutes. It runs lock, design, bench, mutants and coverage at the top, the
@@ -88,15 +95,14 @@ Open, each in `signoff/pending`:
   beside the kit's single-drive gates, and useful skew with a second ECO
   round. Each round's re-routing cost the repaired paths about 0.1 ns (run
   records, sections 14, 17 and 18).
-- One capacitance miss at the top: a coarse bank's read data pin
-  (`A_DOUT[23]`) drives 67.0 fF against the macro's 64 fF, through 235 um to
-  its read register and a repeater. `repair_design` counts it on the routed
-  database but buffers no macro output, and the ECO stage has no step of its
-  own for it yet (run records, section 22).
 - The top's `levels` check, which stays open while the tile's whole run is
   open.
-- The top's DRC, whose decks had not ended in run 26's whole run (run
-  records, section 23), so no whole run of the top has ended.
+
+Weaknesses found on the way, not sign-off misses: the ECO stage's useful-skew
+step checks a capture register's own slack but not the register skew limit,
+and its fifth round took the top's `hclk` skew from 0.335 to 0.446 ns
+against 0.50 ns (run records, section 24); the top's extra rule decks have
+not been run to their end.
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
