@@ -5,7 +5,7 @@
 SIGNOFF_RUN_JOBS ?= 8
 
 # The top's whole run at six jobs, with the tile's report in place and the
-# extra rule decks left out, took 93 minutes, and the machine's memory in use
+# extra rule decks left out, took 78 minutes, and the machine's memory in use
 # stayed under 25 GB with the own checks running beside it (run 27).  Its
 # decks beside two other heavy runs ran the 47 GB machine out of memory once
 # (run 20), so it runs alone.
