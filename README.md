@@ -82,8 +82,8 @@ on run 26's top; the other four ended there with no error, and the tile's
 whole run passes all six (run records, sections 23 and 24). Neither level's
 run checks the kit's density rules, which sign-off leaves out unless asked.
 
-CI (`.ci/run`) passed on a clean clone of `79e0d1b` with an empty `HOME` in 8
-minutes. It runs lock, design, bench, mutants and coverage at the top, the
+CI (`.ci/run`) passed on a clean clone of `60607f8` with an empty `HOME` in 8
+minutes; the commits after it change only records and comments. It runs lock, design, bench, mutants and coverage at the top, the
 tile flow through global placement, both early runs, the four-state
 simulation and the planted faults of the CI checks.
 
