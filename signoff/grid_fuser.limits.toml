@@ -81,3 +81,9 @@ min = 6.0
 [[goal]]
 figure = "bench_query_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 3897.12 x 2997.54 um, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 11681600
+max = 11682000

@@ -20,3 +20,9 @@ name = "clk_map"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1610.40 x 1073.52 um, 1.5:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1728700
+max = 1728900
