@@ -243,6 +243,396 @@ proc branch_target { target } {
   return $value
 }
 
+proc unit_clock_pins { pattern } {
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+      lappend found [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    }
+  }
+  return $found
+}
+
+# Launch less capture clock arrival at the slow corner on the worst setup
+# paths that start and end in one unit, the measure of the skew that a loop
+# inside the unit sees.  Each unit is a name and the patterns of its cells.
+proc report_loop_skew { report units } {
+  set handle [open $report a]
+  puts $handle [format "\n%-10s %8s %8s %8s  %s" unit slack_ns launch capture path]
+  foreach {unit patterns} $units {
+    set from {}
+    foreach pattern $patterns {
+      foreach iterm [unit_clock_pins $pattern] {
+        lappend from [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set lines {}
+    foreach path [find_timing_paths -from $from -path_delay max -group_path_count 400 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      set start [get_cells -of_objects [get_property $path startpoint]]
+      set end [get_cells -of_objects [get_property $path endpoint]]
+      set inside 0
+      foreach pattern $patterns {
+        if { [string match $pattern [string map {\\ {}} [get_full_name $end]]] } {
+          set inside 1
+        }
+      }
+      if { !$inside } {
+        continue
+      }
+      set launch [pin_clock_arrival [sta::find_pin [[sta::sta_to_db_inst $start] getName]/CLK]]
+      set capture [pin_clock_arrival [sta::find_pin [[sta::sta_to_db_inst $end] getName]/CLK]]
+      if { $launch == "" || $capture == "" } {
+        continue
+      }
+      lappend lines [format "%-10s %8.3f %8.3f %8.3f  %s -> %s" $unit \
+        [get_property $path slack] $launch $capture \
+        [get_full_name $start] [get_full_name $end]]
+      if { [llength $lines] == 10 } {
+        break
+      }
+    }
+    puts $handle [join $lines \n]
+  }
+  close $handle
+}
+
+proc pin_clock_arrival { pin } {
+  if { $pin == "NULL" || [llength $pin] != 1 } {
+    return ""
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { [dict size $times] != 1 || ![dict exists [lindex [dict values $times] 0] slow] } {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+}
+
+# ------------------------------------------------------------------ Clock structure
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# A tree buffer whose loads see a slow edge is taken up a size (crossbar
+# queue gates at 180 ps, top of run 20).  The ECO stage sizes before it
+# estimates parasitics, because the estimator rejects later edits (EST-0104).
+proc upsize_clock_drivers { limit } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![regexp {^(sg13g2_buf)_(\d+)$} [[$driver getMaster] getName] -> family drive] || $drive >= 16 } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if { $worst > $limit } {
+      $driver swapMaster [[ord::get_db] findMaster ${family}_[expr {$drive * 2}]]
+      incr count
+    }
+  }
+  utl::info FLW 104 "$count clock tree buffers sized up for their slew"
+}
+
+# A clock port that feeds several branches carries their whole wire on the
+# port's own driver (276.6 ps at clk_map, top of run 20).  A root buffer
+# beside the port takes them.
+proc buffer_clock_ports {} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] < 2 } {
+        continue
+      }
+      set name [get_full_name $port]_root
+      set root_net [odb::dbNet_create $block ${name}_net]
+      $root_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      set master [[ord::get_db] findMaster $::cts_root_buffer]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $root_net
+
+      # Inside the core, next to the pin
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 97 "[get_full_name $port]: root buffer for [llength $loads] branches"
+    }
+  }
+}
+
+# The tree stage buffers a branch to hardened blocks in straight lines, and
+# repeaters that would stand on a block are legalized to its edge.  The tile
+# branch of run 20 therefore ran 1,184 um around a tile on Metal3 to Metal5
+# (834.7 ps).  Each such branch is laid again from its root, first along the
+# root's channel to the row of the block's clock buffer, then along that row,
+# with repeaters spaced evenly at most the branch wire length apart.
+proc channel_points { from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {max(1, int(ceil(double($length) / $::cts_branch_wire_um / [[ord::get_db_block] getDbUnitsPerMicron])))}]
+  set points {}
+  for { set piece 1 } { $piece <= $pieces } { incr piece } {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $piece / $pieces}] [expr {$y0 + ($y1 - $y0) * $piece / $pieces}]]
+  }
+  return $points
+}
+
+proc lay_branch_in_channels { branch masters pins } {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if { [string match *_${branch}_root [$inst getName]] } {
+      lappend roots $inst
+    }
+  }
+  if { [llength $roots] != 1 } {
+    utl::error FLW 98 "$branch: [llength $roots] branch roots found, not 1"
+  }
+  set root [lindex $roots 0]
+
+  # A root that stands on a block goes to the middle of the blocks, where
+  # the channels between them cross.
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $masters } {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  lassign [$root getLocation] root_x root_y
+  foreach outline $outlines {
+    if { $root_x > [$outline xMin] && $root_x < [$outline xMax] && $root_y > [$outline yMin] && $root_y < [$outline yMax] } {
+      set x_values [concat [lmap box $outlines {$box xMin}] [lmap box $outlines {$box xMax}]]
+      set y_values [concat [lmap box $outlines {$box yMin}] [lmap box $outlines {$box yMax}]]
+      set root_x [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
+      set root_y [expr {([tcl::mathfunc::min {*}$y_values] + [tcl::mathfunc::max {*}$y_values]) / 2}]
+      $root setLocation $root_x $root_y
+      utl::info FLW 112 "$branch: root moved off a block to ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}])"
+      break
+    }
+  }
+
+  # Leaves are the buffers beside the block pins, as the tree stage named them.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    set leaf [$block findInst [$inst getName]_clk_buf]
+    if { $leaf == "NULL" } {
+      utl::error FLW 99 "$branch: no clock buffer beside [$inst getName]"
+    }
+    lappend leaves $leaf
+  }
+
+  # Repeaters between root and leaves are taken out, with their nets.
+  set between [dict create]
+  foreach leaf $leaves {
+    set driver [driver_of [[$leaf findITerm A] getNet]]
+    while { $driver != $root } {
+      if { $driver == "NULL" || [lsearch -exact $leaves $driver] >= 0 } {
+        utl::error FLW 100 "$branch: [$leaf getName] is not fed from [$root getName]"
+      }
+      dict set between [$driver getName] $driver
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+  }
+  # A branch that an earlier round laid is left as it is.
+  set laid 1
+  dict for {name inst} $between {
+    if { ![string match [$root getName]_channel_* $name] } {
+      set laid 0
+    }
+  }
+  if { $laid } {
+    utl::info FLW 105 "$branch: already laid along the channels"
+    return
+  }
+
+  set old_nets [dict create]
+  foreach inst [concat $root [dict values $between]] {
+    set net [[output_iterm $inst] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && ![dict exists $between [$load getName]] && [lsearch -exact $leaves $load] < 0 } {
+        utl::error FLW 101 "$branch: [$net getName] also drives [$load getName]"
+      }
+    }
+    dict set old_nets [$net getName] $net
+  }
+  dict for {name inst} $between {
+    odb::dbInst_destroy $inst
+  }
+  dict for {name net} $old_nets {
+    odb::dbNet_destroy $net
+  }
+
+  # New repeaters, shared where two leaves' paths meet
+  set master [[ord::get_db] findMaster $::cts_branch_buffer]
+  set root_net [odb::dbNet_create $block [$root getName]_channel_net]
+  $root_net setSigType CLOCK
+  [output_iterm $root] connect $root_net
+  set repeaters [dict create]
+  set count 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set corner [list $root_x $leaf_y]
+    set points [concat [channel_points [list $root_x $root_y] $corner] \
+                       [lrange [channel_points $corner [list $leaf_x $leaf_y]] 0 end-1]]
+    set net $root_net
+    foreach point $points {
+      lassign $point x y
+      foreach outline $outlines {
+        if { $x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax] } {
+          utl::error FLW 102 "$branch: a repeater at ($x, $y) would stand on a block"
+        }
+      }
+      set key [join $point ,]
+      if { ![dict exists $repeaters $key] } {
+        set repeater [odb::dbInst_create $block $master [$root getName]_channel_$count]
+        set output [odb::dbNet_create $block [$root getName]_channel_${count}_net]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        dict set repeaters $key $output
+        incr count
+      }
+      set net [dict get $repeaters $key]
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+  }
+  utl::info FLW 103 "$branch: [dict size $between] repeaters replaced by $count along the channels"
+}
+
+# ------------------------------------------------------------------ Macro outputs
+# The resizer counts a macro output over its capacitance limit but buffers
+# none (the coarse bank's A_DOUT[23] at 67.0 fF of 64 fF, sign-off of run
+# 26).  Each output of a listed macro whose load at the slow corner exceeds
+# its Liberty limit less the margin gets a buffer just outside the macro's
+# edge at that pin, which then drives the old wire.
+proc liberty_cap_limits { lib } {
+  set handle [open $lib]
+  set lines [split [read $handle] \n]
+  close $handle
+  set limits [dict create]
+  set group ""
+  foreach line $lines {
+    if { [regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name] } {
+      set group $name
+    } elseif { $group != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit] } {
+      dict set limits $group $limit
+    }
+  }
+  return $limits
+}
+
+proc buffer_macro_outputs { masters margin_pct prefix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set scale [expr {1.0 - $margin_pct / 100.0}]
+  set cell_limits [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $masters {
+      if { [string match $pattern $master] } {
+        set listed 1
+      }
+    }
+    if { !$listed } {
+      continue
+    }
+    if { ![dict exists $cell_limits $master] } {
+      set corner [dict get $::corner_macros slow]
+      set lib $::kit_dir/lib/${master}_$corner.lib
+      if { ![file exists $lib] } {
+        utl::error FLW 107 "no slow Liberty view for $master at $lib"
+      }
+      set limits [liberty_cap_limits $lib]
+      if { [dict size $limits] == 0 } {
+        utl::error FLW 108 "$lib gives no output capacitance limit"
+      }
+      dict set cell_limits $master $limits
+    }
+    set limits [dict get $cell_limits $master]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set mterm [[$iterm getMTerm] getName]
+      set port [regsub {\[\d+\]$} $mterm ""]
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || ![dict exists $limits $port] } {
+        continue
+      }
+      set limit [expr {[dict get $limits $port] * 1e-12}]
+      set pin [get_pins [$inst getName]/$mterm]
+      set net [get_nets -of_objects $pin]
+      set load [$net capacitance $scene max]
+      if { $load <= $limit * $scale } {
+        continue
+      }
+      # Outside the macro, on the side of the edge that holds the pin
+      lassign [$iterm getAvgXY] found x y
+      set step [expr {round($::macro_output_gap_um * $dbu)}]
+      if { $y - [$box yMin] < [$box yMax] - $y } {
+        set y [expr {[$box yMin] - $step}]
+      } else {
+        set y [expr {[$box yMax] + $step}]
+      }
+      utl::info FLW 109 [format "%s/%s: %.1f fF against %.1f fF, buffered" \
+        [$inst getName] $mterm [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      insert_buffer -buffer_cell $::macro_output_cell -net $net \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
+  }
+  utl::info FLW 110 "$count macro outputs buffered"
+  return $count
+}
+
 # ------------------------------------------------------------------ Routing
 # Diodes added here change the fill, so each repair is followed by a new
 # round of routing.
@@ -325,6 +715,54 @@ proc protect_block_inputs {} {
   }
   utl::info FLW 93 "$count block inputs given a diode"
   return $count
+}
+
+# ------------------------------------------------------------------ Repair
+# Setup repair can string many rebuffer cells in series on one path and then
+# fail on it (25 sg13g2_buf_1 for 2.2 ns on a lane's forwarding path, placed
+# tile of run 31).  Every chain of three or more such buffers is removed, and
+# the caller repairs again.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set load [lindex $loads 0]
+    if { [llength $loads] == 1 && [string match rebuffer* [$load getName]]
+         && [regexp {^sg13g2_buf_\d+$} [[$load getMaster] getName]] } {
+      dict set next [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  foreach head [dict keys $next] {
+    if { [dict exists $has_previous $head] } {
+      continue
+    }
+    set chain [list $head]
+    while { [dict exists $next [lindex $chain end]] } {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if { [llength $chain] >= 3 } {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  utl::info FLW 111 "[llength $names] rebuffer cells in $chains chains removed"
+  if { $names != {} } {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
 }
 
 # ------------------------------------------------------------------ Output

@@ -30,9 +30,44 @@ foreach {branch masters pins offset window} $cts_early_branches {
   utl::info FLW 80 "$branch: [llength [dict get $early_pins $branch]] clock pins taken off the register tree"
 }
 
+# ------------------------------------------------------------------ Unit branches
+# The registers of each listed unit hang on one buffer at their centre, so
+# that the tree reaches all of them through one branch.  A loop inside the
+# unit then sees only the skew of that branch's own subtree.
+foreach {branch pattern} $cts_unit_branches {
+  set iterms [unit_clock_pins $pattern]
+  set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet]}]]
+  if { [llength $iterms] == 0 || [llength $nets] != 1 } {
+    utl::error FLW 85 "$branch: [llength $iterms] register clock pins on [llength $nets] nets, not one"
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok px py
+    incr x $px
+    incr y $py
+  }
+  set branch_net [odb::dbNet_create $block ${branch}_clk]
+  $branch_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_unit_buffer] ${branch}_clk_root]
+  [$buffer findITerm A] connect [lindex $nets 0]
+  [$buffer findITerm X] connect $branch_net
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 86 "$branch: [llength $iterms] register clock pins on one branch"
+}
+if { $cts_unit_branches != {} } {
+  detailed_placement
+}
+
 # ------------------------------------------------------------------ Tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaves hold at most 8
-# sinks and the tree buffers are the strong clock buffers.
+# sinks and the tree buffers are the strong clock buffers.  Branches behind
+# a unit buffer or a clock gate are built to as many levels as the rest.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
@@ -42,6 +77,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -distance_between_buffers $cts_buffer_distance_um \
   -dont_use_dummy_load \
+  -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -137,6 +173,16 @@ foreach {branch masters pins target window} $cts_early_branches {
       }
       set x [expr {$px / [llength $macro_iterms]}]
       set y [expr {$py / [llength $macro_iterms]}]
+
+      # Just outside the macro's edge nearest the pins
+      set outline [[$block findInst $macro] getBBox]
+      set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+      set height [[[ord::get_db] findMaster $cts_branch_buffer] getHeight]
+      if { [$outline yMax] - $y < $y - [$outline yMin] } {
+        set y [expr {[$outline yMax] + $gap}]
+      } else {
+        set y [expr {[$outline yMin] - $gap - $height}]
+      }
       buffer_at ${macro}_clk_buf $cts_branch_buffer $trunk $leaf $x $y
       lappend xs $x
       lappend ys $y
@@ -149,6 +195,21 @@ foreach {branch masters pins target window} $cts_early_branches {
   dict set branch_drivers $branch $drivers
 }
 repair_clock_nets -max_wire_length $cts_branch_wire_um
+
+# Branches to hardened blocks are laid along the channels between them, and
+# a clock port that now feeds several branches gets a root buffer of its own.
+foreach {branch masters pins target window} $cts_early_branches {
+  if { $branch in $cts_channel_branches } {
+    lay_branch_in_channels $branch $masters $pins
+    dict set branch_drivers $branch [lmap driver [dict get $branch_drivers $branch] {
+      lassign $driver head root_net
+      concat $head $root_net [$head getLocation]
+    }]
+  }
+}
+if { $cts_buffer_clock_ports } {
+  buffer_clock_ports
+}
 legalize_branches
 
 # Each round puts one buffer in front of every branch that leads by too much,
@@ -223,6 +284,16 @@ foreach {branch masters pins target window} $cts_early_branches {
   lappend clock_report [format "%-24s %.3f" ${branch}_offset_ns $offset]
 }
 
+# ------------------------------------------------------------------ Clock slew
+# Tree buffers whose loads see an edge slower than the limit less a margin
+# for routing are taken up a size, a round at a time.
+if { $cts_clock_slew_ns != "" } {
+  for { set round 0 } { $round < 3 } { incr round } {
+    estimate_parasitics -placement
+    upsize_clock_drivers $cts_clock_slew_ns
+  }
+}
+
 # ------------------------------------------------------------------ Repair
 # The SDC is read again with the tree built, so that the port budgets count
 # from the propagated mean arrival.
@@ -246,5 +317,6 @@ puts $handle [join $clock_report \n]
 puts $handle [format "register_mean_arrival_ns %.3f" [mean_clock_arrival clk_map slow]]
 close $handle
 report_clock_skew >> $build_dir/reports/6_cts_clock.rpt
+report_loop_skew $build_dir/reports/6_cts_clock.rpt $cts_unit_branches
 report_timing_summary 6_cts
 save_checkpoint 6_cts

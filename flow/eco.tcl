@@ -92,60 +92,10 @@ proc size_for_span {} {
 }
 size_for_span
 
-# ------------------------------------------------------------------ Clock helpers
-proc output_iterm { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# ------------------------------------------------------------------ Clock slew
-# A tree buffer whose loads see a slow edge in sign-off's extraction is taken
-# up a size, since routing lengthened some branches after the tree (crossbar
-# queue gates at 180 ps, top of run 20).  It is sized before the parasitics
-# are estimated, because the estimator rejects later edits (EST-0104).
-proc upsize_clock_drivers {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set driver [driver_of $net]
-    if { $driver == "NULL" || ![regexp {^(sg13g2_buf)_(\d+)$} [[$driver getMaster] getName] -> family drive] || $drive >= 16 } {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if { $worst > $::eco_clock_slew_ns } {
-      $driver swapMaster [[ord::get_db] findMaster ${family}_[expr {$drive * 2}]]
-      incr count
-    }
-  }
-  utl::info FLW 104 "$count clock tree buffers sized up for their slew"
-}
-
 read_spef -corner slow $build_dir/${eco_from}_slow.spef
 read_spef -corner fast $build_dir/${eco_from}_fast.spef
 if { $eco_clock_slew_ns != "" } {
-  upsize_clock_drivers
+  upsize_clock_drivers $eco_clock_slew_ns
 }
 
 # ------------------------------------------------------------------ Clock structure
@@ -189,182 +139,8 @@ proc remove_dead_buffers {} {
 }
 remove_dead_buffers
 
-# A clock port that feeds several branches carries their whole wire on the
-# port's own driver (276.6 ps at clk_map, top of run 20).  A root buffer
-# beside the port takes them.
-proc buffer_clock_ports {} {
-  set block [ord::get_db_block]
-  foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $port]]
-      set net [$bterm getNet]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          lappend loads $iterm
-        }
-      }
-      if { [llength $loads] < 2 } {
-        continue
-      }
-      set name [get_full_name $port]_root
-      set root_net [odb::dbNet_create $block ${name}_net]
-      $root_net setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $root_net
-      }
-      set master [[ord::get_db] findMaster $::cts_root_buffer]
-      set buffer [odb::dbInst_create $block $master $name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $root_net
-
-      # Inside the core, next to the pin
-      set box [$bterm getBBox]
-      set core [$block getCoreArea]
-      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      utl::info FLW 97 "[get_full_name $port]: root buffer for [llength $loads] branches"
-    }
-  }
-}
 if { $eco_clock_slew_ns != "" } {
   buffer_clock_ports
-}
-
-# The tree stage buffers a branch to hardened blocks in straight lines, and
-# repeaters that would stand on a block are legalized to its edge.  The tile
-# branch of run 20 therefore ran 1,184 um around a tile on Metal3 to Metal5
-# (834.7 ps).  Each such branch is laid again from its root, first along the
-# root's channel to the row of the block's clock buffer, then along that row,
-# with repeaters spaced evenly at most the branch wire length apart.
-proc channel_points { from to } {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set pieces [expr {max(1, int(ceil(double($length) / $::cts_branch_wire_um / [[ord::get_db_block] getDbUnitsPerMicron])))}]
-  set points {}
-  for { set piece 1 } { $piece <= $pieces } { incr piece } {
-    lappend points [list [expr {$x0 + ($x1 - $x0) * $piece / $pieces}] [expr {$y0 + ($y1 - $y0) * $piece / $pieces}]]
-  }
-  return $points
-}
-
-proc lay_branch_in_channels { branch masters pins } {
-  set block [ord::get_db_block]
-  set roots {}
-  foreach inst [$block getInsts] {
-    if { [string match *_${branch}_root [$inst getName]] } {
-      lappend roots $inst
-    }
-  }
-  if { [llength $roots] != 1 } {
-    utl::error FLW 98 "$branch: [llength $roots] branch roots found, not 1"
-  }
-  set root [lindex $roots 0]
-
-  # Leaves are the buffers beside the block pins, as the tree stage named them.
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ni $masters } {
-      continue
-    }
-    set leaf [$block findInst [$inst getName]_clk_buf]
-    if { $leaf == "NULL" } {
-      utl::error FLW 99 "$branch: no clock buffer beside [$inst getName]"
-    }
-    lappend leaves $leaf
-  }
-
-  # Repeaters between root and leaves are taken out, with their nets.
-  set between [dict create]
-  foreach leaf $leaves {
-    set driver [driver_of [[$leaf findITerm A] getNet]]
-    while { $driver != $root } {
-      if { $driver == "NULL" || [lsearch -exact $leaves $driver] >= 0 } {
-        utl::error FLW 100 "$branch: [$leaf getName] is not fed from [$root getName]"
-      }
-      dict set between [$driver getName] $driver
-      set driver [driver_of [[$driver findITerm A] getNet]]
-    }
-  }
-  # A branch that an earlier round laid is left as it is.
-  set laid 1
-  dict for {name inst} $between {
-    if { ![string match [$root getName]_channel_* $name] } {
-      set laid 0
-    }
-  }
-  if { $laid } {
-    utl::info FLW 105 "$branch: already laid along the channels"
-    return
-  }
-
-  set old_nets [dict create]
-  foreach inst [concat $root [dict values $between]] {
-    set net [[output_iterm $inst] getNet]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if { [$iterm isInputSignal] && ![dict exists $between [$load getName]] && [lsearch -exact $leaves $load] < 0 } {
-        utl::error FLW 101 "$branch: [$net getName] also drives [$load getName]"
-      }
-    }
-    dict set old_nets [$net getName] $net
-  }
-  dict for {name inst} $between {
-    odb::dbInst_destroy $inst
-  }
-  dict for {name net} $old_nets {
-    odb::dbNet_destroy $net
-  }
-
-  # New repeaters, shared where two leaves' paths meet
-  set master [[ord::get_db] findMaster $::cts_branch_buffer]
-  set root_net [odb::dbNet_create $block [$root getName]_channel_net]
-  $root_net setSigType CLOCK
-  [output_iterm $root] connect $root_net
-  lassign [$root getLocation] root_x root_y
-  set outlines {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] in $masters } {
-      lappend outlines [$inst getBBox]
-    }
-  }
-  set repeaters [dict create]
-  set count 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set corner [list $root_x $leaf_y]
-    set points [concat [channel_points [list $root_x $root_y] $corner] \
-                       [lrange [channel_points $corner [list $leaf_x $leaf_y]] 0 end-1]]
-    set net $root_net
-    foreach point $points {
-      lassign $point x y
-      foreach outline $outlines {
-        if { $x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax] } {
-          utl::error FLW 102 "$branch: a repeater at ($x, $y) would stand on a block"
-        }
-      }
-      set key [join $point ,]
-      if { ![dict exists $repeaters $key] } {
-        set repeater [odb::dbInst_create $block $master [$root getName]_channel_$count]
-        set output [odb::dbNet_create $block [$root getName]_channel_${count}_net]
-        $output setSigType CLOCK
-        [$repeater findITerm A] connect $net
-        [$repeater findITerm X] connect $output
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus PLACED
-        dict set repeaters $key $output
-        incr count
-      }
-      set net [dict get $repeaters $key]
-    }
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $net
-  }
-  utl::info FLW 103 "$branch: [dict size $between] repeaters replaced by $count along the channels"
 }
 
 foreach {branch masters pins target window} $cts_early_branches {
@@ -508,95 +284,9 @@ foreach {branch masters pins target window} $cts_early_branches {
 }
 
 # ------------------------------------------------------------------ Macro outputs
-# The resizer counts a macro output over its capacitance limit on the routed
-# database but buffers none (the coarse bank's A_DOUT[23] at 67.0 fF of
-# 64 fF, sign-off of run 26).  Each output of a listed macro whose extracted
-# load at the slow corner exceeds its Liberty limit less the repair margin
-# gets a buffer just outside the macro's edge at that pin, which then drives
-# the old wire.
-proc liberty_cap_limits { lib } {
-  set handle [open $lib]
-  set lines [split [read $handle] \n]
-  close $handle
-  set limits [dict create]
-  set group ""
-  foreach line $lines {
-    if { [regexp {^\s*(?:bus|pin)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name] } {
-      set group $name
-    } elseif { $group != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit] } {
-      dict set limits $group $limit
-    }
-  }
-  return $limits
-}
-
-proc buffer_macro_outputs {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set scene [sta::find_scene slow]
-  set scale [expr {1.0 - $::cap_margin_pct / 100.0}]
-  set cell_limits [dict create]
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set listed 0
-    foreach pattern $::eco_macro_output_masters {
-      if { [string match $pattern $master] } {
-        set listed 1
-      }
-    }
-    if { !$listed } {
-      continue
-    }
-    if { ![dict exists $cell_limits $master] } {
-      set corner [dict get $::corner_macros slow]
-      set lib $::kit_dir/lib/${master}_$corner.lib
-      if { ![file exists $lib] } {
-        utl::error FLW 107 "no slow Liberty view for $master at $lib"
-      }
-      set limits [liberty_cap_limits $lib]
-      if { [dict size $limits] == 0 } {
-        utl::error FLW 108 "$lib gives no output capacitance limit"
-      }
-      dict set cell_limits $master $limits
-    }
-    set limits [dict get $cell_limits $master]
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      set mterm [[$iterm getMTerm] getName]
-      set port [regsub {\[\d+\]$} $mterm ""]
-      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || ![dict exists $limits $port] } {
-        continue
-      }
-      set limit [expr {[dict get $limits $port] * 1e-12}]
-      set pin [get_pins [$inst getName]/$mterm]
-      set net [get_nets -of_objects $pin]
-      set load [$net capacitance $scene max]
-      if { $load <= $limit * $scale } {
-        continue
-      }
-      # Outside the macro, on the side of the edge that holds the pin
-      lassign [$iterm getAvgXY] found x y
-      set step [expr {round($::eco_macro_output_gap_um * $dbu)}]
-      if { $y - [$box yMin] < [$box yMax] - $y } {
-        set y [expr {[$box yMin] - $step}]
-      } else {
-        set y [expr {[$box yMax] + $step}]
-      }
-      utl::info FLW 109 [format "%s/%s: %.1f fF against %.1f fF, buffered" \
-        [$inst getName] $mterm [expr {$load * 1e15}] [expr {$limit * 1e15}]]
-      insert_buffer -buffer_cell $::eco_macro_output_cell -net $net \
-        -buffer_name eco_macro_out_${::eco_to}_$count -net_name eco_macro_out_net_${::eco_to}_$count \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr count
-    }
-  }
-  utl::info FLW 110 "$count macro outputs buffered"
-  return $count
-}
-
+# What routing left over the limit less the repair margin
 if { $eco_macro_output_masters != {} } {
-  buffer_macro_outputs
+  buffer_macro_outputs $eco_macro_output_masters $cap_margin_pct eco_macro_out_${eco_to}
 }
 
 # ------------------------------------------------------------------ Repair
@@ -663,6 +353,24 @@ report_timing_summary ${eco_to}_buffered
 proc skew_capture_clocks { round } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # Register arrivals at the slow corner, each clock's earliest and latest,
+  # so that no delayed register goes past the skew limit
+  set arrivals [dict create]
+  set earliest [dict create]
+  set latest [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      dict set arrivals [get_full_name $pin] [list $clock $time]
+      if { ![dict exists $earliest $clock] || $time < [dict get $earliest $clock] } {
+        dict set earliest $clock $time
+      }
+      if { ![dict exists $latest $clock] || $time > [dict get $latest $clock] } {
+        dict set latest $clock $time
+      }
+    }
+  }
   set paths [find_timing_paths -path_delay max -group_path_count $::eco_buffer_paths \
     -endpoint_path_count 1 -slack_max $::eco_skew_window_ns]
 
@@ -677,6 +385,7 @@ proc skew_capture_clocks { round } {
   }
 
   set groups [dict create]
+  set over_limit 0
   foreach end [lsort -unique $ends] {
     set clock_pin [get_pins -quiet $end/CLK]
     set output_pin [get_pins -quiet $end/Q]
@@ -687,6 +396,19 @@ proc skew_capture_clocks { round } {
     set cost [expr {$::eco_skew_delay_ns + $::eco_skew_margin_ns}]
     if { [get_property $output_pin slack_max] < $cost || [get_property $input_pin slack_min] < $cost } {
       continue
+    }
+    set clock_pin_name [get_full_name $clock_pin]
+    if { ![dict exists $arrivals $clock_pin_name] } {
+      continue
+    }
+    lassign [dict get $arrivals $clock_pin_name] clock time
+    set delayed [expr {$time + $::eco_skew_added_ns}]
+    if { $delayed - [dict get $earliest $clock] > $::eco_skew_limit_ns } {
+      incr over_limit
+      continue
+    }
+    if { $delayed > [dict get $latest $clock] } {
+      dict set latest $clock $delayed
     }
     set net [get_full_name [get_nets -of_objects $clock_pin]]
     dict lappend groups $net $clock_pin
@@ -709,6 +431,11 @@ proc skew_capture_clocks { round } {
     incr count
   }
   utl::info FLW 92 "round $round: [llength [concat {*}[dict values $groups]]] capture clocks delayed on $count leaves"
+  utl::info FLW 95 "round $round: $over_limit capture clocks left alone for the skew limit"
+  dict for {clock time} $latest {
+    utl::info FLW 96 [format "round %d, %s: register arrivals %.3f to %.3f ns at most" \
+      $round $clock [dict get $earliest $clock] $time]
+  }
   return $count
 }
 

@@ -3,14 +3,13 @@
 # ============================================================================
 
 # ------------------------------------------------------------------ Die
-# Die of the set aspect ratio whose core, inside the margin, holds the cells
-# and banks at the starting utilization.
+# The outline was fixed at RTL freeze as the die of the set aspect ratio whose
+# core, inside the margin, held the cells and banks at the starting
+# utilization.  That height is kept, and the utilization that today's cells
+# give is reported.
 set margin $core_margin_um
-set target_core [expr {($cell_area + $macro_area) / $core_utilization}]
+set height $die_height_um
 set a $aspect_ratio
-set b [expr {-2.0 * $margin * ($a + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $target_core}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -36,7 +35,7 @@ if { $a * $height < $min_width } {
 # Margins are whole sites and rows so that the core keeps the cell grid.
 set margin_x    [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($margin / $row_height) * $row_height}]
-set core_rows   [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
+set core_rows   [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height - 1e-6))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin_y}]
 set core_width  [expr {ceil(($a * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]

@@ -30,6 +30,9 @@ foreach lib [glob $::env(KIT_DIR)/lib/*_slow_1p08V_125C.lib] {
 }
 
 set slang_args [list -D SYNTHESIS --top $design]
+if { $synth_kept_units != {} } {
+  lappend slang_args --keep-hierarchy
+}
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
@@ -45,6 +48,14 @@ foreach module $synth_blackboxes {
   }
 }
 
+# ------------------------------------------------------------------ Units
+# The listed units stay modules until mapping is done, so that their cells
+# carry the unit's instance path and placement can find them by it.  Every
+# other module is flattened into its parent.
+foreach unit $synth_kept_units {
+  setattr -mod -set keep_hierarchy 1 $unit\$*
+}
+
 # ------------------------------------------------------------------ Generic
 # The generic ABC pass inside synth is skipped: on the tile it ran for twenty
 # minutes, and the Liberty mapping below covers the same logic in one.
@@ -52,7 +63,8 @@ synth -flatten -noabc -top $design
 opt_clean -purge
 
 # Register names follow the RTL so that equivalence and scan checks can
-# match flops by name.
+# match flops by name.  Inside a kept unit a register takes the name that it
+# has in that unit, not that of a net that it drives outside.
 splitnets
 yosys rename -wire t:*DFF*
 
@@ -69,6 +81,15 @@ close $handle
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
   -constr $abc_constraints -D [expr {round($clock_period_ns * 1000)}]
+
+# Cells of a kept unit get public names before the unit is flattened, so that
+# its instance path stays in their names.
+foreach unit $synth_kept_units {
+  yosys rename -enumerate -pattern cell_% $unit\$*/t:*
+  setattr -mod -unset keep_hierarchy $unit\$*
+}
+flatten
+opt_clean -purge
 
 splitnets
 opt_clean -purge

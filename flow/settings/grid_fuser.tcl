@@ -13,6 +13,7 @@ set signoff_estimates     1
 
 # ------------------------------------------------------------------ Synthesis
 set synth_blackboxes      {grid_tile}
+set synth_kept_units      {}
 
 # ------------------------------------------------------------------ Floorplan
 set aspect_ratio          1.3
@@ -65,6 +66,14 @@ set dont_use_cells {
 }
 set scan_flop_pattern     sg13g2_sdf*
 
+# SRAM outputs whose estimated load exceeds half the Liberty limit get a
+# buffer just outside the macro at the pin.  Routing added up to 60% to the
+# placed load (coarse bank A_DOUT[23], 67.0 fF of 64 fF, sign-off of run 26).
+set place_macro_output_masters {RM_IHPSG13_*}
+set place_macro_output_margin  50
+set macro_output_cell          sg13g2_buf_8
+set macro_output_gap_um        2.0
+
 # Chains by clock, each named by its scan_in and scan_out bit.  Bits 0 to 7
 # pass through to the tiles.
 set scan_chains {
@@ -81,6 +90,8 @@ set cts_buffers               {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size          8
 set cts_cluster_diameter_um   60
 set cts_buffer_distance_um    100
+set cts_unit_branches         {}
+set cts_unit_buffer           sg13g2_buf_16
 
 # SRAM clock pins 0.5 ns ahead of the registers, as in the tile.  The tile
 # clock pins lead by the tile's own insertion delay, so that the tiles'
@@ -99,6 +110,15 @@ set cts_early_branches {
 set cts_branch_buffer         sg13g2_buf_16
 set cts_branch_wire_um        400
 set cts_max_register_delays   14
+
+# The tile branch runs along the channels between the tiles, since a
+# straight branch is legalized round the tiles' edges (834.7 ps of slew on
+# the tile branch of run 20).  The clock ports drive a root buffer beside
+# the pin (276.6 ps at clk_map, run 20), and tree buffers are sized for
+# 130 ps at the slow corner, which leaves 20 ps of the limit for routing.
+set cts_channel_branches      {tiles}
+set cts_buffer_clock_ports    1
+set cts_clock_slew_ns         0.13
 
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.
@@ -164,6 +184,12 @@ set eco_skew_cell         sg13g2_buf_2
 set eco_skew_delay_ns     0.10
 set eco_skew_margin_ns    0.02
 
+# A delayed register keeps every clock's register arrivals within the skew
+# limit of 0.50 ns less 0.05 ns for routing, with the buffer counted at the
+# most that it adds at the slow corner.
+set eco_skew_limit_ns     0.45
+set eco_skew_added_ns     0.25
+
 # Early branches laid again along the channels, and the clock edge above
 # which a tree buffer is taken up a size (150 ps limit less 20 ps for the
 # next extraction).  With the edge set, a clock port that feeds several
@@ -172,9 +198,5 @@ set eco_channel_branches  {tiles}
 set eco_clock_slew_ns     0.13
 
 # Macros whose outputs get a buffer at the pin when their extracted load at
-# the slow corner exceeds the Liberty limit less the capacitance margin
-# (coarse bank A_DOUT[23], 67.0 fF of 64 fF, sign-off of run 26), the buffer,
-# and its distance from the macro's edge.
+# the slow corner still exceeds the Liberty limit less the capacitance margin
 set eco_macro_output_masters {RM_IHPSG13_*}
-set eco_macro_output_cell    sg13g2_buf_8
-set eco_macro_output_gap_um  2.0

@@ -7,17 +7,23 @@ set design                grid_tile
 set threads               6
 set clock_period_ns       8.47
 
-# Wires before routing are estimated with the platform's values.  With
-# sign-off's corner scaling the tree stage ended at -0.55 ns, against
-# -0.09 ns with them, on the same netlist (runs 8 and 10).
-set signoff_estimates     0
+# Wires before routing are estimated as sign-off extracts them at each
+# corner.  The platform's values had the tree stage 0.45 ns better than the
+# routed tile (runs 8, 10 and 17), so every repair before routing worked
+# against too kind a figure.
+set signoff_estimates     1
 
 # ------------------------------------------------------------------ Synthesis
 set synth_blackboxes      {}
+# Units kept as modules through mapping, so that their cells and registers
+# carry the unit's own names
+set synth_kept_units      {tile_update_lane tile_bank tile_lane_buffer tile_query_queue tile_clear_engine}
 
 # ------------------------------------------------------------------ Floorplan
 set aspect_ratio          1.5
 set core_utilization      0.52
+# Outline fixed at RTL freeze: 1610.40 x 1073.52 um at 52% of run 8's cells
+set die_height_um         1073.52
 set core_margin_um        10.0
 set bank_master           RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -72,12 +78,27 @@ set setup_margin_ns       0.0
 set slew_margin_pct       20
 set cap_margin_pct        20
 
+set place_macro_output_masters {}
+set place_macro_output_margin  50
+set macro_output_cell          sg13g2_buf_8
+set macro_output_gap_um        2.0
+
 # ------------------------------------------------------------------ Clock tree
 set cts_root_buffer           sg13g2_buf_16
 set cts_buffers               {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size          8
 set cts_cluster_diameter_um   60
 set cts_buffer_distance_um    100
+
+# The registers of each lane hang on one branch, since its combine loop runs
+# from the operand register through both stages back to it in two cycles,
+# and skew there only moves slack from one stage to the other.
+#   branch  registers
+set cts_unit_branches {
+  lane0   {g_lane?0?.u_lane.*}
+  lane1   {g_lane?1?.u_lane.*}
+}
+set cts_unit_buffer           sg13g2_buf_16
 
 # The SRAM clock pins are clocked 0.5 ns ahead of the registers' mean arrival
 # at the slow corner, which covers part of the macros' input hold and adds the
@@ -89,6 +110,11 @@ set cts_early_branches {
 set cts_branch_buffer         sg13g2_buf_8
 set cts_branch_wire_um        250
 set cts_max_register_delays   8
+
+# The tile has no hardened block, and its one clock port feeds one tree.
+set cts_channel_branches      {}
+set cts_buffer_clock_ports    0
+set cts_clock_slew_ns         0.13
 
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.
@@ -150,6 +176,12 @@ set eco_skew_cell         sg13g2_buf_2
 set eco_skew_delay_ns     0.10
 set eco_skew_margin_ns    0.02
 
+# A delayed register keeps every clock's register arrivals within the skew
+# limit of 0.50 ns less 0.05 ns for routing, with the buffer counted at the
+# most that it adds at the slow corner.
+set eco_skew_limit_ns     0.45
+set eco_skew_added_ns     0.25
+
 # The tile's tree meets the 150 ps clock slew limit (136.7 ps, run 23), so
 # its tree buffers and its clock port are left as the tree stage built them.
 set eco_channel_branches  {}
@@ -158,5 +190,3 @@ set eco_clock_slew_ns     ""
 # No macro output is buffered at the tile, whose SRAM outputs meet their
 # limit (run 23).
 set eco_macro_output_masters {}
-set eco_macro_output_cell    sg13g2_buf_8
-set eco_macro_output_gap_um  2.0
