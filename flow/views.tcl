@@ -34,7 +34,8 @@ proc lef_antenna_areas { files } {
       } elseif { $macro != "" && $pin == "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
         set model OXIDE1
         dict set areas $macro $pin {gate 0.0 diff 0.0}
-      } elseif { $pin != "" && [regexp {^\s*ANTENNAMODEL\s+(\S+)} $line -> model] } {
+      } elseif { $pin != "" && [regexp {^\s*ANTENNAMODEL\s+(\S+)} $line -> name] } {
+        set model $name
       } elseif { $pin != "" && $model == "OXIDE1"
                  && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([-+0-9.eE]+)} $line -> kind value] } {
         set key [string tolower $kind]
@@ -109,12 +110,6 @@ proc pin_antenna_areas { areas } {
 # supply pin layer carries only the straps, which are pins, so the level
 # above can route over the rest.
 if { $view == "lef" } {
-  set raw $view_dir/${design}_raw.lef
-  write_abstract_lef -bloat_occupied_layers $raw
-  set handle [open $raw]
-  set text [read $handle]
-  close $handle
-
   set lefs [list $platform/lef/sg13g2_stdcell.lef {*}[lsort [glob $kit_dir/lef/*.lef]]]
   if { [info exists ::env(BLOCK_LEFS)] } {
     lappend lefs {*}$::env(BLOCK_LEFS)
@@ -124,6 +119,12 @@ if { $view == "lef" } {
   set areas [lef_antenna_areas $lefs]
   check_block_areas $areas
   set pin_areas [pin_antenna_areas $areas]
+
+  set raw $view_dir/${design}_raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+  set handle [open $raw]
+  set text [read $handle]
+  close $handle
 
   set kept {}
   set in_obstruction 0

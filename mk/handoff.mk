@@ -11,9 +11,17 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_TILE_ENV := $(TILE_ENV) VIEW_DIR=$(HANDOFF) VIEW_THREADS=$(HANDOFF_THREADS)
 HANDOFF_TOP_ENV  := $(TOP_ENV) VIEW_DIR=$(HANDOFF) VIEW_THREADS=$(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-abstracts antenna-tile-inputs
+# Sign-off's extraction of each level, by the view's corner name
+HANDOFF_SPEF_slow := slow_1p08V_125C
+HANDOFF_SPEF_typ  := typ_1p20V_25C
+HANDOFF_SPEF_fast := fast_1p32V_m40C
 
-handoff: handoff-abstracts
+# The integrator times the func mode, so the views are written from it.
+HANDOFF_TOP_SDC := constraints/grid_fuser_func.sdc
+
+.PHONY: handoff handoff-abstracts handoff-timing handoff-files handoff-sdc antenna-tile-inputs
+
+handoff: handoff-abstracts handoff-timing handoff-files handoff-sdc
 	@echo "handoff: views written to $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
@@ -23,6 +31,67 @@ handoff: handoff-abstracts
 handoff-abstracts:
 	$(call stage,$(HANDOFF)/grid_tile.lef,flow/views.tcl $(TILE_COMMON) $(TILE)/final.odb, \
 	  env $(HANDOFF_TILE_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(HANDOFF)/logs/grid_tile_lef.log)
+	$(call stage,$(HANDOFF)/grid_fuser.lef,flow/views.tcl $(TOP_COMMON) $(TOP)/final.odb $(HANDOFF)/grid_tile.lef, \
+	  env $(HANDOFF_TOP_ENV) BLOCK_LEFS=$(HANDOFF)/grid_tile.lef VIEW=lef $(OPENROAD) flow/views.tcl \
+	    2>&1 | tee $(HANDOFF)/logs/grid_fuser_lef.log)
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# One session a corner, on sign-off's extraction of the top and the tile's
+# timing views of record
+define handoff_liberty
+	$(call stage,$(HANDOFF)/grid_fuser_$(1).lib,flow/views.tcl $(TOP_COMMON) $(HANDOFF_TOP_SDC) $(TOP)/final.odb \
+	    $(HANDOFF_SIGNOFF)/grid_fuser/parasitics/$(HANDOFF_SPEF_$(1)).spef, \
+	  env $(HANDOFF_TOP_ENV) SDC_FILE=$(HANDOFF_TOP_SDC) VIEW=$(1) \
+	    VIEW_SPEF_DIR=$(HANDOFF_SIGNOFF)/grid_fuser/parasitics $(OPENROAD) flow/views.tcl \
+	    2>&1 | tee $(HANDOFF)/logs/grid_fuser_$(1)_lib.log)
+
+endef
+
+handoff-timing:
+	$(call handoff_liberty,slow)
+	$(call handoff_liberty,typ)
+	$(call handoff_liberty,fast)
+
+# ----------------------------------------------------------------------------
+# Layout, netlists and parasitics
+# ----------------------------------------------------------------------------
+# Copies, not links, so that no later write through them reaches the record
+define handoff_copy
+	$(call stage,$(HANDOFF)/$(2),$(1),cp $(1) $(HANDOFF)/$(2))
+
+endef
+
+handoff-files:
+	$(call handoff_copy,$(TOP)/final.gds,grid_fuser.gds)
+	$(call handoff_copy,$(TOP)/final.v,grid_fuser.v)
+	$(call handoff_copy,$(TILE)/final.v,grid_tile.v)
+	$(foreach level,grid_fuser grid_tile,$(foreach corner,slow fast, \
+	  $(call handoff_copy,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(HANDOFF_SPEF_$(corner)).spef,$(level)_$(corner).spef)))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The project's SDC sources sign-off's helper for the port budgets, which
+# only OpenSTA can run.  Each mode and corner is written out plain, with the
+# register that the helper chose as each budget's reference pin.
+define handoff_sdc
+	$(call stage,$(HANDOFF)/sdc/$(1)_shift_fast.sdc,flow/plain_sdc.tcl flow/common.tcl flow/settings/$(1).tcl \
+	    constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(KIT_VIEWS) $(3) \
+	    $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/*.spef), \
+	  for mode in func shift; do for corner in slow typ fast; do \
+	    env $(2) SDC_FILE=constraints/$(1)_$$mode.sdc CORNER=$$corner \
+	      SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics PLAIN_SDC=$(HANDOFF)/sdc/$(1)_$${mode}_$$corner.sdc \
+	      VIEW_THREADS=$(HANDOFF_THREADS) $(OPENROAD) flow/plain_sdc.tcl \
+	      > $(HANDOFF)/sdc/logs/$(1)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; done)
+
+endef
+
+handoff-sdc:
+	$(call handoff_sdc,grid_tile,$(TILE_ENV),$(TILE)/final.odb)
+	$(call handoff_sdc,grid_fuser,$(TOP_ENV),$(TOP)/final.odb $(TILE_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Antenna ratios at the tile inputs
@@ -41,3 +110,4 @@ antenna-tile-inputs: handoff-abstracts
 	grep -q '^without diodes' $(HANDOFF)/antenna/tile_inputs_record.log
 	@echo "tile abstract with antenna areas:" && grep -E '^(tile_input_antennas|with)' $(HANDOFF)/antenna/tile_inputs.log
 	@echo "tile abstract of record:" && grep -E '^(tile_input_antennas|with)' $(HANDOFF)/antenna/tile_inputs_record.log
+

@@ -65,11 +65,14 @@ proc violations { report } {
   set found [dict create]
   set net ""
   set ratio 0.0
+  set layer ""
   foreach line $lines {
     if { [regexp {^Net:\s+(\S+)} $line -> net] } {
       set net [plain $net]
-    } elseif { [regexp {^\s+Layer:\s+(\S+)} $line -> layer] } {
-    } elseif { [regexp {area ratio:\s+([0-9.]+)} $line -> ratio] } {
+    } elseif { [regexp {^\s+Layer:\s+(\S+)} $line -> name] } {
+      set layer $name
+    } elseif { [regexp {area ratio:\s+([0-9.]+)} $line -> value] } {
+      set ratio $value
     } elseif { [regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> limit] } {
       set over [expr {$limit > 0 ? $ratio / $limit : 0}]
       if { ![dict exists $found $net] || $over > [lindex [dict get $found $net] 0] } {
