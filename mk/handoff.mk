@@ -111,3 +111,40 @@ antenna-tile-inputs: handoff-abstracts
 	@echo "tile abstract with antenna areas:" && grep -E '^(tile_input_antennas|with)' $(HANDOFF)/antenna/tile_inputs.log
 	@echo "tile abstract of record:" && grep -E '^(tile_input_antennas|with)' $(HANDOFF)/antenna/tile_inputs_record.log
 
+# ----------------------------------------------------------------------------
+# Own check and its bad inputs
+# ----------------------------------------------------------------------------
+HANDOFF_CASES := $(HANDOFF)/cases
+HANDOFF_CHECK  = $(OWN_PYTHON) scripts/check_handoff.py
+
+handoff_top_views  = --cell grid_fuser --lef $(HANDOFF)/grid_fuser.lef --gds $(HANDOFF)/grid_fuser.gds \
+                     --netlist $(HANDOFF)/grid_fuser.v
+handoff_tile_views = --cell grid_tile --lef $(HANDOFF)/grid_tile.lef --gds $(TILE)/grid_tile.gds \
+                     --netlist $(HANDOFF)/grid_tile.v
+
+.PHONY: check-handoff check-cases-handoff
+
+check-handoff: handoff
+	$(HANDOFF_CHECK) $(handoff_top_views) $(foreach corner,slow typ fast,--lib $(HANDOFF)/grid_fuser_$(corner).lib)
+	$(HANDOFF_CHECK) $(handoff_tile_views) $(foreach corner,slow typ fast,--lib $(TILE)/grid_tile_$(corner).lib)
+
+# Each copy has one pin wrong, and the check must name it.
+check-cases-handoff: handoff
+	@mkdir -p $(HANDOFF_CASES)
+	$(OWN_PYTHON) tests/cases/check_handoff/plant_fault.py rename 'query_rsp_data[3]' \
+	  $(HANDOFF)/grid_fuser.lef $(HANDOFF_CASES)/renamed.lef
+	! $(HANDOFF_CHECK) $(subst $(HANDOFF)/grid_fuser.lef,$(HANDOFF_CASES)/renamed.lef,$(handoff_top_views)) \
+	  --lib $(HANDOFF)/grid_fuser_slow.lib > $(HANDOFF_CASES)/renamed.log
+	grep -q '^FAIL  pins .*query_rsp_data\[3\]_renamed: no label in the GDS' $(HANDOFF_CASES)/renamed.log
+	grep -q '^FAIL  labels .*naming no pin of the abstract: query_rsp_data\[3\]$$' $(HANDOFF_CASES)/renamed.log
+	$(OWN_PYTHON) tests/cases/check_handoff/plant_fault.py move 'query_req_addr[7]' \
+	  $(HANDOFF)/grid_fuser.lef $(HANDOFF_CASES)/moved.lef
+	! $(HANDOFF_CHECK) $(subst $(HANDOFF)/grid_fuser.lef,$(HANDOFF_CASES)/moved.lef,$(handoff_top_views)) \
+	  --lib $(HANDOFF)/grid_fuser_slow.lib > $(HANDOFF_CASES)/moved.log
+	grep -q '^FAIL  pins .*query_req_addr\[7\]: label at .* outside the abstract' $(HANDOFF_CASES)/moved.log
+	$(OWN_PYTHON) tests/cases/check_handoff/plant_fault.py direction 'ahb_hsel' \
+	  $(HANDOFF)/grid_fuser_slow.lib $(HANDOFF_CASES)/turned.lib
+	! $(HANDOFF_CHECK) $(handoff_top_views) --lib $(HANDOFF_CASES)/turned.lib > $(HANDOFF_CASES)/turned.log
+	grep -q '^FAIL  ports .*ahb_hsel: output in the Liberty, input in the netlist' $(HANDOFF_CASES)/turned.log
+	@echo "check-cases-handoff: the renamed and moved abstract pins and the turned Liberty pin were found"
+
