@@ -148,3 +148,26 @@ check-cases-handoff: handoff
 	grep -q '^FAIL  ports .*ahb_hsel: output in the Liberty, input in the netlist' $(HANDOFF_CASES)/turned.log
 	@echo "check-cases-handoff: the renamed and moved abstract pins and the turned Liberty pin were found"
 
+# ----------------------------------------------------------------------------
+# Port arcs against flat timing
+# ----------------------------------------------------------------------------
+# The slow view's setup and clock-to-output arcs beside the same ports timed
+# flat, through both levels' netlists and sign-off's extraction
+ARCS_INPUTS  ?= query_req_valid query_req_addr[0] query_req_addr[15] query_rsp_ready \
+                ahb_hsel ahb_htrans[1] ahb_haddr[2] ahb_hwrite ahb_hwdata[0] radar_tdata[0] ego_data[0]
+ARCS_OUTPUTS ?= query_rsp_data[0] query_rsp_data[31] query_rsp_valid query_req_ready \
+                ahb_hrdata[0] ahb_hrdata[31] ahb_hreadyout ahb_hresp radar_tready
+
+.PHONY: compare-port-arcs
+
+compare-port-arcs: handoff
+	@mkdir -p $(HANDOFF)/arcs
+	ARCS_MODE=func ARCS_CORNER=slow ARCS_CELL_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	  ARCS_MACRO_DIR=$(KIT)/lib ARCS_TOP_NETLIST=$(FLAT_TOP_NETLIST) ARCS_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  ARCS_TOP_SPEF=$(FLAT_TOP_SPEF)/$(HANDOFF_SPEF_slow).spef ARCS_TILE_SPEF=$(FLAT_TILE_SPEF)/$(HANDOFF_SPEF_slow).spef \
+	  ARCS_SDC=$(HANDOFF_TOP_SDC) ARCS_OUTPUT=$(HANDOFF)/arcs/flat_slow.tsv \
+	  ARCS_INPUTS="$(ARCS_INPUTS)" ARCS_OUTPUTS="$(ARCS_OUTPUTS)" \
+	  sta -no_init -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(HANDOFF)/arcs/flat_slow.log 2>&1
+	grep -q '^port_arcs: ' $(HANDOFF)/arcs/flat_slow.log
+	$(OWN_PYTHON) scripts/compare_port_arcs.py --lib $(HANDOFF)/grid_fuser_slow.lib \
+	  --flat $(HANDOFF)/arcs/flat_slow.tsv | tee $(HANDOFF)/arcs/slow.txt
