@@ -79,7 +79,7 @@ handoff-files:
 define handoff_sdc
 	$(call stage,$(HANDOFF)/sdc/$(1)_shift_fast.sdc,flow/plain_sdc.tcl flow/common.tcl flow/settings/$(1).tcl \
 	    constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(KIT_VIEWS) $(3) \
-	    $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/*.spef), \
+	    $(foreach corner,slow typ fast,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_$(corner)).spef), \
 	  for mode in func shift; do for corner in slow typ fast; do \
 	    env $(2) SDC_FILE=constraints/$(1)_$$mode.sdc CORNER=$$corner \
 	      SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics PLAIN_SDC=$(HANDOFF)/sdc/$(1)_$${mode}_$$corner.sdc \

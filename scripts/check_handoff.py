@@ -251,7 +251,7 @@ def main():
                     if pin["use"] in ("POWER", "GROUND")}
         for lib in options.lib:
             check_ports(options.cell, lib, options.netlist, supplies)
-    except (OSError, ValueError) as error:
+    except (OSError, RuntimeError, ValueError) as error:
         judge(False, "input", str(error))
     print(f"check_handoff: {misses} misses")
     return 1 if misses else 0
