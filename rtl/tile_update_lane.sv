@@ -204,15 +204,11 @@ module tile_update_lane #(
   // Combine
   // --------------------------------------------------------------------------
 
-  logic [15:0] cell_value;
-
-  assign cell_value = s5_operand;
-
   mass_combine_fine u_combine (
     .clk         (clk),
     .in_valid    (s5_valid),
-    .cell_free   (cell_value[7:0]),
-    .cell_occ    (cell_value[15:8]),
+    .cell_free   (s5_operand[7:0]),
+    .cell_occ    (s5_operand[15:8]),
     .upd_free    (s5_free),
     .upd_occ     (s5_occ),
     .out_valid   (),
