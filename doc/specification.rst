@@ -493,10 +493,9 @@ Edge Stage      Work
 The write lands 9 cycles after the port without contention, against a limit of
 10. The write register beside the bank was added after the first placement,
 where the result path from the lanes in the middle band to a bank in a corner
-missed setup by 1.0 ns. An update two cycles behind another to the same cell
-combines with its result without delay, because that result is loaded into the
-later update's operand register on the edge that registers it. An update
-directly behind another to the same cell waits one cycle.
+missed setup by 1.0 ns. The result register feeds the combine operand directly, so an update two
+cycles behind another to the same cell combines with its result without delay,
+and an update directly behind another to the same cell waits one cycle.
 
 8.3 Hazards
 -----------
@@ -520,7 +519,7 @@ earlier update and of the later one to the same word.
 d   Operand of the later update
 === ===========================================================
 1   same cell: waits one cycle, then as d = 2
-2   the result, loaded into the operand register on the edge that registers it
+2   the result register, fed straight into the combine input
 3   the result register
 4   the copy of the word in the bank write register
 5   the copy of the word as written at the macro
@@ -780,8 +779,4 @@ Query idle from registers       top placed setup -0.209 ns, ``query_req_valid`` 
                                 ``u_scroll.state[1]``
 Tile scan outputs gated         top sign-off output setup -2.185 ns in ``func``,      no path from a tile to ``scan_out`` in ``func``
                                 ``u_tile1/scan_out[0]`` to ``scan_out[2]``
-Forwarding into the operand     tile placed setup -0.487 ns with sign-off's wire      the combine starts from the operand register, with
-register                        estimate, ``g_lane[1].u_lane.s5_fwd2[0]`` through     no select in front of it
-                                the combine input select to
-                                ``g_lane[1].u_lane.u_combine.free_s1[11]``
 =============================== ===================================================== =================================================

@@ -717,54 +717,6 @@ proc protect_block_inputs {} {
   return $count
 }
 
-# ------------------------------------------------------------------ Repair
-# Setup repair can string many rebuffer cells in series on one path and then
-# fail on it (25 sg13g2_buf_1 for 2.2 ns on a lane's forwarding path, placed
-# tile of run 31).  Every chain of three or more such buffers is removed, and
-# the caller repairs again.
-proc remove_rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst [$block getInsts] {
-    if { ![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [$iterm getInst]
-      }
-    }
-    set load [lindex $loads 0]
-    if { [llength $loads] == 1 && [string match rebuffer* [$load getName]]
-         && [regexp {^sg13g2_buf_\d+$} [[$load getMaster] getName]] } {
-      dict set next [$inst getName] [$load getName]
-      dict set has_previous [$load getName] 1
-    }
-  }
-  set names {}
-  set chains 0
-  foreach head [dict keys $next] {
-    if { [dict exists $has_previous $head] } {
-      continue
-    }
-    set chain [list $head]
-    while { [dict exists $next [lindex $chain end]] } {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if { [llength $chain] >= 3 } {
-      lappend names {*}$chain
-      incr chains
-    }
-  }
-  utl::info FLW 111 "[llength $names] rebuffer cells in $chains chains removed"
-  if { $names != {} } {
-    remove_buffers {*}$names
-  }
-  return [llength $names]
-}
-
 # ------------------------------------------------------------------ Output
 proc save_checkpoint { name } {
   write_db $::build_dir/$name.odb

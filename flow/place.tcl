@@ -19,10 +19,6 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
-if { [remove_rebuffer_chains] > 0 } {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
-}
 
 # ------------------------------------------------------------------ Legalize
 detailed_placement

@@ -160,7 +160,6 @@ module grid_tile #(
   logic [LANES-1:0]        s7_valid;
   logic [LANES-1:0][11:0]  s7_cell;
   logic [LANES-1:0][15:0]  result;
-  logic [LANES-1:0][15:0]  next_result;
   logic [LANES-1:0][15:0]  staged;
   logic [LANES-1:0][15:0]  written;
   logic [LANES-1:0]        lane_active;
@@ -274,42 +273,40 @@ module grid_tile #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     tile_update_lane #(
-      .LANES           (LANES)
+      .LANES (LANES)
     ) u_lane (
-      .clk             (clk_map),
-      .rst_n           (map_rst_n),
-      .issue_valid     (issue[l]),
-      .issue_cell      (head_cell[l]),
-      .issue_free      (head_free[l]),
-      .issue_occ       (head_occ[l]),
-      .all_s4_valid    (s4_valid),
-      .all_s4_cell     (s4_cell),
-      .all_s5_valid    (s5_valid),
-      .all_s5_cell     (s5_cell),
-      .all_s6_valid    (s6_valid),
-      .all_s6_cell     (s6_cell),
-      .all_s7_valid    (s7_valid),
-      .all_s7_cell     (s7_cell),
-      .all_result      (result),
-      .all_next_result (next_result),
-      .all_staged      (staged),
-      .all_written     (written),
-      .bank_data       (bank_data),
-      .s2_valid        (s2_valid[l]),
-      .s2_cell         (s2_cell[l]),
-      .s4_valid        (s4_valid[l]),
-      .s4_cell         (s4_cell[l]),
-      .s5_valid        (s5_valid[l]),
-      .s5_cell         (s5_cell[l]),
-      .s6_valid        (s6_valid[l]),
-      .s6_cell         (s6_cell[l]),
-      .s7_valid        (s7_valid[l]),
-      .s7_cell         (s7_cell[l]),
-      .result          (result[l]),
-      .next_result     (next_result[l]),
-      .staged          (staged[l]),
-      .written         (written[l]),
-      .active          (lane_active[l])
+      .clk          (clk_map),
+      .rst_n        (map_rst_n),
+      .issue_valid  (issue[l]),
+      .issue_cell   (head_cell[l]),
+      .issue_free   (head_free[l]),
+      .issue_occ    (head_occ[l]),
+      .all_s4_valid (s4_valid),
+      .all_s4_cell  (s4_cell),
+      .all_s5_valid (s5_valid),
+      .all_s5_cell  (s5_cell),
+      .all_s6_valid (s6_valid),
+      .all_s6_cell  (s6_cell),
+      .all_s7_valid (s7_valid),
+      .all_s7_cell  (s7_cell),
+      .all_result   (result),
+      .all_staged   (staged),
+      .all_written  (written),
+      .bank_data    (bank_data),
+      .s2_valid     (s2_valid[l]),
+      .s2_cell      (s2_cell[l]),
+      .s4_valid     (s4_valid[l]),
+      .s4_cell      (s4_cell[l]),
+      .s5_valid     (s5_valid[l]),
+      .s5_cell      (s5_cell[l]),
+      .s6_valid     (s6_valid[l]),
+      .s6_cell      (s6_cell[l]),
+      .s7_valid     (s7_valid[l]),
+      .s7_cell      (s7_cell[l]),
+      .result       (result[l]),
+      .staged       (staged[l]),
+      .written      (written[l]),
+      .active       (lane_active[l])
     );
   end
 

@@ -10,8 +10,7 @@ module mass_combine_fine (
   input  logic [7:0] upd_occ,
   output logic       out_valid,
   output logic [7:0] out_free,
-  output logic [7:0] out_occ,
-  output logic [15:0] next_result
+  output logic [7:0] out_occ
 );
 
   // --------------------------------------------------------------------------
@@ -567,7 +566,5 @@ module mass_combine_fine (
     out_free  <= result[7:0];
     out_occ   <= result[15:8];
   end
-
-  assign next_result = result;
 
 endmodule

@@ -23,7 +23,6 @@ module tile_update_lane #(
   input  logic [LANES-1:0]       all_s7_valid,
   input  logic [LANES-1:0][11:0] all_s7_cell,
   input  logic [LANES-1:0][15:0] all_result,
-  input  logic [LANES-1:0][15:0] all_next_result,
   input  logic [LANES-1:0][15:0] all_staged,
   input  logic [LANES-1:0][15:0] all_written,
 
@@ -42,7 +41,6 @@ module tile_update_lane #(
   output logic                   s7_valid,
   output logic [11:0]            s7_cell,
   output logic [15:0]            result,
-  output logic [15:0]            next_result,
   output logic [15:0]            staged,
   output logic [15:0]            written,
   output logic                   active
@@ -169,21 +167,11 @@ module tile_update_lane #(
     end
   end
 
-  // The update two edges ahead finishes on the edge that loads the operand
-  // register, so its result goes straight into that register. The combine
-  // then starts from a register, with no select in front of it.
-  logic [15:0] fwd2_data;
-
-  always_comb begin
-    fwd2_data = '0;
-    for (int m = 0; m < LANES; m++) begin
-      fwd2_data = fwd2_data | (all_next_result[m] & {16{s4_fwd2[m]}});
-    end
-  end
-
   logic [7:0]       s5_free;
   logic [7:0]       s5_occ;
   logic [15:0]      s5_operand;
+  logic [LANES-1:0] s5_fwd2;
+  logic             s5_use_operand;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,24 +185,38 @@ module tile_update_lane #(
     s5_cell        <= s4_cell;
     s5_free        <= s4_free;
     s5_occ         <= s4_occ;
-    s5_operand     <= (|s4_fwd2) ? fwd2_data : operand;
+    s5_operand     <= operand;
+    s5_fwd2        <= s4_fwd2;
+    s5_use_operand <= ~|s4_fwd2;
   end
 
   // --------------------------------------------------------------------------
   // Combine
   // --------------------------------------------------------------------------
 
+  // The update two edges ahead finishes on the edge that loads this stage.
+  // Its result bypasses the operand register. All sources are picked by
+  // registered selects in one AND-OR, because this select starts the
+  // combine's first stage.
+  logic [15:0] cell_value;
+
+  always_comb begin
+    cell_value = s5_operand & {16{s5_use_operand}};
+    for (int m = 0; m < LANES; m++) begin
+      cell_value = cell_value | (all_result[m] & {16{s5_fwd2[m]}});
+    end
+  end
+
   mass_combine_fine u_combine (
-    .clk         (clk),
-    .in_valid    (s5_valid),
-    .cell_free   (s5_operand[7:0]),
-    .cell_occ    (s5_operand[15:8]),
-    .upd_free    (s5_free),
-    .upd_occ     (s5_occ),
-    .out_valid   (),
-    .out_free    (result[7:0]),
-    .out_occ     (result[15:8]),
-    .next_result (next_result)
+    .clk       (clk),
+    .in_valid  (s5_valid),
+    .cell_free (cell_value[7:0]),
+    .cell_occ  (cell_value[15:8]),
+    .upd_free  (s5_free),
+    .upd_occ   (s5_occ),
+    .out_valid (),
+    .out_free  (result[7:0]),
+    .out_occ   (result[15:8])
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -91,7 +91,7 @@ set cts_cluster_diameter_um   60
 set cts_buffer_distance_um    100
 
 # The registers of each lane hang on one branch, since its combine loop runs
-# from the operand register through both stages back to it in two cycles,
+# from the result register through both stages back to it in two cycles,
 # and skew there only moves slack from one stage to the other.
 #   branch  registers
 set cts_unit_branches {
