@@ -36,7 +36,7 @@ foreach {branch masters pins offset window} $cts_early_branches {
 # unit then sees only the skew of that branch's own subtree.
 foreach {branch pattern} $cts_unit_branches {
   set iterms [unit_clock_pins $pattern]
-  set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet]}]]
+  set nets [lsort -unique [lmap iterm $iterms {$iterm getNet}]]
   if { [llength $iterms] == 0 || [llength $nets] != 1 } {
     utl::error FLW 85 "$branch: [llength $iterms] register clock pins on [llength $nets] nets, not one"
   }
