@@ -16,7 +16,9 @@ was then fixed. The second review examined the plan with those fixes in place
 
 Section numbers in the fixes refer to the specification, *Greigite-OGF occupancy
 grid fuser*. The covering tests are testbench runs, Murphi models, the
-exhaustive combine check and sign-off checks, which section 4 lists.
+exhaustive combine check, the project's own checks and sign-off checks.
+Section 4 gives each of them with the run that shows it on the design as it
+stands, with the tile of run 23 and the top of run 27.
 
 2 First review
 ==============
@@ -27,7 +29,7 @@ The cases of the first review of the architecture plan are listed below.
 Ref  Case                                           Severity  Fix                                            Covered by
 ==== ============================================== ========= ============================================== ==============================
 L1   An update reached its tile port one edge       serious   Queries pass through the issue stage and are   hazard, the lane pipeline
-     before a query for the same bank. The query              arbitrated there with the lanes, query first.  model
+     before a query for the same bank. The query              arbitrated there with the lanes, query first.  model, the latency check
      took port A on the next edge, so the read                The query latency becomes 6 cycles pin to pin
      register of the update held the word of the              against the limit of 7.
      query, and the update combined that word into
@@ -69,15 +71,17 @@ B1   A registered ``query_rsp_ready`` arrived a     serious   ``query_rsp_ready`
      ``ahb_hreadyout`` unable to add the wait state           and 4.7 ns.
      of a read or the ERROR response.
 B2   The 5-cycle query latency rested on a query    serious   As L1.                                         latency
-     taking port A one cycle before arbitration.                                                             (``query_latency_cycles``)
+     taking port A one cycle before arbitration.                                                             (``query_latency_cycles``),
+                                                                                                             the latency check
      This is case L1 found from the timing side.
 B3   The SRAM inputs need about 1.0 ns of hold at   minor     Delay cells at the SRAM inputs repair the      sign-off hold timing at the
      the slow corner. The 0.5 ns early SRAM clock             hold, and they are counted outside the logic   slow and fast corners
      plus clock-to-output leaves about 0.2 ns short           cells.
      on some 1,700 pins, and the offset shrinks to
      about 0.25 ns at the fast corner.
-B4   The clock gate exists only in size 1 and       minor     The clock tree places buffers below every      clock-pin slew measurement on
-     cannot drive eight flops within a clock-pin              gate.                                          the routed layout
+B4   The clock gate exists only in size 1 and       minor     The clock tree places buffers below every      the clock check on the routed
+     cannot drive eight flops within a clock-pin              gate.                                          layout
+     slew of 150 ps.
      slew of 150 ps.
 O1   Cells (8, 20) and (12, 20) share tile 0, bank  serious   The issue stage compares each read's word with hazard, the lane pipeline
      0 and word 81 in different halves. An update             the operations issued 5 edges earlier in both  model, the coarse lane model
@@ -99,8 +103,8 @@ O3   With a free mass of 0.6, seven updates take a  serious   Free plus occupied
      occupied 0.9 then normalizes back to free 255,           rounding toward zero.
      so the cell never changes again. The 4-bit
      coarse map locks after four updates.
-O4   The query's port A slot, found again from the  serious   As L1.                                         hazard, latency
-     pipeline. This is case L1.
+O4   The query's port A slot, found again from the  serious   As L1.                                         hazard, latency, the latency
+     pipeline. This is case L1.                                                                              check
 O5   With the coarse bank ``cx[2] ^ cy[0]``, a      minor     Each coarse lane has a queue of about 16       workload
      17-cell coarse ray at slope 1/4 puts 15 cells            entries.
      in one bank, and no XOR bank function that was
@@ -108,9 +112,7 @@ O5   With the coarse bank ``cx[2] ^ cy[0]``, a      minor     Each coarse lane h
 ==== ============================================== ========= ============================================== ==============================
 
 Every case above is a design decision whose tests are the runs and checks named
-in the last column. The runs are specified for the testbench, and none of them is
-in tb/ at the time of writing. The two Murphi models (``make model``) and the
-exhaustive combine check in tests/combine are specified in the same way.
+in the last column. Each of them exists and passes, as section 4 gives.
 
 3 Second review
 ===============
@@ -147,34 +149,54 @@ R6   A ray leaving the fine window wrapped round    serious   Each walk stops at
 ==== ============================================== ========= ============================================== ==============================
 
 These cases are also design decisions whose tests are the named runs and the
-sign-off crossing check. The runs are specified for the testbench, and none of
-them is in tb/ at the time of writing.
+sign-off crossing check, each of which exists and passes (section 4).
 
 4 Runs and checks
 =================
 
-Each run and check named above covers the cases given below, so that every
-serious case has at least one test.
+Every run and check named above exists and passes on the design as it stands.
+Testbench runs are the ``+test=`` names of ``tb/grid_fuser_tb.sv``, each listed
+with its seed in the block's design file. Sign-off runs them on the RTL (check
+``bench``) and on the synthesized and final netlists of each level (check
+``gatesim``, 24 of 24 at both levels). The runs and checks are given below, with
+the cases that each covers and the run that shows it.
 
-======================== ============================== ================
-Name                     Kind                           Cases
-======================== ============================== ================
-workload                 testbench run                  O2, O5
-latency                  testbench run                  B2, O4
-axis                     testbench run                  O2, R6
-scroll                   testbench run                  L6, R2, R3
-hazard                   testbench run                  L1, O1, O4, R1
-combine                  testbench run                  L5, O3
-backpressure             testbench run                  L4, B1
-ahb                      testbench run                  B1
-reset_map                testbench run                  L2, L3, L7, R4
-reset_ahb                testbench run                  L2, R4, R5
-reset_both               testbench run                  L2, L3, L7, R4
-the lane pipeline model  Murphi model, ``make model``   L1, L6, O1
-the coarse lane model    Murphi model, ``make model``   O1
-tests/combine            exhaustive combine check       L5, O3
-sign-off port timing     sign-off                       B1
-sign-off hold timing     sign-off                       B3
-sign-off crossing check  sign-off                       R4
-clock-pin slew           measurement on the layout      B4
-======================== ============================== ================
+======================= ================================== ============== ======================================
+Name                    Kind and place                     Cases          Shown by
+======================= ================================== ============== ======================================
+workload                testbench, ``+test=workload``      O2, O5         whole sign-off runs 27 and 23,
+                                                                          updates_per_cycle 6.573
+latency                 testbench, ``+test=latency``       B2, O4         runs 27 and 23, query latency 6 cycles
+axis                    testbench, ``+test=axis``          O2, R6         runs 27 and 23,
+                                                                          axis_updates_per_cycle 3.762
+scroll                  testbench, ``+test=scroll``        L6, R2, R3     runs 27 and 23
+hazard                  testbench, ``+test=hazard``        L1, O1, O4, R1 runs 27 and 23
+combine                 testbench, ``+test=combine``       L5, O3         runs 27 and 23
+backpressure            testbench, ``+test=backpressure``  L4, B1         runs 27 and 23
+ahb                     testbench, ``+test=ahb``           B1             runs 27 and 23
+reset_map               testbench, ``+test=reset_map``     L2, L3, L7, R4 runs 27 and 23
+reset_ahb               testbench, ``+test=reset_ahb``     L2, R4, R5     runs 27 and 23
+reset_both              testbench, ``+test=reset_both``    L2, L3, L7, R4 runs 27 and 23
+the lane pipeline model Murphi, ``tile_lanes.m``,          L1, L6, O1     run F4: five tile runs pass and the
+                        ``make model``                                    planted fault is found
+the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4: four coarse runs pass
+                        ``make model``
+tests/combine           exhaustive combine,                L5, O3         run 7: 2,089,156,608 fine and 30,720
+                        ``make combine-check``                            coarse cases, no mismatch
+the latency check       own check, ``make check-latency``  L1, B2, O4     the RTL, and the final netlists of
+                        and ``make check-latency-netlist``                runs 23 and 27
+sign-off port timing    sign-off, ``slack``                B1             run 27: setup +0.151 ns and hold
+                                                                          +0.050 ns in both modes
+sign-off hold timing    sign-off, ``slack``                B3             run 27 (+0.050 ns, fast corner) and
+                                                                          run 23 (+0.054 ns)
+sign-off crossing check sign-off, ``crossings``            R4             run 27, 8 of 8 items
+the clock check         own check, ``make                  B4             run 27: 143.4 ps at the slow corner;
+                        check-clocks-top`` and ``make                     run 23: 136.7 ps; no pin over 150 ps
+                        check-clocks-tile``
+======================= ================================== ============== ======================================
+
+The mixed run (``+test=mixed``) covers no single case and runs every port at
+once. Case L7's setup window at the table inputs is not modelled in simulation
+and rests on the static timing of run 27. The Murphi runs of F4 model the
+pipeline as the specification describes it, not the RTL, and were not repeated
+on the netlists.
