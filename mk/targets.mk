@@ -13,22 +13,35 @@ UTILIZATION_STAGES ?= 2_floorplan 5_place final
 TM2_GDS            ?= $(TOP)/final.gds
 TM2_CELL           ?= grid_fuser
 
+# Gate netlists of the latency check, to be named again for a later run of
+# record
+LATENCY_TILE_NETLIST ?= $(TILE)/final.v
+LATENCY_TOP_NETLIST  ?= $(TOP)/final.v
+
 # Sources of the cases, the latest databases that exist today
 CASE_TOP_DB   ?= $(TOP)/5_place.odb
 CASE_TILE_DIR ?= $(TILE)
+CASE_TILE_NETLIST ?= $(LATENCY_TILE_NETLIST)
 
 .PHONY: own-checks own-check-cases
-.PHONY: check-latency check-channels check-utilization-tile check-utilization-top check-tm2-spacing
-.PHONY: check-cases-latency check-cases-channels check-cases-utilization check-cases-tm2-spacing
+.PHONY: check-latency check-latency-netlist check-channels check-utilization-tile check-utilization-top
+.PHONY: check-tm2-spacing
+.PHONY: check-cases-latency check-cases-latency-netlist check-cases-channels check-cases-utilization
+.PHONY: check-cases-tm2-spacing
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-own-checks: check-latency check-channels check-utilization-tile check-utilization-top check-tm2-spacing
+own-checks: check-latency check-latency-netlist check-channels check-utilization-tile check-utilization-top \
+  check-tm2-spacing
 	@echo "own-checks: every target met"
 
 check-latency:
 	scripts/check_latency -out $(OWN_DIR)/latency
+
+check-latency-netlist:
+	scripts/check_latency -tile-netlist $(LATENCY_TILE_NETLIST) -top-netlist $(LATENCY_TOP_NETLIST) \
+	  -out $(OWN_DIR)/latency_netlist
 
 check-channels:
 	scripts/check_channels $(CHANNELS_DB)
@@ -46,7 +59,8 @@ check-tm2-spacing:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its case, and for the reason that the case plants.
-own-check-cases: check-cases-latency check-cases-channels check-cases-utilization check-cases-tm2-spacing
+own-check-cases: check-cases-latency check-cases-latency-netlist check-cases-channels check-cases-utilization \
+  check-cases-tm2-spacing
 	@echo "own-check-cases: every planted fault was found"
 
 # The patch goes into a copy, never into rtl/ itself
@@ -59,6 +73,16 @@ check-cases-latency:
 	grep -q "^FAIL  update_pipeline_lane0 *10 edges (specified 9)" $(OWN_CASES)/latency.log
 	grep -q "^FAIL  update_pipeline_lane1 *10 edges (specified 9)" $(OWN_CASES)/latency.log
 	@echo "check-cases-latency: the added write stage was found"
+
+# The stage goes into a copy of the tile netlist, on bank 0 alone
+check-cases-latency-netlist:
+	@mkdir -p $(OWN_CASES)
+	tests/cases/check_latency/write_stage_netlist.py 0 $(CASE_TILE_NETLIST) $(OWN_CASES)/latency_tile_stage.v
+	! scripts/check_latency -tile-netlist $(OWN_CASES)/latency_tile_stage.v -out $(OWN_CASES)/latency_netlist \
+	  > $(OWN_CASES)/latency_netlist.log
+	grep -q "^FAIL  update_pipeline_lane0 *9/10 edges (specified 9)" $(OWN_CASES)/latency_netlist.log
+	grep -q "^FAIL  update_pipeline_lane1 *9/10 edges (specified 9)" $(OWN_CASES)/latency_netlist.log
+	@echo "check-cases-latency-netlist: the added write stage on bank 0 was found"
 
 check-cases-channels:
 	@mkdir -p $(OWN_CASES)
