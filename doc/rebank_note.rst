@@ -1,0 +1,114 @@
+=====================================
+Greigite-OGF memory rebank note
+=====================================
+
+1 Change
+========
+
+The memory release used for the block withdrew the two-port
+RM_IHPSG13_2P_1024x32_c2_bm_bist. Each tile holds a quarter of the fine map,
+2,048 words of 32 bits, and the coarse map holds 1,024 words. With the
+withdrawn shape these would have been two banks in each tile and one coarse
+bank. Each tile now has four two-port RM_IHPSG13_2P_512x32_c2_bm_bist banks,
+and the coarse map two, each with its own coarse lane. The latency limits of
+the specification are unchanged. The banks are compared below, with areas from
+the kit's LEF sizes (685.49 x 385.37 um and 685.49 x 219.77 um).
+
+=========================== ====================== ================================
+Figure                      With the 1024x32 shape As built
+=========================== ====================== ================================
+Fine banks per tile         2 x 2P 1024x32         4 x 2P 512x32
+Fine bank select            1 bit, 2:1             ``{wy[1], wx[1]}``, 4:1
+Fine bank area per tile     528,335 um2            602,601 um2
+Coarse banks                1 x 2P 1024x32         2 x 2P 512x32, ``cx[2] ^ cy[0]``
+Coarse lanes (one per bank) 1                      2
+Coarse bank area            264,167 um2            301,300 um2
+=========================== ====================== ================================
+
+2 Cost by level
+===============
+
+The cost of the rebank at each level is given below. Logic figures come from a
+synthesis of the RTL of runs 23 and 27 that keeps the hierarchy
+(``scripts/module_cells``, with an area-oriented mapping at the slow corner).
+They give each part's share and differ from the flow's delay-oriented netlist
+(25,805 tile cells here against 24,245 in run 23), so they are estimates. The
+4:1 read select and the four-way bank arbitration lie inside the lanes and the
+issue stage, and are not counted apart from them.
+
+===== ================================== ================================= ==========================
+Level Item                               Cost                              Source
+===== ================================== ================================= ==========================
+Tile  Bank macro area                    +74,266 um2 (+14%)                kit LEF sizes
+Tile  Port registers and write select of 143 to 173 cells, 4,045 to        hierarchical synthesis,
+      one bank                           4,317 um2, 70 flops               estimate
+Tile  Two banks more                     323 cells, 8,494 um2, 140 flops   hierarchical synthesis,
+                                         (1.2% of the tile's cells)        estimate
+Tile  Write register beside each bank    one edge: write 9 edges after the run records, runs 2 and 4
+                                         port, was 8 (limit 10)
+Tile  Forwarding                         one more source, the word in the  specification, section 8.3
+                                         write register (distance 4)
+Tile  Setup at the slow corner           -0.052 ns on 8 endpoints around   sign-off, run 23
+                                         bank 0's write registers
+Top   Bank macro area                    +37,133 um2 (+14%)                kit LEF sizes
+Top   Second coarse lane with its        1,825 cells, 31,530 um2           hierarchical synthesis,
+      combine                                                              estimate
+Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 27
+                                         (run 26); 6 of the 8 SRAM output
+                                         buffers of run 27 are on them
+Top   Worst setup path                   +0.151 ns, coarse bank 1          sign-off, run 27
+                                         A_DOUT[2] to ``raw[2]``
+===== ================================== ================================= ==========================
+
+The banks sit in the four core corners, and the lane results come from the
+middle band. In run 2 the result path to a corner bank missed setup by 1.0 ns,
+3.6 ns of it in repeaters, so a write register was added beside each bank. The
+tile's last setup miss (run 23) still lies at these registers. At the top, the
+worst setup path is the top's own and does not pass through a tile.
+
+3 Latencies
+===========
+
+The latencies are measured by ``make check-latency`` on the RTL of runs 23 and
+27, and by ``make check-latency-netlist`` on the final netlists of run 23 (tile)
+and run 27 (top, simulated with four copies of run 23's tile netlist). The
+netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
+``LATENCY_TOP_NETLIST``, so it can be run again on a later run of record. Both
+simulations are cycle-based, with the kit's functional SRAM and cell models
+and no cell delays, so they count cycles and leave timing to sign-off. The
+edges of the update latency count the accepting edge as edge 1 and include
+the write edge, as the specification's pipeline table does. The results are
+given below. Every figure meets its limit.
+
+===================================== =================== ==================== ======================
+Figure                                Limit               RTL                  Final netlists
+===================================== =================== ==================== ======================
+Update latency, tile port to SRAM     10 cycles or fewer  9 edges, both lanes, 9 edges (run 23)
+write                                                     all 4 banks
+Map query latency, request pin to     7 cycles or fewer   6 cycles, fine and   6 cycles (run 27 with
+response pin                                              coarse               run 23's tiles)
+Same-word forwarding into the         within one cycle    1 cycle, no stall at 1 cycle (run 23)
+combine input                                             distance 2
+Same cell one edge behind             one stall cycle     1 stall cycle        1 stall cycle (run 23)
+                                      (specified)
+Query, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 23)
+at a tile
+===================================== =================== ==================== ======================
+
+4 Other figures
+===============
+
+The withdrawn shape, the macro counts and the throughput are given below.
+The withdrawn-shape count is ``scripts/check_withdrawn`` on the netlists that
+``make check-withdrawn`` reads.
+
+============================================= ========================================= ==================
+Figure                                        Value                                     Run
+============================================= ========================================= ==================
+Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and sign-off 23 and 27
+                                              netlist of both levels (6 netlists)
+SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      23
+SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        27
+Sustained fine updates per cycle,             6.573                                     27, whole sign-off
+workload (at least 6)                                                                   run (bench)
+============================================= ========================================= ==================
