@@ -1,0 +1,370 @@
+=====================================
+Greigite-OGF grid fuser integration
+=====================================
+
+1 Design
+========
+
+``grid_fuser`` is delivered as a hard block with its GDS, its final DEF and its
+gate netlist, together with the tile's netlist and parasitics for flat timing.
+It contains four hardened ``grid_tile`` partitions in a 2 x 2 cluster in the
+south of the die, and the top's own logic and SRAMs in a strip along the north
+edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
+interface*, and the design in *Greigite-OGF occupancy grid fuser*.
+
+Every figure in this datasheet is of the block of record, which is the top of
+run 27 built with the tile of run 23, unless a row names another run. The block
+is not signed off. The tile misses setup at the slow corner by 0.052 ns on 8
+endpoints inside the tile (run 23), flat timing finds the same miss in each
+tile, and the top's whole run is open on that alone (section 11).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is given below, read from the top's final DEF.
+
+============ ======================================================================
+Figure       Value (run 27)
+============ ======================================================================
+Die          3897.12 x 2997.54 um (11,681,773 um2), origin at the lower-left corner
+Core         3876.96 x 2974.86 um
+Aspect ratio 1.30:1
+Macros       4 x ``grid_tile``, 2 x RM_IHPSG13_2P_512x32_c2_bm_bist,
+             2 x RM_IHPSG13_1P_256x32_c2_bm_bist
+Layers used  Metal1 to TopMetal1 for signals, TopMetal2 for the supply
+============ ======================================================================
+
+2.2 Signal pins
+---------------
+
+Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal4 on
+the north edge and 0.72 x 0.20 um on Metal3 on the west and east edges. No pin
+is on the south edge. The pins of each interface are given below with their
+span along the edge, measured from the lower-left corner of the die (x on the
+north edge, y on the west and east edges). The pins of one edge are
+interleaved within these spans. The figures are the output of
+``scripts/pin_table build/grid_fuser/final.def`` on run 27.
+
+===== ================= ======== ====== ========================
+Edge  Interface         In / out Layer  Span along the edge (um)
+===== ================= ======== ====== ========================
+North Test              14 / 12  Metal4 1862.40 to 2035.20
+North AHB-Lite          52 / 34  Metal4 1902.72 to 2031.36
+North Clocks and resets 4 / 0    Metal4 1927.68 to 2030.40
+East  Map query         18 / 34  Metal3 2238.18 to 2281.02
+West  Radar stream      66 / 1   Metal3 2239.02 to 2973.18
+West  Lidar stream      66 / 1   Metal3 2242.38 to 2985.78
+West  Ego-motion        33 / 1   Metal3 2286.06 to 2313.78
+===== ================= ======== ====== ========================
+
+The clock, reset and test control pins are placed as given below.
+
+============= === ===== =======
+Pin           Dir Edge  x (um)
+============= === ===== =======
+``clk_map``   in  North 2030.40
+``hclk``      in  North 1944.00
+``map_rst_n`` in  North 1927.68
+``hresetn``   in  North 1960.32
+``scan_en``   in  North 2029.44
+``scan_mode`` in  North 2024.64
+============= === ===== =======
+
+3 Supplies
+==========
+
+3.1 Supply pins
+---------------
+
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
+pins on TopMetal2, the kit's top metal, as straps that run east to west across
+the whole die. The SoC connects its grid to the end of every strap at the west
+and east edges, on TopMetal2. The straps are given below (``scripts/pin_table``,
+run 27).
+
+=== ========= ====== ========== ========== ================
+Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
+=== ========= ====== ========== ========== ================
+VDD TopMetal2 59     4.00       50.40      49.14 to 2972.34
+VSS TopMetal2 59     4.00       50.40      23.94 to 2947.14
+=== ========= ====== ========== ========== ================
+
+One more VSS strap lies at y = 1098.00 um, over the channel between the tile
+rows, from x = 1936.38 to 3602.58 um. It does not reach an edge and needs no
+connection. Inside the block, TopMetal2 joins the top's TopMetal1 grid and
+each tile's TopMetal1 supply pins.
+
+3.2 IR drop
+-----------
+
+The static IR-drop limit of 3% of each rail is shared as 1.5% in the tile and
+1.5% in the top. The drops found by sign-off are given below. Every figure is
+an estimate, because the analysis is static, with ideal supplies at the pins
+and the workload's power at the typical corner alone. The top's figures also
+count each tile as its abstract, with the 14.8 mW of the tile's own run.
+
+==================== ===== ================== ================== =========
+Level                Share VDD drop, estimate VSS drop, estimate Run
+==================== ===== ================== ================== =========
+Tile (``grid_tile``) 1.5%  0.045% (0.54 mV)   0.049% (0.59 mV)   23
+Top (``grid_fuser``) 1.5%  0.052% (0.62 mV)   0.046% (0.55 mV)   27
+Block                3%    0.10%              0.10%              23 and 27
+==================== ===== ================== ================== =========
+
+The block draws 102.4 mW on the workload at the typical corner (run 27, an
+estimate resting on the tiles' abstracts and on activity without cell delays).
+
+4 Clocks
+========
+
+The block has two asynchronous clocks, ``clk_map`` at 8.47 ns (118 MHz) and
+``hclk`` at 10.0 ns, both at 40 ns in scan shift. The insertion delay from each
+clock pin to the top's registers and the register skew are given below for each
+corner, from ``make check-clocks-top`` on run 27 with the flow's extraction.
+The limit on skew is 0.50 ns at every corner.
+
+=========== ====================== ==================== ===================== =========
+Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
+=========== ====================== ==================== ===================== =========
+``clk_map`` slow (1.08 V, 125 C)   3.852                3.616 to 4.066        0.451
+``clk_map`` typical (1.20 V, 25 C) 2.477                2.319 to 2.619        0.300
+``clk_map`` fast (1.32 V, -40 C)   1.724                1.620 to 1.824        0.204
+``hclk``    slow                   0.693                0.493 to 0.939        0.446
+``hclk``    typical                0.445                0.317 to 0.598        0.281
+``hclk``    fast                   0.306                0.216 to 0.408        0.192
+=========== ====================== ==================== ===================== =========
+
+The port budgets of section 6 count from the mean clock arrival at the port
+registers, so the SoC times each port against the arrival at the clock pin
+plus the mean insertion delay of the table. The tiles' registers are not in
+these figures. Their clock pins are fed by a
+branch that leads the top's registers by the tile's own insertion delay, so
+that both levels are clocked together. That branch and the SRAM branch are
+given below (run 27).
+
+========================================================= ================================ ======== ========
+Figure                                                    Slow                             Typical  Fast
+========================================================= ================================ ======== ========
+Tile clock pins ahead of the top's registers              1.717 ns (target 1.787 +/- 0.15) 1.110 ns 0.777 ns
+Tile registers, mean insertion from the tile pin (run 23) 1.881 ns                         1.175 ns 0.793 ns
+SRAM clock pins ahead of the top's registers              0.425 ns (target 0.50 +/- 0.15)  0.264 ns 0.159 ns
+Worst clock-pin slew (limit 150 ps)                       143.4 ps                         109.0 ps 98.6 ps
+========================================================= ================================ ======== ========
+
+5 Resets
+========
+
+Both resets are active low. Each must be held low for the time given below
+with both clocks running, so that each domain clears its half of every
+crossing (*Greigite-OGF occupancy grid fuser*, section 2.2).
+
+============= ================== ============ ======================= =======================
+Reset         Clears             Assertion    Release                 Minimum low time
+============= ================== ============ ======================= =======================
+``map_rst_n`` ``clk_map`` domain asynchronous at any time, two-flop   8 cycles of ``clk_map``
+                                              synchronizer inside     and 8 of ``hclk``
+``hresetn``   ``hclk`` domain    asynchronous synchronous to ``hclk`` 8 cycles of ``clk_map``
+                                              (AMBA)                  and 8 of ``hclk``
+============= ================== ============ ======================= =======================
+
+``map_rst_n`` has no input delay and is timed to arrive at the reset
+synchronizers within one ``clk_map`` period. ``hresetn`` is timed as an AHB-Lite
+input. After ``map_rst_n`` is released, the map ports become ready 512 to 600
+``clk_map`` cycles later, once the banks are swept.
+
+6 Port budgets
+==============
+
+Each budget is the part of the period used outside the block, counted from the
+mean clock arrival at the port registers. The time left inside is the period
+less the budget and the setup uncertainty (0.25 ns on ``clk_map``, 0.30 ns on
+``hclk``). Inputs are timed as driven by an ``sg13g2_buf_4``, and outputs drive
+20 fF. The budgets are given below by interface.
+
+======================= ========================== =========== ============ =============
+Interface               Clock                      Period (ns) Outside (ns) Inside (ns)
+======================= ========================== =========== ============ =============
+Radar and lidar streams ``clk_map``                8.47        3.4          4.82
+Ego-motion              ``clk_map``                8.47        3.8          4.42
+Map query               ``clk_map``                8.47        5.5          2.72
+AHB-Lite, ``hresetn``   ``hclk``                   10.0        5.0          4.70
+Scan ports in ``func``  ``clk_map`` (bits 0 to 10) 8.47        4.2          4.02
+Scan ports in ``func``  ``hclk`` (bit 11)          10.0        4.2          5.50
+All ports in ``shift``  both, 25 MHz               40.0        10.0         29.75 / 29.70
+======================= ========================== =========== ============ =============
+
+Every input is registered beside its pin and every output is driven by a
+register beside its pin, except ``query_rsp_ready``, ``query_req_valid``,
+``query_req_addr`` and the AHB-Lite address-phase inputs, which are used before
+their first register within the time inside. The port register skew at the
+slow corner is 0.107 ns on ``clk_map`` and 0.249 ns on ``hclk`` (sign-off, run
+27).
+
+7 Scan
+======
+
+Scan is mux-D with twelve chains, one per bit of ``scan_in`` and ``scan_out``.
+No chain crosses between a tile and the top. The chains are given below with
+their lengths as the scan shift simulation measured them on the final
+netlists of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
+
+============================== ========================================== =========== =====
+``scan_in`` / ``scan_out`` bit Chain                                      Clock       Flops
+============================== ========================================== =========== =====
+0, 2, 4, 6                     first chain of ``u_tile0`` to ``u_tile3``  ``clk_map`` 600
+1, 3, 5, 7                     second chain of ``u_tile0`` to ``u_tile3`` ``clk_map`` 599
+8, 9                           top                                        ``clk_map`` 2,768
+10                             top                                        ``clk_map`` 2,767
+11                             top                                        ``hclk``    113
+============================== ========================================== =========== =====
+
+The two modes are given below. ``scan_en`` and ``scan_mode`` are static within a
+mode. A full load of the longest chain takes 2,768 shifts, or 110.7 us at
+25 MHz.
+
+========= ============= =========== ================== ===============================================
+Mode      ``scan_mode`` ``scan_en`` Clocks             Other settings
+========= ============= =========== ================== ===============================================
+``func``  0             0           8.47 / 10.0 ns     ``scan_in`` ignored, ``scan_out[7:0]`` low,
+                                                       ``scan_out[11:8]`` not defined
+``shift`` 1             1           40 ns on both, one ``map_rst_n`` and ``hresetn`` held high,
+                                    source, in phase   SRAM enables off, internal resets held inactive
+========= ============= =========== ================== ===============================================
+
+8 Keep-outs and routing blockages
+=================================
+
+The block routes its signals on Metal1 to TopMetal1 and its supply on
+TopMetal2 over the whole outline, and the routes from the top to the south
+tiles cross the north tiles on TopMetal1. The SoC therefore places no cell and
+routes no wire inside the outline on any layer. Signal pins are reached from
+outside the edge on their own layer, and the supply straps at the west and
+east edges on TopMetal2. The placement blockages in the block's DEF are its
+own and do not concern the SoC.
+
+9 Flat timing
+=============
+
+The top's sign-off times each tile by the tile's Liberty view, which leaves
+out the paths inside the tiles. The hierarchy is timed flat by ``make
+flat-timing``, which reads the sign-off layouts and parasitics of both levels.
+Its inputs are named by ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``,
+``FLAT_TOP_SPEF`` and ``FLAT_TILE_SPEF``, where a SPEF entry is a folder that
+holds one file per corner. For each mode and corner the session reads the
+standard-cell and SRAM Liberty of the corner, reads the tile netlist and then
+the top netlist, and links ``grid_fuser`` with no black boxes. It reads the
+top's SPEF, then the tile's SPEF once for each of ``u_tile0`` to ``u_tile3``
+with ``-path``, each with the hierarchy divider of its own file. The mode's
+SDC is read with propagated clocks, and the parasitics are read again after
+it. An SoC that times the block flat does the same with its own constraints
+around the block. The results on runs 27 and 23 are given below, where the
+boundary figures count only the paths that cross a tile's edge.
+
+=============== =========================== =================== ========= ==================
+Mode, corner    Setup WNS                   Setup WNS, boundary Hold WNS  Hold WNS, boundary
+=============== =========================== =================== ========= ==================
+``func``, slow  -0.052 ns, inside the tiles +0.529 ns           +0.096 ns +0.697 ns
+``func``, fast  +1.700 ns                   +2.361 ns           +0.050 ns +0.203 ns
+``shift``, slow +25.498 ns                  +26.259 ns          +0.191 ns +0.697 ns
+``shift``, fast +28.083 ns                  +28.091 ns          +0.050 ns +0.203 ns
+=============== =========================== =================== ========= ==================
+
+The setup miss is the tile's own, on 8 endpoints in each tile around bank 0's
+write registers.
+
+10 Antenna data
+===============
+
+The SoC's antenna check needs, for each pin, the gate area that the pin's net
+reaches inside the block and the diffusion that protects it. These were
+measured on run 27 by ``scripts/pin_antenna``, which reads the net of every
+signal pin from ``build/grid_fuser/final.odb`` and adds up the
+ANTENNAGATEAREA and ANTENNADIFFAREA that the kit's LEF gives for each cell pin
+on it. No block pin reaches a tile pin directly, so none of them depends on
+the tile's abstract, which has no antenna areas yet. The gate area of each
+input pin group is given below.
+
+============================================== ====== ======================= =====================================================
+Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
+============================================== ====== ======================= =====================================================
+AHB-Lite inputs                                52     0.181                   ``sg13g2_buf_1``; ``ahb_htrans[0]`` is unread (0)
+``hresetn``                                    1      0.361                   two ``sg13g2_buf_1``
+``map_rst_n``                                  1      0.181                   ``sg13g2_buf_1``
+``clk_map``, ``hclk``                          1 each 1.451                   ``sg13g2_buf_16``
+Stream controls (``tvalid``, ``tlast``)        4      0.181                   ``sg13g2_buf_1``
+Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109                   ``sg13g2_dlygate4sd3_1``; bits 63 to 49
+                                                                              are unread (0)
+Ego-motion inputs                              33     0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
+Map query inputs                               18     0.109 to 0.315          ``sg13g2_buf_1`` to ``_4``, ``sg13g2_dlygate4sd3_1``;
+                                                                              ``query_req_addr[14:13]`` are unread (0)
+``scan_en``                                    1      2.902                   two ``sg13g2_buf_16``
+``scan_mode``                                  1      0.725                   ``sg13g2_buf_8``
+``scan_in``                                    12     0.109 to 0.725          buffers and delay cells, with a diode
+                                                                              (``sg13g2_antennanp``) on some bits
+============================================== ====== ======================= =====================================================
+
+Every output is driven by an ``sg13g2_buf_1`` with 0.709 um2 of diffusion,
+except ``scan_out``, whose drivers give 0.709 to 5.654 um2. The metal area of
+each pin's net inside the block was not measured. The views stage does not
+write antenna areas into a LEF yet, so those values come with the LEF once it
+does.
+
+11 Sign-off coverage
+====================
+
+Both levels were taken through the whole sign-off run, the tile in run 23 and
+the top in run 27. The tile's run is OPEN on its setup slack alone, and the
+top's run is OPEN on ``levels`` alone, because it takes the tile's verdict.
+What the two runs covered and what they left out is given below.
+
+======== ============================================== =====================================================
+Area     Covered (runs 23 and 27)                       Left out or open
+======== ============================================== =====================================================
+Function 12 testbench runs on the RTL, and on the       crossings by structure only, and not in ``shift``
+         synthesized and final netlists of both levels;
+         coverage; mutants; crossings
+Logic    equivalence of RTL, synthesized and final      compared with ``scan_en`` and ``scan_mode`` at 0 only
+         netlists; cell count; structure
+Timing   setup, hold, slew, capacitance and fanout at   the top is timed by the tile's Liberty view, not
+         three corners in both modes, on sign-off's     flat; extraction is nominal, with +/-12% for the
+         extraction                                     slow and fast corners
+Layout   placement, macros, supply grid, routing,       antenna at the tile inputs at the top (the tile's
+         antenna, power and static IR drop              LEF has no antenna areas); activity without cell
+                                                        delays; IR with ideal supplies
+DRC      tile: the kit's main and extra rules (run 23); top: the six extra rule decks; density at both
+         top: the main rules (run 27)                   levels
+LVS      both levels, the kit's SRAMs and the tile      inside the kit's SRAMs
+         trusted at the top
+Levels   the top's run reads the tile's report          open: the tile's run is OPEN on setup
+======== ============================================== =====================================================
+
+The top's run leaves out the kit's extra rule decks (its maximal rule set), as
+a release of over 10,000 cells does. Two of them, the front-end maximal set
+and the latchup rules LU.c and LU.c1, each run flat on one thread and take
+longer than a working session on the top: they had not ended after 170
+minutes on run 26's layout, against 45 and 72 minutes on the tile. The other
+four extra decks ended on run 26 with no error. The tile's run 23 passes all
+six. The kit's density rules were not checked on either level at the time of
+run 27.
+
+The targets that sign-off does not measure are held by the project's own
+checks, given below.
+
+====================== ============================== =================================================
+Target                 Check                          Result
+====================== ============================== =================================================
+Flat timing            ``make flat-timing``           setup -0.052 ns inside the tiles, +0.529 ns
+                                                      across the boundary, hold +0.050 ns (runs 27, 23)
+Clock trees            ``make check-clocks-top``,     skew, slew and branch offsets met
+                       ``make check-clocks-tile``     (runs 27 and 23)
+Scan shift             ``make scan-shift-top``        12 of 12 chains, 13,212 flops (run 27)
+Latency                ``make check-latency``,        met on the RTL and on the final netlists
+                       ``make check-latency-netlist`` (runs 23 and 27)
+Withdrawn SRAM         ``make check-withdrawn``       no instance in 6 netlists (runs 23 and 27)
+Channels               ``make check-channels``        39.84 um across, 39.90 um up (run 27)
+TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 27)
+Four-state after reset ``make four-state``            no unknown control output (RTL)
+====================== ============================== =================================================
