@@ -6,17 +6,17 @@ Greigite-OGF grid fuser integration
 ========
 
 ``grid_fuser`` is delivered as a hard block with its GDS, its final DEF and its
-gate netlist, together with the tile's netlist and parasitics for flat timing.
-It contains four hardened ``grid_tile`` partitions in a 2 x 2 cluster in the
-south of the die, and the top's own logic and SRAMs in a strip along the north
-edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
+gate netlist, together with the netlist and parasitics of the tile for flat
+timing. It contains four hardened ``grid_tile`` partitions in a 2 x 2 cluster
+in the south of the die, and the logic and SRAMs of the top in a strip along
+the north edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
 interface*, and the design in *Greigite-OGF occupancy grid fuser*.
 
 Every figure in this datasheet is of the block of record, which is the top of
 run 27 built with the tile of run 23, unless a row names another run. The block
 is not signed off. The tile misses setup at the slow corner by 0.052 ns on 8
 endpoints inside the tile (run 23), flat timing finds the same miss in each
-tile, and the top's whole run is open on that alone (section 11).
+tile, and the whole run of the top is open on that alone (section 11).
 
 2 Outline and pins
 ==================
@@ -24,7 +24,7 @@ tile, and the top's whole run is open on that alone (section 11).
 2.1 Outline
 -----------
 
-The outline is given below, read from the top's final DEF.
+The outline is given below, read from the final DEF of the top.
 
 ============ ======================================================================
 Figure       Value (run 27)
@@ -44,9 +44,9 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal4 on
 the north edge and 0.72 x 0.20 um on Metal3 on the west and east edges. No pin
 is on the south edge. The pins of each interface are given below with their
 span along the edge, measured from the lower-left corner of the die (x on the
-north edge, y on the west and east edges). The pins of one edge are
-interleaved within these spans. The figures are the output of
-``scripts/pin_table build/grid_fuser/final.def`` on run 27.
+north edge, y on the west and east edges). The pins of one edge are interleaved
+within these spans. The figures are the output of ``scripts/pin_table
+build/grid_fuser/final.def`` on run 27.
 
 ===== ================= ======== ====== ========================
 Edge  Interface         In / out Layer  Span along the edge (um)
@@ -82,8 +82,8 @@ Pin           Dir Edge  x (um)
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
 pins on TopMetal2, the kit's top metal, as straps that run east to west across
 the whole die. The SoC connects its grid to the end of every strap at the west
-and east edges, on TopMetal2. The straps are given below (``scripts/pin_table``,
-run 27).
+and east edges, on TopMetal2. The straps are given below
+(``scripts/pin_table``, run 27).
 
 === ========= ====== ========== ========== ================
 Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
@@ -94,8 +94,8 @@ VSS TopMetal2 59     4.00       50.40      23.94 to 2947.14
 
 One more VSS strap lies at y = 1098.00 um, over the channel between the tile
 rows, from x = 1936.38 to 3602.58 um. It does not reach an edge and needs no
-connection. Inside the block, TopMetal2 joins the top's TopMetal1 grid and
-each tile's TopMetal1 supply pins.
+connection. Inside the block, TopMetal2 joins the TopMetal1 grid of the top and
+the TopMetal1 supply pins of each tile.
 
 3.2 IR drop
 -----------
@@ -103,8 +103,8 @@ each tile's TopMetal1 supply pins.
 The static IR-drop limit of 3% of each rail is shared as 1.5% in the tile and
 1.5% in the top. The drops found by sign-off are given below. Every figure is
 an estimate, because the analysis is static, with ideal supplies at the pins
-and the workload's power at the typical corner alone. The top's figures also
-count each tile as its abstract, with the 14.8 mW of the tile's own run.
+and the power of the workload at the typical corner alone. The figures of the
+top also count each tile as its abstract, with the 14.8 mW of run 23.
 
 ==================== ===== ================== ================== =========
 Level                Share VDD drop, estimate VSS drop, estimate Run
@@ -122,9 +122,9 @@ estimate resting on the tiles' abstracts and on activity without cell delays).
 
 The block has two asynchronous clocks, ``clk_map`` at 8.47 ns (118 MHz) and
 ``hclk`` at 10.0 ns, both at 40 ns in scan shift. The insertion delay from each
-clock pin to the top's registers and the register skew are given below for each
-corner, from ``make check-clocks-top`` on run 27 with the flow's extraction.
-The limit on skew is 0.50 ns at every corner.
+clock pin to the registers of the top and the register skew are given below for
+each corner, from ``make check-clocks-top`` on run 27 with the flow's
+extraction. The limit on skew is 0.50 ns at every corner.
 
 =========== ====================== ==================== ===================== =========
 Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
@@ -138,12 +138,11 @@ Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Sk
 =========== ====================== ==================== ===================== =========
 
 The port budgets of section 6 count from the mean clock arrival at the port
-registers, so the SoC times each port against the arrival at the clock pin
-plus the mean insertion delay of the table. The tiles' registers are not in
-these figures. Their clock pins are fed by a
-branch that leads the top's registers by the tile's own insertion delay, so
-that both levels are clocked together. That branch and the SRAM branch are
-given below (run 27).
+registers, so the SoC times each port against the arrival at the clock pin plus
+the mean insertion delay of the table. The tiles' registers are not in these
+figures. Their clock pins are fed by a branch that leads the registers of the
+top by the insertion delay of the tile, so that both levels are clocked
+together. That branch and the SRAM branch are given below (run 27).
 
 ========================================================= ================================ ======== ========
 Figure                                                    Slow                             Typical  Fast
@@ -157,9 +156,9 @@ Worst clock-pin slew (limit 150 ps)                       143.4 ps              
 5 Resets
 ========
 
-Both resets are active low. Each must be held low for the time given below
-with both clocks running, so that each domain clears its half of every
-crossing (*Greigite-OGF occupancy grid fuser*, section 2.2).
+Both resets are active low. Each must be held low for the time given below with
+both clocks running, so that each domain clears its half of every crossing
+(*Greigite-OGF occupancy grid fuser*, section 2.2).
 
 ============= ================== ============ ======================= =======================
 Reset         Clears             Assertion    Release                 Minimum low time
@@ -171,9 +170,9 @@ Reset         Clears             Assertion    Release                 Minimum lo
 ============= ================== ============ ======================= =======================
 
 ``map_rst_n`` has no input delay and is timed to arrive at the reset
-synchronizers within one ``clk_map`` period. ``hresetn`` is timed as an AHB-Lite
-input. After ``map_rst_n`` is released, the map ports become ready 512 to 600
-``clk_map`` cycles later, once the banks are swept.
+synchronizers within one ``clk_map`` period. ``hresetn`` is timed as an
+AHB-Lite input. After ``map_rst_n`` is released, the map ports become ready 512
+to 600 ``clk_map`` cycles later, once the banks are swept.
 
 6 Port budgets
 ==============
@@ -199,17 +198,16 @@ All ports in ``shift``  both, 25 MHz               40.0        10.0         29.7
 Every input is registered beside its pin and every output is driven by a
 register beside its pin, except ``query_rsp_ready``, ``query_req_valid``,
 ``query_req_addr`` and the AHB-Lite address-phase inputs, which are used before
-their first register within the time inside. The port register skew at the
-slow corner is 0.107 ns on ``clk_map`` and 0.249 ns on ``hclk`` (sign-off, run
-27).
+their first register within the time inside. The port register skew at the slow
+corner is 0.107 ns on ``clk_map`` and 0.249 ns on ``hclk`` (sign-off, run 27).
 
 7 Scan
 ======
 
 Scan is mux-D with twelve chains, one per bit of ``scan_in`` and ``scan_out``.
 No chain crosses between a tile and the top. The chains are given below with
-their lengths as the scan shift simulation measured them on the final
-netlists of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
+their lengths as the scan shift simulation measured them on the final netlists
+of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
 
 ============================== ========================================== =========== =====
 ``scan_in`` / ``scan_out`` bit Chain                                      Clock       Flops
@@ -221,9 +219,9 @@ netlists of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
 11                             top                                        ``hclk``    113
 ============================== ========================================== =========== =====
 
-The two modes are given below. ``scan_en`` and ``scan_mode`` are static within a
-mode. A full load of the longest chain takes 2,768 shifts, or 110.7 us at
-25 MHz.
+The two modes are given below. ``scan_en`` and ``scan_mode`` are static within
+a mode. A full load of the longest chain takes 2,768 shifts, or 110.7 us at 25
+MHz.
 
 ========= ============= =========== ================== ===============================================
 Mode      ``scan_mode`` ``scan_en`` Clocks             Other settings
@@ -237,31 +235,31 @@ Mode      ``scan_mode`` ``scan_en`` Clocks             Other settings
 8 Keep-outs and routing blockages
 =================================
 
-The block routes its signals on Metal1 to TopMetal1 and its supply on
-TopMetal2 over the whole outline, and the routes from the top to the south
-tiles cross the north tiles on TopMetal1. The SoC therefore places no cell and
-routes no wire inside the outline on any layer. Signal pins are reached from
-outside the edge on their own layer, and the supply straps at the west and
-east edges on TopMetal2. The placement blockages in the block's DEF are its
-own and do not concern the SoC.
+The block routes its signals on Metal1 to TopMetal1 and its supply on TopMetal2
+over the whole outline, and the routes from the top to the south tiles cross
+the north tiles on TopMetal1. The SoC therefore places no cell and routes no
+wire inside the outline on any layer. Signal pins are reached from outside the
+edge on their own layer, and the supply straps at the west and east edges on
+TopMetal2. The placement blockages in the DEF are internal and do not concern
+the SoC.
 
 9 Flat timing
 =============
 
-The top's sign-off times each tile by the tile's Liberty view, which leaves
-out the paths inside the tiles. The hierarchy is timed flat by ``make
-flat-timing``, which reads the sign-off layouts and parasitics of both levels.
-Its inputs are named by ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``,
-``FLAT_TOP_SPEF`` and ``FLAT_TILE_SPEF``, where a SPEF entry is a folder that
-holds one file per corner. For each mode and corner the session reads the
-standard-cell and SRAM Liberty of the corner, reads the tile netlist and then
-the top netlist, and links ``grid_fuser`` with no black boxes. It reads the
-top's SPEF, then the tile's SPEF once for each of ``u_tile0`` to ``u_tile3``
-with ``-path``, each with the hierarchy divider of its own file. The mode's
-SDC is read with propagated clocks, and the parasitics are read again after
-it. An SoC that times the block flat does the same with its own constraints
-around the block. The results on runs 27 and 23 are given below, where the
-boundary figures count only the paths that cross a tile's edge.
+Sign-off of the top times each tile by its Liberty view, which leaves out the
+paths inside the tiles. The hierarchy is timed flat by ``make flat-timing``,
+which reads the sign-off layouts and parasitics of both levels. Its inputs are
+named by ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_TILE_SPEF``, where a SPEF entry is a folder that holds one file per
+corner. For each mode and corner the session reads the standard-cell and SRAM
+Liberty of the corner, reads the tile netlist and then the top netlist, and
+links ``grid_fuser`` with no black boxes. It reads the SPEF of the top, then
+that of the tile once for each of ``u_tile0`` to ``u_tile3`` with ``-path``,
+each with the hierarchy divider of its own file. The SDC of the mode is read
+with propagated clocks, and the parasitics are read again after it. An SoC that
+times the block flat does the same with its own constraints around the block.
+The results on runs 27 and 23 are given below, where the boundary figures count
+only the paths that cross the edge of a tile.
 
 =============== =========================== =================== ========= ==================
 Mode, corner    Setup WNS                   Setup WNS, boundary Hold WNS  Hold WNS, boundary
@@ -272,20 +270,20 @@ Mode, corner    Setup WNS                   Setup WNS, boundary Hold WNS  Hold W
 ``shift``, fast +28.083 ns                  +28.091 ns          +0.050 ns +0.203 ns
 =============== =========================== =================== ========= ==================
 
-The setup miss is the tile's own, on 8 endpoints in each tile around bank 0's
-write registers.
+The setup miss lies inside each tile, on 8 endpoints around the write registers
+of bank 0.
 
 10 Antenna data
 ===============
 
-The SoC's antenna check needs, for each pin, the gate area that the pin's net
+The antenna check of the SoC needs, for each pin, the gate area that its net
 reaches inside the block and the diffusion that protects it. These were
 measured on run 27 by ``scripts/pin_antenna``, which reads the net of every
-signal pin from ``build/grid_fuser/final.odb`` and adds up the
-ANTENNAGATEAREA and ANTENNADIFFAREA that the kit's LEF gives for each cell pin
-on it. No block pin reaches a tile pin directly, so none of them depends on
-the tile's abstract, which has no antenna areas yet. The gate area of each
-input pin group is given below.
+signal pin from ``build/grid_fuser/final.odb`` and adds up the ANTENNAGATEAREA
+and ANTENNADIFFAREA that the kit's LEF gives for each cell pin on it. No block
+pin reaches a tile pin directly, so none of them depends on the abstract of the
+tile, which has no antenna areas yet. The gate area of each input pin group is
+given below.
 
 ============================================== ====== ======================= =====================================================
 Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
@@ -316,42 +314,42 @@ does.
 ====================
 
 Both levels were taken through the whole sign-off run, the tile in run 23 and
-the top in run 27. The tile's run is OPEN on its setup slack alone, and the
-top's run is OPEN on ``levels`` alone, because it takes the tile's verdict.
+the top in run 27. The tile run is OPEN on its setup slack alone, and the top
+run is OPEN on ``levels`` alone, because it takes the verdict of the tile run.
 What the two runs covered and what they left out is given below.
 
-======== ============================================== =====================================================
-Area     Covered (runs 23 and 27)                       Left out or open
-======== ============================================== =====================================================
-Function 12 testbench runs on the RTL, and on the       crossings by structure only, and not in ``shift``
-         synthesized and final netlists of both levels;
-         coverage; mutants; crossings
-Logic    equivalence of RTL, synthesized and final      compared with ``scan_en`` and ``scan_mode`` at 0 only
-         netlists; cell count; structure
-Timing   setup, hold, slew, capacitance and fanout at   the top is timed by the tile's Liberty view, not
-         three corners in both modes, on sign-off's     flat; extraction is nominal, with +/-12% for the
-         extraction                                     slow and fast corners
-Layout   placement, macros, supply grid, routing,       antenna at the tile inputs at the top (the tile's
-         antenna, power and static IR drop              LEF has no antenna areas); activity without cell
-                                                        delays; IR with ideal supplies
-DRC      tile: the kit's main and extra rules (run 23); top: the six extra rule decks; density at both
-         top: the main rules (run 27)                   levels
-LVS      both levels, the kit's SRAMs and the tile      inside the kit's SRAMs
-         trusted at the top
-Levels   the top's run reads the tile's report          open: the tile's run is OPEN on setup
-======== ============================================== =====================================================
+======== =============================================== =====================================================
+Area     Covered (runs 23 and 27)                        Left out or open
+======== =============================================== =====================================================
+Function 12 testbench runs on the RTL and on the         crossings by structure only, and not in ``shift``
+         synthesized and final netlists of both levels,
+         coverage, mutants, crossings
+Logic    equivalence of the RTL, synthesized and final   compared with ``scan_en`` and ``scan_mode`` at 0 only
+         netlists, cell count, structure
+Timing   setup, hold, slew, capacitance and fanout at    tiles timed by their Liberty view at the top, not
+         three corners in both modes, on the extraction  flat, and extraction nominal, with +/-12% for the
+         of sign-off                                     slow and fast corners
+Layout   placement, macros, supply grid, routing,        antenna at the tile inputs at the top, for want of
+         antenna, power and static IR drop               antenna areas in the tile LEF, activity without
+                                                         cell delays, IR with ideal supplies
+DRC      tile with the main and extra rules of the kit   the six extra rule decks at the top, and density
+         (run 23), top with the main rules (run 27)      at both levels
+LVS      both levels, with the SRAMs of the kit trusted, the inside of the SRAMs
+         and the tile trusted at the top
+Levels   the top run reads the report of the tile run    open, because the tile run is OPEN on setup
+======== =============================================== =====================================================
 
-The top's run leaves out the kit's extra rule decks (its maximal rule set), as
-a release of over 10,000 cells does. Two of them, the front-end maximal set
+The top run leaves out the extra rule decks of the kit (its maximal rule set),
+as a release of over 10,000 cells does. Two of them, the front-end maximal set
 and the latchup rules LU.c and LU.c1, each run flat on one thread and take
-longer than a working session on the top: they had not ended after 170
-minutes on run 26's layout, against 45 and 72 minutes on the tile. The other
-four extra decks ended on run 26 with no error. The tile's run 23 passes all
-six. The kit's density rules were not checked on either level at the time of
+longer than a working session on the top. They had not ended after 170 minutes
+on the layout of run 26, against 45 and 72 minutes on the tile. The other four
+extra decks ended on run 26 with no error, and the tile run 23 passes all six.
+The density rules of the kit were not checked on either level at the time of
 run 27.
 
-The targets that sign-off does not measure are held by the project's own
-checks, given below.
+The targets that sign-off does not measure are held by the own checks given
+below.
 
 ====================== ============================== =================================================
 Target                 Check                          Result
