@@ -70,36 +70,35 @@ worst setup path is the top's own and does not pass through a tile.
 ===========
 
 The latencies are measured by ``make check-latency`` on the RTL of runs 23 and
-27, and by ``make check-latency-netlist`` on the final netlists of run 23 (tile)
-and run 27 (top, simulated with four copies of run 23's tile netlist). The
-netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
+27, and by ``make check-latency-netlist`` on the final netlists of run 23
+(tile) and run 27 (top, simulated with four copies of the tile netlist of run
+23). The netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
 ``LATENCY_TOP_NETLIST``, so it can be run again on a later run of record. Both
-simulations are cycle-based, with the kit's functional SRAM and cell models
-and no cell delays, so they count cycles and leave timing to sign-off. The
-edges of the update latency count the accepting edge as edge 1 and include
-the write edge, as the specification's pipeline table does. The results are
-given below. Every figure meets its limit.
+simulations are cycle-based, with the kit's functional SRAM and cell models and
+no cell delays, so they count cycles and leave timing to sign-off. The edges of
+the update latency count the accepting edge as edge 1 and include the write
+edge, as the pipeline table of the specification does. The results are given
+below. Every figure meets its limit.
 
-===================================== =================== ==================== ======================
-Figure                                Limit               RTL                  Final netlists
-===================================== =================== ==================== ======================
-Update latency, tile port to SRAM     10 cycles or fewer  9 edges, both lanes, 9 edges (run 23)
-write                                                     all 4 banks
-Map query latency, request pin to     7 cycles or fewer   6 cycles, fine and   6 cycles (run 27 with
-response pin                                              coarse               run 23's tiles)
-Same-word forwarding into the         within one cycle    1 cycle, no stall at 1 cycle (run 23)
-combine input                                             distance 2
-Same cell one edge behind             one stall cycle     1 stall cycle        1 stall cycle (run 23)
-                                      (specified)
-Query, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 23)
-at a tile
-===================================== =================== ==================== ======================
+=============================================== =================== ==================== ======================
+Figure                                          Limit               RTL                  Final netlists
+=============================================== =================== ==================== ======================
+Update latency, tile port to SRAM write         10 cycles or fewer  9 edges, both lanes, 9 edges (run 23)
+                                                                    all 4 banks
+Map query latency, request pin to response pin  7 cycles or fewer   6 cycles, fine and   6 cycles (run 27 with
+                                                                    coarse               the tiles of run 23)
+Same-word forwarding into the combine input     within one cycle    1 cycle, no stall at 1 cycle (run 23)
+                                                                    distance 2
+Same cell one edge behind                       one stall cycle     1 stall cycle        1 stall cycle (run 23)
+                                                (specified)
+Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 23)
+=============================================== =================== ==================== ======================
 
 4 Other figures
 ===============
 
-The withdrawn shape, the macro counts and the throughput are given below.
-The withdrawn-shape count is ``scripts/check_withdrawn`` on the netlists that
+The withdrawn shape, the macro counts and the throughput are given below. The
+withdrawn-shape count is ``scripts/check_withdrawn`` on the netlists that
 ``make check-withdrawn`` reads.
 
 ============================================= ========================================= ==================
@@ -109,6 +108,6 @@ Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and s
                                               netlist of both levels (6 netlists)
 SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      23
 SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        27
-Sustained fine updates per cycle,             6.573                                     27, whole sign-off
-workload (at least 6)                                                                   run (bench)
+Sustained fine updates per cycle, workload    6.573 (at least 6)                        27, whole sign-off
+                                                                                        run (bench)
 ============================================= ========================================= ==================
