@@ -72,8 +72,7 @@ B1   A registered ``query_rsp_ready`` arrived a     serious   ``query_rsp_ready`
      of a read or the ERROR response.
 B2   The 5-cycle query latency rested on a query    serious   As L1.                                         latency
      taking port A one cycle before arbitration.                                                             (``query_latency_cycles``),
-                                                                                                             the latency check
-     This is case L1 found from the timing side.
+     This is case L1 found from the timing side.                                                             the latency check
 B3   The SRAM inputs need about 1.0 ns of hold at   minor     Delay cells at the SRAM inputs repair the      sign-off hold timing at the
      the slow corner. The 0.5 ns early SRAM clock             hold, and they are counted outside the logic   slow and fast corners
      plus clock-to-output leaves about 0.2 ns short           cells.
@@ -81,7 +80,6 @@ B3   The SRAM inputs need about 1.0 ns of hold at   minor     Delay cells at the
      about 0.25 ns at the fast corner.
 B4   The clock gate exists only in size 1 and       minor     The clock tree places buffers below every      the clock check on the routed
      cannot drive eight flops within a clock-pin              gate.                                          layout
-     slew of 150 ps.
      slew of 150 ps.
 O1   Cells (8, 20) and (12, 20) share tile 0, bank  serious   The issue stage compares each read's word with hazard, the lane pipeline
      0 and word 81 in different halves. An update             the operations issued 5 edges earlier in both  model, the coarse lane model
