@@ -44,8 +44,8 @@ Tile  Port registers and write select of 143 to 173 cells, 4,045 to        hiera
       one bank                           4,317 um2, 70 flops               estimate
 Tile  Two banks more                     323 cells, 8,494 um2, 140 flops   hierarchical synthesis,
                                          (1.2% of the tile's cells)        estimate
-Tile  Write register beside each bank    one edge: write 9 edges after the run records, runs 2 and 4
-                                         port, was 8 (limit 10)
+Tile  Write register beside each bank    one edge more, 9 edges from port  run records, runs 2 and 4
+                                         to write instead of 8 (limit 10)
 Tile  Forwarding                         one more source, the word in the  specification, section 8.3
                                          write register (distance 4)
 Tile  Setup at the slow corner           -0.052 ns on 8 endpoints around   sign-off, run 23
@@ -54,8 +54,8 @@ Top   Bank macro area                    +37,133 um2 (+14%)                kit L
 Top   Second coarse lane with its        1,825 cells, 31,530 um2           hierarchical synthesis,
       combine                                                              estimate
 Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 27
-                                         (run 26); 6 of the 8 SRAM output
-                                         buffers of run 27 are on them
+                                         (run 26), and 6 of the 8 SRAM
+                                         output buffers of run 27
 Top   Worst setup path                   +0.151 ns, coarse bank 1          sign-off, run 27
                                          A_DOUT[2] to ``raw[2]``
 ===== ================================== ================================= ==========================
