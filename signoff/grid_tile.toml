@@ -78,3 +78,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The tile's own ports, driven directly: lane order with skid buffer entries,
+# peak rate, held queries, clears beside updates and the combine's hard cases.
+[[extra_bench]]
+top      = "grid_tile_tb"
+files    = ["model/grid_model_pkg.sv", "tb/tile_cases_pkg.sv", "tb/sram_collision_check.sv", "tb/grid_tile_tb.sv"]
+plusargs = ["+test=order +seed=1", "+test=hold +seed=2", "+test=combine +seed=3", "+test=random +seed=4"]
