@@ -135,3 +135,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The main bench again, with a check bound to every two-port bank macro that
+# fails on a read sampled on the edge that writes the same word. The main
+# bench keeps to the ports, because sign-off's design check counts a bind as
+# reaching inside the design.
+[[extra_bench]]
+top      = "grid_fuser_tb"
+files    = ["model/grid_model_pkg.sv", "tb/grid_tb_pkg.sv", "tb/sram_collision_check.sv", "tb/grid_fuser_tb.sv"]
+plusargs = ["+test=hazard +seed=5", "+test=scroll +seed=4", "+test=mixed +seed=12"]
