@@ -2052,6 +2052,28 @@ module grid_fuser_tb;
     end
     settle();
 
+    // Near-total conflict on saturated cells of every tile, so that the
+    // normalizer falls to 1,020 to 4,032 and its leading one to bits 9 to 11,
+    // which other words seldom reach. A lone update takes lane 0.
+    /* verilator unroll_disable */
+    for (int mass = 243; mass <= 255; mass++) begin
+      wait_quiet();
+      write_okay(table_addr(RADAR, 0), pack_word(230, 0, 0, mass), "radar bin 0");
+      write_okay(table_addr(LIDAR, 0), pack_word(mass, 0, 0, 230), "lidar bin 0");
+      /* verilator unroll_disable */
+      for (int sensor = 0; sensor < 2; sensor++) begin
+        /* verilator unroll_disable */
+        for (int tile = 0; tile < 4; tile++) begin
+          x = -52 + 8 * (mass - 243) + tile % 2;
+          y = 40 + 4 * sensor + tile / 2;
+          push_ray(sensor, point_ray(x, y, 1'(sensor)));
+          push_ray(sensor, point_ray(x, y, 1'(sensor)));
+          push_ray(sensor, point_ray(x, y, 1'(1 - sensor)));
+        end
+        settle();
+      end
+    end
+
     wait_quiet();
     check_map(1'b1);
     check_registers();
