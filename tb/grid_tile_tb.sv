@@ -344,7 +344,7 @@ module grid_tile_tb;
         qry_cell   = query_queue[0].site;
         outstanding.push_back('{next_edge, query_queue[0].site,
                                 next_edge - last_accept > QUIET_EDGES && outstanding.size() == 0 &&
-                                next_edge - last_clear > 2 * QUIET_EDGES && last_accept < next_edge});
+                                next_edge - last_clear > 2 * QUIET_EDGES});
         last_query = next_edge;
         void'(query_queue.pop_front());
       end

@@ -62,7 +62,7 @@ def fixed_cases():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--samples", type=int, default=400000)
     parser.add_argument("--out", default=str(ROOT / "tb" / "tile_cases_pkg.sv"))
