@@ -1,20 +1,25 @@
 # ============================================================================
-# collision.mk : bank collision check on the tile, and its bad input
+# collision.mk : bank collision check of both levels, and its bad input
 # ============================================================================
 
-COLLISION_DIR     ?= build/sims/collision
-COLLISION_NETLIST ?= build/grid_tile/synth.v
+COLLISION_DIR          ?= build/sims/collision
+COLLISION_TILE_NETLIST ?= build/grid_tile/synth.v
+COLLISION_TOP_NETLIST  ?= build/grid_fuser/synth.v
 
 .PHONY: collision-rtl collision-netlist check-cases-collision
 
 collision-rtl:
 	@mkdir -p $(COLLISION_DIR)
-	tests/collision/run.sh -o $(COLLISION_DIR)/rtl | tee $(COLLISION_DIR)/rtl.log
+	tests/collision/run.sh -o $(COLLISION_DIR)/rtl_tile | tee $(COLLISION_DIR)/rtl_tile.log
+	tests/collision/run.sh -l grid_fuser -o $(COLLISION_DIR)/rtl_top | tee $(COLLISION_DIR)/rtl_top.log
 
-# Any tile netlist, for example COLLISION_NETLIST=build/grid_tile/final.v
+# Any netlists of the levels, for example the routed ones in final.v
 collision-netlist:
 	@mkdir -p $(COLLISION_DIR)
-	tests/collision/run.sh -n $(COLLISION_NETLIST) -o $(COLLISION_DIR)/netlist | tee $(COLLISION_DIR)/netlist.log
+	tests/collision/run.sh -n $(COLLISION_TILE_NETLIST) -o $(COLLISION_DIR)/netlist_tile \
+	  | tee $(COLLISION_DIR)/netlist_tile.log
+	tests/collision/run.sh -l grid_fuser -n $(COLLISION_TOP_NETLIST) -n $(COLLISION_TILE_NETLIST) \
+	  -o $(COLLISION_DIR)/netlist_top | tee $(COLLISION_DIR)/netlist_top.log
 
 # The patch goes into a copy, never into rtl/ itself
 check-cases-collision:
@@ -22,7 +27,7 @@ check-cases-collision:
 	@mkdir -p $(COLLISION_DIR)/case
 	cp -r rtl $(COLLISION_DIR)/case/rtl
 	patch -s -p1 -d $(COLLISION_DIR)/case < tests/cases/sram_collision/no_query_hold.patch
-	! tests/collision/run.sh -r $(COLLISION_DIR)/case/rtl -o $(COLLISION_DIR)/case/work -t hold \
+	! tests/collision/run.sh -r $(COLLISION_DIR)/case/rtl -o $(COLLISION_DIR)/case/work -t "test=hold +seed=2" \
 	  > $(COLLISION_DIR)/case.log
 	grep -q "^FAIL  hold .*BENCH FAIL collision at .*u_macro.u_collision_check: port A read and port B write" \
 	  $(COLLISION_DIR)/case.log
