@@ -66,8 +66,7 @@ if { $cts_unit_branches != {} } {
 
 # ------------------------------------------------------------------ Tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaves hold at most 8
-# sinks and the tree buffers are the strong clock buffers.  Branches behind
-# a unit buffer or a clock gate are built to as many levels as the rest.
+# sinks and the tree buffers are the strong clock buffers.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
@@ -77,7 +76,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -distance_between_buffers $cts_buffer_distance_um \
   -dont_use_dummy_load \
-  -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -196,8 +194,7 @@ foreach {branch masters pins target window} $cts_early_branches {
 }
 repair_clock_nets -max_wire_length $cts_branch_wire_um
 
-# Branches to hardened blocks are laid along the channels between them, and
-# a clock port that now feeds several branches gets a root buffer of its own.
+# Branches to hardened blocks are laid along the channels between them.
 foreach {branch masters pins target window} $cts_early_branches {
   if { $branch in $cts_channel_branches } {
     lay_branch_in_channels $branch $masters $pins
@@ -206,9 +203,6 @@ foreach {branch masters pins target window} $cts_early_branches {
       concat $head $root_net [$head getLocation]
     }]
   }
-}
-if { $cts_buffer_clock_ports } {
-  buffer_clock_ports
 }
 legalize_branches
 
@@ -282,6 +276,14 @@ foreach {branch masters pins target window} $cts_early_branches {
       $branch $offset $target $window]
   }
   lappend clock_report [format "%-24s %.3f" ${branch}_offset_ns $offset]
+}
+
+# A clock port that now feeds several branches gets a root buffer of its
+# own.  Until the delay rounds, the tree's repeater from the port is its only
+# load.
+if { $cts_buffer_clock_ports } {
+  buffer_clock_ports
+  legalize_branches
 }
 
 # ------------------------------------------------------------------ Clock slew
