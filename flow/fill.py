@@ -12,13 +12,12 @@ import klayout.db as db
 # ----------------------------------------------------------------------------
 # Fill shapes
 # ----------------------------------------------------------------------------
-# Each layer is filled in passes, large boxes first and smaller ones in what
-# is left. The clearance is kept from every drawn, pin, fill, no-fill and slit
-# shape of the layer. TopMetal2 keeps 5 um, the TM2.bR space, so that no piece
-# sits in the gap beside a wide strap.
+# Metals are filled in passes of fill cells, large boxes first and smaller
+# ones in what is left. The clearance is kept from every drawn, pin, fill,
+# no-fill and slit shape of the layer. TopMetal2 keeps 5 um, the TM2.bR space,
+# so that no piece sits in the gap beside a wide strap.
 FILLS = {
     # name         layer  clearance  passes: (box w, box h, gap) in um
-    "Activ":     (1,    1.5,       [(5.0, 5.0, 0.6), (2.0, 2.0, 0.6)]),
     "Metal1":    (8,    0.45,      [(5.0, 2.0, 0.6), (2.0, 2.0, 0.6), (1.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "Metal2":    (10,   0.5,       [(5.0, 5.0, 0.6), (2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
     "Metal3":    (30,   0.5,       [(5.0, 5.0, 0.6), (2.0, 2.0, 0.6), (1.0, 1.0, 0.6)]),
@@ -27,6 +26,15 @@ FILLS = {
     "TopMetal1": (126,  3.0,       [(10.0, 10.0, 3.05), (5.0, 5.0, 3.05)]),
     "TopMetal2": (134,  5.0,       [(10.0, 10.0, 3.05), (5.0, 5.0, 3.05)]),
 }
+
+# Activ fits only in the narrow margins and halos outside the cells, where
+# square boxes waste much of the area. It is drawn instead as stripes across
+# the free region, each as wide as AFil.a allows, and parts narrower than
+# AFil.a1 or closer than AFil.b are dropped. The clearance is AFil.c, the
+# widest of the kit's Activ:filler spaces to Cont, GatPoly, NWell and TRANS.
+#              layer  clearance  stripe  gap   min width  min space
+ACTIV_FILL = (1,    1.1,       4.9,    0.5,  1.0,       0.42)
+
 FRONT_END = ("Activ",)
 FILL_TYPE = 22
 KEPT_TYPES = (0, 2, 22, 23, 24)
@@ -44,8 +52,8 @@ def parse():
     parser.add_argument("gds_in")
     parser.add_argument("gds_out")
     parser.add_argument("-top", required=True, help="top cell")
-    parser.add_argument("-layers", required=True, help="comma-separated layers to fill, from: " + ", ".join(FILLS))
-    parser.add_argument("-edge", type=float, default=1.5, help="clearance of the front end from the die edge in um")
+    parser.add_argument("-layers", required=True, help="comma-separated layers to fill: Activ, " + ", ".join(FILLS))
+    parser.add_argument("-edge", type=float, default=0.6, help="clearance of Activ from the die edge in um")
     parser.add_argument("-metal_edge", type=float, default=1.5, help="clearance of the metals from the die edge in um")
     parser.add_argument("-fillers", default="sg13g2_fill_*", help="filler cells, open to Metal1 fill between their rails")
     parser.add_argument("-over", action="append", default=[],
@@ -53,11 +61,46 @@ def parse():
     return parser.parse_args()
 
 
+def activ_stripes(free, die, um):
+    _, _, width, gap, least_width, least_space = ACTIV_FILL
+    stripes = db.Region()
+    x = die.left
+    while x < die.right:
+        stripes.insert(db.Box(x, die.bottom, x + um(width), die.top))
+        x += um(width + gap)
+    pieces = (free & stripes).merged()
+
+    # Parts narrower or closer than the kit allows are dropped, not mended
+    half = um(least_width) // 2
+    pieces = pieces.sized(-half).sized(half).merged()
+    narrow = pieces.width_check(um(least_width)).polygons()
+    close = pieces.space_check(um(least_space)).polygons()
+    return pieces - pieces.interacting(narrow + close)
+
+
+def fill_passes(layout, top, free, die, name, prefix, fill_layer, passes, um):
+    """Fill cells placed pass by pass, each in what the earlier ones left, one gap from them."""
+    total, counts = 0.0, []
+    for at, (width, height, gap) in enumerate(passes):
+        piece = layout.create_cell(f"{prefix}{name}_{at}")
+        box = db.Box(0, 0, um(width), um(height))
+        piece.shapes(fill_layer).insert(box)
+        left, untouched = db.Region(), db.Region()
+        row, column = db.Vector(um(width + gap), 0), db.Vector(0, um(height + gap))
+        top.fill_region(free, piece.cell_index(), box, row, column, die.p1 if at == 0 else None,
+                        left, db.Vector(um(gap), um(gap)), untouched)
+        free = (left + untouched).merged()
+        count = sum(parent.child_inst().size() for parent in piece.each_parent_inst())
+        counts.append(f"{count} of {width:g} x {height:g} um")
+        total += count * width * height
+    return total, counts
+
+
 def main():
     args = parse()
     started = time.time()
     wanted = [name.strip() for name in args.layers.split(",") if name.strip()]
-    unknown = [name for name in wanted if name not in FILLS]
+    unknown = [name for name in wanted if name not in FILLS and name not in FRONT_END]
     if unknown or not wanted:
         sys.exit(f"fill.py: unknown or no layers {unknown}; known: {', '.join(FILLS)}")
     over = {}
@@ -86,7 +129,7 @@ def main():
             instance.delete()
     for cell in [cell for cell in layout.each_cell() if cell.name.startswith(prefix)]:
         layout.delete_cell(cell.cell_index())
-    for layer, _, _ in FILLS.values():
+    for layer in [ACTIV_FILL[0]] + [layer for layer, _, _ in FILLS.values()]:
         index = layout.find_layer(layer, FILL_TYPE)
         if index is not None:
             top.shapes(index).clear()
@@ -112,7 +155,7 @@ def main():
                 return True
         return False
 
-    upper_metals = [(layer, 0) for name, (layer, _, _) in FILLS.items() if name not in FRONT_END + ("Metal1",)]
+    upper_metals = [(layer, 0) for name, (layer, _, _) in FILLS.items() if name != "Metal1"]
     kinds = {}
     for index in top.each_child_cell():
         cell = layout.cell(index)
@@ -147,9 +190,9 @@ def main():
     # ------------------------------------------------------------------------
     die_um2 = die.area() * dbu * dbu
     for name in wanted:
-        layer, clearance, passes = FILLS[name]
-        clear = um(clearance)
         front_end = name in FRONT_END
+        layer, clearance = ACTIV_FILL[:2] if front_end else FILLS[name][:2]
+        clear = um(clearance)
 
         # Shapes of the layer from the top cell, its vias, the filler cells on
         # Metal1, and the macros that this layer may be filled over
@@ -166,8 +209,8 @@ def main():
             shapes.insert(through)
         keep_out = shapes.sized(clear)
 
-        # Cells are kept out whole on the front end and on Metal1, and filler
-        # cells on the front end, since no device layer may cover a cell
+        # Cells are kept out whole on Activ and Metal1, and filler cells on
+        # Activ, since no device layer may cover a cell
         if front_end or name == "Metal1":
             keep_out += cells.sized(clear)
         if front_end:
@@ -184,25 +227,17 @@ def main():
         free = db.Region(die).sized(-edge) - keep_out
         free.merge()
         free_um2 = free.area() * dbu * dbu
-
-        # Each pass fills what the earlier ones left, kept one gap from them
         fill_layer = layout.layer(layer, FILL_TYPE)
-        total = 0.0
-        counts = []
-        for at, (width, height, gap) in enumerate(passes):
-            piece = layout.create_cell(f"{prefix}{name}_{at}")
-            box = db.Box(0, 0, um(width), um(height))
-            piece.shapes(fill_layer).insert(box)
-            left, untouched = db.Region(), db.Region()
-            row, column = db.Vector(um(width + gap), 0), db.Vector(0, um(height + gap))
-            top.fill_region(free, piece.cell_index(), box, row, column, die.p1 if at == 0 else None,
-                            left, db.Vector(um(gap), um(gap)), untouched)
-            free = (left + untouched).merged()
-            count = sum(parent.child_inst().size() for parent in piece.each_parent_inst())
-            counts.append(f"{count} of {width:g} x {height:g}")
-            total += count * width * height
-        print(f"fill.py: {name:<10} {total:11.0f} um2, {100 * total / die_um2:5.2f}% of the die in {100 * free_um2 / die_um2:5.2f}% free "
-              f"({', '.join(counts)} um)")
+
+        if front_end:
+            pieces = activ_stripes(free, die, um)
+            top.shapes(fill_layer).insert(pieces)
+            total = pieces.area() * dbu * dbu
+            counts = [f"{pieces.count()} stripe parts"]
+        else:
+            total, counts = fill_passes(layout, top, free, die, name, prefix, fill_layer, FILLS[name][2], um)
+        print(f"fill.py: {name:<10} {total:11.0f} um2, {100 * total / die_um2:5.2f}% of the die "
+              f"in {100 * free_um2 / die_um2:5.2f}% free ({', '.join(counts)})")
 
     layout.write(args.gds_out)
     print(f"fill.py: wrote {args.gds_out} in {time.time() - started:.0f} s")
