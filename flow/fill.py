@@ -29,7 +29,7 @@ FILLS = {
 
 # Activ fits only in the narrow margins and halos outside the cells, where
 # square boxes waste much of the area. It is drawn instead as stripes across
-# the free region, each as wide as AFil.a allows, and parts narrower than
+# the free region, each just under the 5 um width of AFil.a, and parts narrower than
 # AFil.a1 or closer than AFil.b are dropped. The clearance is AFil.c, the
 # widest of the kit's Activ:filler spaces to Cont, GatPoly, NWell and TRANS.
 #              layer  clearance  stripe  gap   min width  min space
@@ -43,8 +43,10 @@ KEPT_TYPES = (0, 2, 22, 23, 24)
 # than a via: diffusion, poly, contact, NWell and the boundary
 CELL_LAYERS = ((1, 0), (5, 0), (6, 0), (31, 0), (189, 0), (189, 4))
 
-# Front-end layers of the top cell itself that the fill keeps clear of
-FRONT_END_KEPT = ((1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21))
+# Front-end layers of the top cell itself that Activ keeps clear of, with the
+# wider AFil.i space to PWell:block
+FRONT_END_KEPT = {(1, 0): 1.1, (5, 0): 1.1, (6, 0): 1.1, (7, 21): 1.1, (14, 0): 1.1, (26, 0): 1.1,
+                  (28, 0): 1.1, (31, 0): 1.1, (32, 0): 1.1, (46, 21): 1.5}
 
 
 def parse():
@@ -102,7 +104,7 @@ def main():
     wanted = [name.strip() for name in args.layers.split(",") if name.strip()]
     unknown = [name for name in wanted if name not in FILLS and name not in FRONT_END]
     if unknown or not wanted:
-        sys.exit(f"fill.py: unknown or no layers {unknown}; known: {', '.join(FILLS)}")
+        sys.exit(f"fill.py: unknown or no layers {unknown}; known: {', '.join(FRONT_END + tuple(FILLS))}")
     over = {}
     for entry in args.over:
         cell, _, layers = entry.partition("=")
@@ -215,10 +217,10 @@ def main():
             keep_out += cells.sized(clear)
         if front_end:
             keep_out += fillers.sized(clear)
-            for kept in FRONT_END_KEPT:
+            for kept, space in FRONT_END_KEPT.items():
                 index = layout.find_layer(*kept)
                 if index is not None:
-                    keep_out += db.Region(top.shapes(index)).sized(clear)
+                    keep_out += db.Region(top.shapes(index)).sized(um(space))
         for cell, region in macros.items():
             if name not in over.get(cell, ()):
                 keep_out += region.sized(clear)
