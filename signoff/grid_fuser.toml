@@ -25,8 +25,15 @@ routed = "final"
 # the main rules alone, as a release of over 10,000 cells does.  The tile's
 # whole run passes every extra rule deck, and the four of the top's that
 # ended on run 26 found no error (run records, section 23).
+#
+# The kit's density rules read the layout after fill.py, which fills the top
+# and each tile in its own top cell, and TopMetal1 and TopMetal2 over the
+# tiles from here.  They all pass on run 27 streamed again with run 23's
+# filled tiles and then filled itself (the kit's own density run), Activ the
+# closest at 35.96% against its 35% minimum.
 [decks]
 extra_rules = false
+density     = true
 
 [files]
 synth = "build/grid_fuser/synth.v"
