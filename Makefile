@@ -138,9 +138,12 @@ final-tile: eco-tile
 	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco2.odb, \
 	  env $(TILE_ENV) ECO_LAST=8_eco2 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
 
+# The streamed layout is filled to the kit's density rules in place, so that
+# final.gds is always the filled one.
 gds-tile: final-tile
-	$(call stage,$(TILE)/final.gds,flow/stream.sh $(TILE)/final.odb, \
-	  flow/stream.sh $(TILE) grid_tile $(KIT)/lef/$(TILE_MACRO).lef 2>&1 | tee $(TILE)/logs/9_stream.log)
+	$(call stage,$(TILE)/final.gds,flow/stream.sh $(FILL_INPUTS) $(TILE)/final.odb, \
+	  flow/stream.sh $(TILE) grid_tile $(KIT)/lef/$(TILE_MACRO).lef 2>&1 | tee $(TILE)/logs/9_stream.log && \
+	  $(call fill_gds,$(TILE),$(FILL_TILE_ARGS)))
 
 # Each timing view comes from a session of its own with one corner loaded.
 views-tile: gds-tile
@@ -201,9 +204,10 @@ final-top: eco-top
 	  env $(TOP_ENV) ECO_LAST=8_eco3 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
 
 gds-top: final-top
-	$(call stage,$(TOP)/final.gds,flow/stream.sh $(TOP)/final.odb $(TILE)/grid_tile.gds, \
+	$(call stage,$(TOP)/final.gds,flow/stream.sh $(FILL_INPUTS) $(TOP)/final.odb $(TILE)/grid_tile.gds, \
 	  flow/stream.sh $(TOP) grid_fuser $(TOP_MACROS:%=$(KIT)/lef/%.lef) $(TILE)/grid_tile.lef \
-	    2>&1 | tee $(TOP)/logs/9_stream.log)
+	    2>&1 | tee $(TOP)/logs/9_stream.log && \
+	  $(call fill_gds,$(TOP),$(FILL_TOP_ARGS)))
 
 # ----------------------------------------------------------------------------
 # Pictures and planted faults
