@@ -192,8 +192,9 @@ route-top: grt-top
 	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
 
-# The top's third round lays the tile clock branch along the channels and
-# mends the capacitance that the second round's re-routing left.
+# The tree stage builds the top's clock repairs, so its first round starts
+# close (-0.166 ns on sign-off's extraction, -0.084 ns after it, run 35).
+# Each later round mends what the re-routing of the one before left.
 eco-top: route-top
 	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_route,8_eco)
 	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco,8_eco2)

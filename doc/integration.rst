@@ -273,6 +273,13 @@ Mode, corner    Setup WNS                   Setup WNS, boundary Hold WNS  Hold W
 The setup miss lies inside each tile, on 8 endpoints around the write registers
 of bank 0.
 
+The block's Liberty views (``make handoff``) hold neither the 5% derates nor
+the clock uncertainty, so an SoC that times the block by its view must add
+both. Against flat timing of runs 27 and 23 the slow view is 0.33 to 0.50 ns
+optimistic on its setup arcs and 0.10 to 0.23 ns on its clock-to-output arcs
+(``make compare-port-arcs``), and within 0.03 ns on outputs once the late
+derate is taken out of the flat figure.
+
 10 Antenna data
 ===============
 
