@@ -11,16 +11,24 @@ crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. The memory release used here has no two-port 1024x32
 SRAM, so every bank is a two-port 512x32.
 
-![Routed tile of run 23: four banks in the corners, the lanes in the middle band](runs/grid_tile_routed.png)
+![Routed top of run 27: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
-The design is **not signed off**. The tile of record (run 23) passes every
-check of its whole sign-off run except setup at the slow corner: -0.052 ns on
-8 endpoints around bank 0's write registers. The top of record (run 27)
-passes every check of its whole sign-off run but `levels`, which stays open
-while the tile's run is: setup and hold are met at every corner in both
-modes (+0.151 ns and +0.050 ns), DRC with the kit's main rules and LVS are
-clean, and every own clock target is met. Flat timing across the boundary
-holds. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The block of record is still the top of
+run 27 with the tiles of run 23. Its whole sign-off run passes every check
+but `levels`, which stays open while the tile's run is: setup and hold are
+met at every corner in both modes (+0.151 ns and +0.050 ns), DRC with the
+kit's main rules and LVS are clean, and every own clock target is met. The
+tile of run 23 misses setup at the slow corner by 0.052 ns on 8 endpoints.
+
+The tile has since been rebuilt by `make` from an empty build folder with
+the flow changed at the cause of that miss (run 32, commit `f563c9d`): wires
+estimated as sign-off extracts them at every stage, each lane's registers on
+one clock branch, and the lanes' names kept through synthesis. TILE32_SUMMARY
+The top has been taken through the new tree stage with the tile of run 23
+(run 35), which holds the clock repairs that five ECO rounds made for run 27.
+A top with run 32's tile, and one `make signoff` of both levels from a clean
+checkout, are the next runs. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and measured results
 
