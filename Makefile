@@ -129,16 +129,16 @@ route-tile: grt-tile
 	  env $(TILE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_route.log)
 
 # Each ECO round repairs on sign-off's own extraction of the database before
-# it, and each later round mends what re-routing cost the one before (-0.124,
-# -0.031 and -0.004 ns before rounds 1 to 3 of run 32).
+# it.  The second round mends what re-routing cost the first (-0.124 and
+# -0.031 ns before rounds 1 and 2 of run 32, -0.004 ns after).  A third round
+# traded that for -0.022 ns on another path (run 37), so the tile keeps two.
 eco-tile: route-tile
 	$(call eco_round,$(TILE),signoff/grid_tile.toml,$(TILE_ENV),$(TILE_COMMON),8_route,8_eco)
 	$(call eco_round,$(TILE),signoff/grid_tile.toml,$(TILE_ENV),$(TILE_COMMON),8_eco,8_eco2)
-	$(call eco_round,$(TILE),signoff/grid_tile.toml,$(TILE_ENV),$(TILE_COMMON),8_eco2,8_eco3)
 
 final-tile: eco-tile
-	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco3.odb, \
-	  env $(TILE_ENV) ECO_LAST=8_eco3 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
+	$(call stage,$(TILE)/final.odb,flow/final.tcl $(TILE_COMMON) $(TILE)/8_eco2.odb, \
+	  env $(TILE_ENV) ECO_LAST=8_eco2 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log)
 
 # The streamed layout is filled to the kit's density rules in place, so that
 # final.gds is always the filled one.

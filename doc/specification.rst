@@ -710,6 +710,9 @@ Each level's clk_map tree is built after placement. Because the kit's Liberty
 limits every net to a fanout of 8, clock nets included, each leaf cluster has
 at most 8 sinks, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8``,
 ``_4`` and ``_2`` in the tree. The hclk tree at the top is built the same way.
+In the tile, the registers of each lane hang on one ``sg13g2_buf_16`` of
+their own before the tree is built, because the lane's combine loop closes in
+two cycles and skew inside it only moves slack between its stages.
 
 The SRAM clock pins are taken off the register tree and fed by a branch of
 their own: a driver on the clock net feeds one ``sg13g2_buf_8`` beside each
@@ -730,14 +733,16 @@ about 2.2 ns after the clock root, so up to 14 buffers go in front of the
 top's register trees, and in each round every branch that leads by too much
 is delayed as well.
 
-The tile branch is laid again on the routed top, because its repeaters, placed
-on straight lines across the cluster and then legalized off the tiles, left
-hops of about 1,200 um that routed around a tile. The new branch runs from its
-root along the vertical channel to the row of each tile's clock buffer, and
-then along that row, the north pair's above the tiles and the south pair's in
-the horizontal channel, with ``sg13g2_buf_16`` repeaters spaced evenly at most
-400 um apart. A root buffer beside the ``clk_map`` pin drives the three
-branches that leave it.
+The tile branch is laid by the tree stage itself, because repeaters placed on
+straight lines across the cluster and then legalized off the tiles left hops
+of about 1,200 um that routed around a tile. The branch runs from its root at
+the channel crossing along the vertical channel to the row of each tile's
+clock buffer, and then along that row, the north pair's above the tiles and
+the south pair's in the horizontal channel, with ``sg13g2_buf_16`` repeaters
+spaced evenly at most 400 um apart. Each macro's branch buffer stands just
+outside the macro's edge. A root buffer beside the ``clk_map`` pin drives the
+three branches that leave it, and tree buffers whose loads see an edge over
+130 ps are taken up a size.
 
 Routing slows the register trees more than the branches. After routing, a
 branch that leads by more than its window gets one buffer more in front of

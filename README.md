@@ -23,7 +23,10 @@ tile of run 23 misses setup at the slow corner by 0.052 ns on 8 endpoints.
 The tile has since been rebuilt by `make` from an empty build folder with
 the flow changed at the cause of that miss (run 32, commit `f563c9d`): wires
 estimated as sign-off extracts them at every stage, each lane's registers on
-one clock branch, and the lanes' names kept through synthesis. TILE32_SUMMARY
+one clock branch, and the lanes' names kept through synthesis. Its whole
+sign-off run passes 28 checks, DRC with every rule deck and LVS included, and
+misses setup at the slow corner by 0.004 ns on 2 endpoints, against 0.052 ns
+on 8 in run 23.
 The top has been taken through the new tree stage with the tile of run 23
 (run 35), which holds the clock repairs that five ECO rounds made for run 27.
 A top with run 32's tile, and one `make signoff` of both levels from a clean
@@ -42,20 +45,24 @@ have changed only by procedures that do nothing in the tile. Run 27 is run
 routing) taken through a first ECO round of an earlier version of the stage,
 a second round of `a2c0029` with a skew budget of 0.20 ns (run 20), a third
 round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
-`d08b35a`, and streamed with run 23's tile.
+`d08b35a`, and streamed with run 23's tile. Run 32 is the tile that
+`make views-tile` built from an empty folder at `f563c9d`, signed off with
+the configuration of `82a7920`; the tile flow of `82a7920` differs from it
+only by the tree stage's `-balance_levels`, which left the tile's tree
+unchanged (run 34), and by the fill of its GDS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, whole run, run 27 (bench) |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins) | run 27 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`) |
-| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes | `make check-latency` |
-| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1 | `make check-latency` |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins, RTL and final netlists) | run 27 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`); `make check-latency-netlist`, runs 27 and 23 |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
+| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
 | Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `check_withdrawn`, runs 27 and 23 |
-| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, run 23 |
-| Tile setup / hold, fast and typical corners | 0 ns | met / met | same run |
+| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.004 ns (2 endpoints) / +0.141 ns; tile of record: -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, whole run, run 32 (commit `f563c9d`); run 23 |
+| Tile setup / hold, fast and typical corners | 0 ns | met / met (hold +0.054 ns, fast) | runs 32 and 23 |
 | Top setup / hold, all corners and modes | 0 ns | setup +0.151 ns (slow, `func`), hold +0.050 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 27 |
 | Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.050 ns) | `make flat-timing`, runs 27 and 23 |
-| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, 51.8% | `make check-utilization-tile`, run 23 |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 32's cells, 51.8% in run 23 | floorplan of run 32; `make check-utilization-tile`, run 23 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
 | SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.425 ns | `make check-clocks-tile`, run 23; `make check-clocks-top`, run 27 |
@@ -66,51 +73,67 @@ round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
 | DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
 | Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, run 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | runs 27 and 23 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 32 |
 | Coverage | 90% lines and branches | passes | runs 27 and 23 |
-| Tile cells (plan 16,000) | 48,000 by the sign-off limits | 24,245 synthesized (22,336 logic) | run 23 (`size`) |
-| Top cells (plan 15,000) | 45,000 by the sign-off limits | 48,357 synthesized | run 27 (`size`) |
+| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 22,336 logic cells, the count that `size` reads (buffers and ties aside), of 24,245 synthesized | run 23 (`size`) |
+| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 27 (`size`) |
+| Density, kit rules | within the kit's limits | not met by runs 23 and 27, which have no fill; with the gds stages' fill the tile passes all but TopMetal1 and TopMetal2 (left to the top) and the top passes the kit's density run | run records, section 29 |
 
 ## What is closed and what is open
 
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
-simulation; both levels from RTL to GDS with their clock trees, SRAM clock
-offsets, routing, antenna repair, fill and ECO rounds; the tile's whole
-sign-off run, DRC and LVS included; the top's whole sign-off run (run 27,
-OPEN on `levels` alone), recorded in `runs/signoff.csv`; the own checks of
-every target that the sign-off command does not measure, each with a planted
-fault; flat timing across the levels; and `make signoff`.
+simulation; both levels from RTL to GDS; the top's whole sign-off run (run
+27, OPEN on `levels` alone), recorded in `runs/signoff.csv`; the tile rebuilt
+by `make` from an empty folder with its wires estimated as sign-off extracts
+them and one clock branch per lane (run 32), whose whole run is recorded in
+`runs/signoff.csv` as well; the top's clock repairs in its tree stage (run
+35); antenna areas in both abstracts; the density fill in the gds stages;
+the hand-off views (`make handoff`) with their own check; the rebank note and
+the integration notes; the own checks of every target that the sign-off
+command does not measure, each with a planted fault; and flat timing across
+the levels.
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
 on every run. Two of them, the front-end maximal set and the latchup rules
 LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on run 26's top; the other four ended there with no error, and the tile's
-whole run passes all six (run records, sections 23 and 24). Neither level's
-run checks the kit's density rules, which sign-off leaves out unless asked.
+whole run passes all six (run records, sections 23 and 24). The top's
+configuration now checks density, which the top of record does not pass,
+since it was streamed before the fill (run records, section 29).
 
-CI (`.ci/run`) passed on a clean clone of `60607f8` with an empty `HOME` in 8
-minutes; the commits after it change only records and comments. It runs lock, design, bench, mutants and coverage at the top, the
-tile flow through global placement, both early runs, the four-state
-simulation and the planted faults of the CI checks.
+CI (`.ci/run`) passed on a clean clone of `d542671` with an empty `HOME` in
+12 minutes, on a machine loaded by other runs; the commits after it change
+only the tile's ECO round count and records. It runs lock, design, bench,
+mutants and coverage at the top, the tile flow through global placement,
+both early runs, the four-state simulation and the planted faults of the CI
+checks.
 
 Open, each in `signoff/pending`:
 
-- Tile setup, -0.052 ns on 8 endpoints around bank 0's write registers (run
-  23), which flat timing repeats in each tile. Three attempts on the routed
-  tile closed most of run 8's -0.473 ns: sizing and pin swaps, buffers
-  beside the kit's single-drive gates, and useful skew with a second ECO
-  round. Each round's re-routing cost the repaired paths about 0.1 ns (run
-  records, sections 14, 17 and 18).
+- Tile setup: -0.004 ns on 2 endpoints of the forwarding between the lanes
+  in run 32, after three attempts at its cause (run records, section 26); the
+  tile of record (run 23) misses by 0.052 ns on 8 endpoints, which flat
+  timing repeats in each tile.
 - The top's `levels` check, which stays open while the tile's whole run is
   open.
 
-Weaknesses found on the way, not sign-off misses: the ECO stage's useful-skew
-step checks a capture register's own slack but not the register skew limit,
-and its fifth round took the top's `hclk` skew from 0.335 to 0.446 ns
-against 0.50 ns (run records, section 24); the top's extra rule decks have
-not been run to their end.
+Not yet run: one `make signoff` of both levels from a clean checkout, which
+rebuilds the top with run 32's tile, fills both layouts and checks density
+at the top. The top that the present flow builds (run 35, with run 23's
+tile) failed the register skew limit on `clk_map` after one ECO round
+(0.564 ns against 0.50 ns, the crossbar's gated queue entries last); with
+the root buffer after the delay rounds its tree stage spreads the registers
+over 0.453 ns (run 36), whose routed figure is not known yet.
+
+Weaknesses found on the way, not sign-off misses: the top's extra rule decks
+have not been run to their end; the block's Liberty views hold no derate or
+clock uncertainty (*Greigite-OGF grid fuser integration*, section 9); the fill's coupling is not
+in any timing figure, since sign-off extracts from the database; two mutants
+survive whose difference the specification leaves free (crossbar sensor
+order, the walk's rate at a nearly full queue), and the bank collision check
+runs in the extra benches and own targets, not in sign-off's gate simulation.
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
@@ -126,6 +149,9 @@ gives the cause.
 | `make gds-top` | the top from RTL to GDS, after the tile |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at both levels, then every own check (hours, outside CI) |
 | `make own-checks`, `make own-check-cases` | the own target checks on the final files, and their planted faults |
+| `make handoff`, `make check-handoff` | the hand-off views of both levels in `build/handoff/`, and the check of their pins against the GDS and netlists |
+| `make check-latency-netlist` | the latencies on the final netlists of both levels |
+| `make collision-rtl`, `make collision-netlist` | the bank collision check on RTL and netlists |
 | `make model` | the Murphi models (about 9 minutes, outside CI) |
 | `make combine-check` | the exhaustive combine comparison against the reference model |
 | `.ci/run` | what CI runs on a clean clone (`make ci`) |
@@ -144,6 +170,8 @@ OpenROAD-flow-scripts' platform files and utilities in `$FLOW_HOME`.
 | `doc/specification.rst` | the design: clocks, resets, formats, walk, combine, scroll, partition pipeline, registers, floorplan, clock trees, RTL freeze |
 | `doc/interface.rst` | the port and register view, with the outcome wherever requests meet |
 | `doc/design_review.rst` | both reviews of the plan, with fixes and the runs that cover them |
+| `doc/rebank_note.rst` | the memory rebank, its cost and the measured latencies against the limits |
+| `doc/integration.rst` | the integration datasheet: outline, pins, supplies, clocks, resets, budgets, scan, flat timing, antenna data |
 | `flow/README.rst` | the flow stages, floorplan derivation, grid and flow checks |
 | `model/murphi/README.rst` | the Murphi models, their findings and what they leave out |
 | `runs/README.rst` | the table of runs and the record of each run that decided something |
