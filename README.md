@@ -27,11 +27,14 @@ one clock branch, and the lanes' names kept through synthesis. Its whole
 sign-off run passes 28 checks, DRC with every rule deck and LVS included, and
 misses setup at the slow corner by 0.004 ns on 2 endpoints, against 0.052 ns
 on 8 in run 23.
-The top has been taken through the new tree stage with the tile of run 23
-(run 35), which holds the clock repairs that five ECO rounds made for run 27.
-A top with run 32's tile, and one `make signoff` of both levels from a clean
-checkout, are the next runs. Every open item stands in `signoff/pending` with
-its figure.
+
+The top's tree stage now holds the clock repairs that five ECO rounds made
+for run 27. Taken through it and one ECO round with the tile of run 23 (run
+35), the top came out at -0.084 ns and +0.050 ns in the round's estimate,
+with slew and both clock offsets within their limits, but its `clk_map`
+register skew missed the limit (0.564 ns against 0.50 ns). A top with run
+32's tile, and one `make signoff` of both levels from a clean checkout, are
+the next runs. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
