@@ -68,10 +68,10 @@ unchanged (run 34), and by the fill of its GDS.
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 32's cells, 51.8% in run 23 | floorplan of run 32; `make check-utilization-tile`, run 23 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.607 ns; top 0.425 ns | `make check-clocks-tile`, run 23; `make check-clocks-top`, run 27 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.647 ns (run 32; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 32 and 23; `make check-clocks-top`, run 27 |
 | Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.717 ns against 1.787 ns | `make check-clocks-top`, run 27 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.383 ns; top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
-| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 136.7 ps; top 143.4 ps | same |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.457 ns (run 32; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 139.2 ps (run 32; 136.7 ps in run 23); top 143.4 ps | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
 | DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
 | Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, run 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
