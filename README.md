@@ -65,7 +65,7 @@ unchanged (run 34), and by the fill of its GDS.
 | Tile setup / hold, fast and typical corners | 0 ns | met / met (hold +0.054 ns, fast) | runs 32 and 23 |
 | Top setup / hold, all corners and modes | 0 ns | setup +0.151 ns (slow, `func`), hold +0.050 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 27 |
 | Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.050 ns) | `make flat-timing`, runs 27 and 23 |
-| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 32's cells, 51.8% in run 23 | floorplan of run 32; `make check-utilization-tile`, run 23 |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 32's cells, 51.8% in run 23 | `make check-utilization-tile`, runs 32 and 23 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
 | SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.647 ns (run 32; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 32 and 23; `make check-clocks-top`, run 27 |
@@ -74,7 +74,7 @@ unchanged (run 34), and by the fill of its GDS.
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 139.2 ps (run 32; 136.7 ps in run 23); top 143.4 ps | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
 | DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlist; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, run 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlists of runs 32 and 23; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, runs 32 and 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 32 |
 | Coverage | 90% lines and branches | passes | runs 27 and 23 |
@@ -106,9 +106,9 @@ whole run passes all six (run records, sections 23 and 24). The top's
 configuration now checks density, which the top of record does not pass,
 since it was streamed before the fill (run records, section 29).
 
-CI (`.ci/run`) passed on a clean clone of `d542671` with an empty `HOME` in
-12 minutes, on a machine loaded by other runs; the commits after it change
-only the tile's ECO round count and records. It runs lock, design, bench,
+CI (`.ci/run`) passed on a clean clone of `b3b3f6b` with an empty `HOME` in
+10 minutes, on a machine loaded by other runs; the commits after it change
+only records. It runs lock, design, bench,
 mutants and coverage at the top, the tile flow through global placement,
 both early runs, the four-state simulation and the planted faults of the CI
 checks.
