@@ -12,6 +12,9 @@ SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_OUT      ?= build/signoff
 
+# A run of record adds --record, which renews runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?=
+
 .PHONY: signoff signoff-tile signoff-top own-signoff-checks
 
 # Every level is rebuilt from the committed files, signed off, and then held
@@ -20,10 +23,10 @@ signoff: signoff-tile signoff-top own-signoff-checks
 	@echo "signoff: both levels and the own checks ran; read the verdicts above"
 
 signoff-tile: views-tile
-	$(SIGNOFF) run signoff/grid_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_tile
+	$(SIGNOFF) run signoff/grid_tile.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_tile
 
 signoff-top: gds-top signoff-tile
-	$(SIGNOFF) run signoff/grid_fuser.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
+	$(SIGNOFF) run signoff/grid_fuser.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
 
 # The own checks read the final files of both levels.
 own-signoff-checks: export SCAN_TILE_NETLIST = $(TILE)/final.v

@@ -141,8 +141,11 @@ set droute_end_iteration  64
 # ------------------------------------------------------------------ ECO
 # Sign-off's slow extraction has 12% more wire capacitance than the flow's
 # nominal one, so the routed database is repaired on sign-off's own files.
+# Re-routing the nets of the cells that a round changes cost 0.080 and
+# 0.056 ns of the round's own figure (run 32), so setup is repaired to
+# 0.10 ns.
 set eco_setup_moves       sizeup,swap
-set eco_setup_margin_ns   0.05
+set eco_setup_margin_ns   0.10
 set eco_hold_margin_ns    0.05
 set eco_max_passes        10000
 
