@@ -15,22 +15,34 @@ SIGNOFF_OUT      ?= build/signoff
 # A run of record adds --record, which renews runs/signoff.csv.
 SIGNOFF_RUN_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top own-signoff-checks
+.PHONY: signoff signoff-tile signoff-top own-signoff-checks flat-timing-of-record
 
 # Every level is rebuilt from the committed files, signed off, and then held
-# to the targets that the sign-off command does not measure.
-signoff: signoff-tile signoff-top own-signoff-checks
-	@echo "signoff: both levels and the own checks ran; read the verdicts above"
+# to the targets that the sign-off command does not measure.  A verdict other
+# than PASS is kept in a status file, so that the top's run and the own
+# checks still follow a tile that is open, and the goal fails at the end.
+# Run it with -k, so that a failing own check stops none of the others.
+signoff: signoff-tile signoff-top own-signoff-checks flat-timing-of-record
+	@grep -H . $(SIGNOFF_OUT)/*.status
+	@! grep -qv '^0$$' $(SIGNOFF_OUT)/*.status
 
 signoff-tile: views-tile
-	$(SIGNOFF) run signoff/grid_tile.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/grid_tile
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; $(SIGNOFF) run signoff/grid_tile.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) \
+	  --out $(SIGNOFF_OUT)/grid_tile || status=$$?; echo $$status > $(SIGNOFF_OUT)/grid_tile.status
 
 signoff-top: gds-top signoff-tile
-	$(SIGNOFF) run signoff/grid_fuser.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/grid_fuser
+	status=0; $(SIGNOFF) run signoff/grid_fuser.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_TOP_JOBS) \
+	  --out $(SIGNOFF_OUT)/grid_fuser || status=$$?; echo $$status > $(SIGNOFF_OUT)/grid_fuser.status
 
-# The own checks read the final files of both levels.
+# The own checks read the final files of both levels and run beside the
+# top's sign-off.  Flat timing reads sign-off's extraction of both, so it
+# follows the top's run.
 own-signoff-checks: export SCAN_TILE_NETLIST = $(TILE)/final.v
 own-signoff-checks: export SCAN_TOP_NETLIST  = $(TOP)/final.v
 own-signoff-checks: views-tile gds-top
-	$(MAKE) check-withdrawn own-checks scan-shift-tile scan-shift-top four-state \
-	  flat-timing check-clocks-tile check-clocks-top
+	$(MAKE) -k check-withdrawn own-checks scan-shift-tile scan-shift-top four-state \
+	  check-clocks-tile check-clocks-top
+
+flat-timing-of-record: signoff-top
+	$(MAKE) flat-timing
