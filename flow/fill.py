@@ -27,6 +27,12 @@ FILLS = {
     "TopMetal2": (134,  5.0,       [(10.0, 10.0, 3.05), (5.0, 5.0, 3.05)]),
 }
 
+# The gap of a pass holds only between boxes of one free polygon. Two free
+# polygons that meet at a corner can take boxes closer than the kit's filler
+# space (0.31 um on Metal2 of the tile, M2Fil.b), so such boxes are dropped.
+FILL_SPACE = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42,
+              "TopMetal1": 3.0, "TopMetal2": 3.0}
+
 # Activ fits only in the narrow margins and halos outside the cells, where
 # square boxes waste much of the area. It is drawn instead as stripes across
 # the free region, each just under the 5 um width of AFil.a, and parts narrower than
@@ -82,7 +88,7 @@ def activ_stripes(free, die, um):
 
 def fill_passes(layout, top, free, die, name, prefix, fill_layer, passes, um):
     """Fill cells placed pass by pass, each in what the earlier ones left, one gap from them."""
-    total, counts = 0.0, []
+    total, counts, pieces = 0.0, [], []
     for at, (width, height, gap) in enumerate(passes):
         piece = layout.create_cell(f"{prefix}{name}_{at}")
         box = db.Box(0, 0, um(width), um(height))
@@ -92,9 +98,36 @@ def fill_passes(layout, top, free, die, name, prefix, fill_layer, passes, um):
         top.fill_region(free, piece.cell_index(), box, row, column, die.p1 if at == 0 else None,
                         left, db.Vector(um(gap), um(gap)), untouched)
         free = (left + untouched).merged()
+        pieces.append((piece, width, height))
+
+    # Boxes of any two passes closer than the filler space. The fill cells
+    # come as instance arrays, which are split where a box is dropped.
+    boxes = db.Region()
+    for piece, width, height in pieces:
+        box = db.Box(0, 0, um(width), um(height))
+        for parent in piece.each_parent_inst():
+            for trans in parent.child_inst().cell_inst.each_trans():
+                boxes.insert(box.transformed(trans))
+    close = boxes.space_check(um(FILL_SPACE[name])).polygons()
+    doomed = {polygon.bbox() for polygon in boxes.interacting(close).each()}
+    if doomed:
+        cells = {piece.cell_index() for piece, _, _ in pieces}
+        for instance in list(top.each_inst()):
+            if instance.cell_index not in cells:
+                continue
+            piece_box = layout.cell(instance.cell_index).bbox()
+            kept = [trans for trans in instance.cell_inst.each_trans() if piece_box.transformed(trans) not in doomed]
+            if len(kept) < instance.size():
+                index = instance.cell_index
+                instance.delete()
+                for trans in kept:
+                    top.insert(db.CellInstArray(index, trans))
+
+    for piece, width, height in pieces:
         count = sum(parent.child_inst().size() for parent in piece.each_parent_inst())
         counts.append(f"{count} of {width:g} x {height:g} um")
         total += count * width * height
+    counts.append(f"{len(doomed)} dropped for the space")
     return total, counts
 
 
