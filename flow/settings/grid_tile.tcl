@@ -57,7 +57,10 @@ set bank_metal5_width_um  2.0
 set bank_metal5_pitch_um  20.0
 
 # ------------------------------------------------------------------ Placement
-set place_density         0.60
+# At 0.60 each lane spreads over most of the band and its forwarding wires
+# set the recurrence.  At 0.72 the routed tile measured -0.081 ns against
+# -0.124 ns before the ECO rounds, and +0.148 ns after them (run 42).
+set place_density         0.72
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
