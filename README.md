@@ -17,24 +17,23 @@ The design is **not signed off**. The block of record is still the top of
 run 27 with the tiles of run 23. Its whole sign-off run passes every check
 but `levels`, which stays open while the tile's run is: setup and hold are
 met at every corner in both modes (+0.151 ns and +0.050 ns), DRC with the
-kit's main rules and LVS are clean, and every own clock target is met. The
-tile of run 23 misses setup at the slow corner by 0.052 ns on 8 endpoints.
+kit's main rules and LVS are clean, and every own clock target is met.
 
-The tile has since been rebuilt by `make` from an empty build folder with
-the flow changed at the cause of that miss (run 32, commit `f563c9d`): wires
-estimated as sign-off extracts them at every stage, each lane's registers on
-one clock branch, and the lanes' names kept through synthesis. Its whole
-sign-off run passes 28 checks, DRC with every rule deck and LVS included, and
-misses setup at the slow corner by 0.004 ns on 2 endpoints, against 0.052 ns
-on 8 in run 23.
+The tile is now placed at a density of 0.72, which keeps each lane's
+combine recurrence compact. `make signoff-tile` on a clean clone of
+`7030060` with an empty build folder (run 43) built it to GDS in 1 hour 33
+minutes, with setup +0.148 ns and hold +0.055 ns on sign-off's extraction.
+Its whole sign-off run had passed every check but DRC, which was still running, when this was written. Its own clock check misses two targets: the register skew is
+0.512 ns against 0.50 ns at the slow corner, and three clock-tree pins reach
+156.7 ps against 150 ps.
 
-The top's tree stage now holds the clock repairs that five ECO rounds made
-for run 27. Taken through it and one ECO round with the tile of run 23 (run
-35), the top came out at -0.084 ns and +0.050 ns in the round's estimate,
-with slew and both clock offsets within their limits, but its `clk_map`
-register skew missed the limit (0.564 ns against 0.50 ns). A top with run
-32's tile, and one `make signoff` of both levels from a clean checkout, are
-the next runs. Every open item stands in `signoff/pending` with its figure.
+One `make signoff` of both levels ran on a clean clone of `ad5fa74` (runs
+39 and 40), before the density change. Its tile missed setup by 0.027 ns
+and failed DRC on 84 fill boxes spaced below the kit's 0.42 um, which the
+fill now drops (`70ba7e5`). Its top had finished two of its three ECO
+rounds at +0.078 ns and +0.032 ns on sign-off's extraction when this was
+written. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -48,11 +47,9 @@ have changed only by procedures that do nothing in the tile. Run 27 is run
 routing) taken through a first ECO round of an earlier version of the stage,
 a second round of `a2c0029` with a skew budget of 0.20 ns (run 20), a third
 round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
-`d08b35a`, and streamed with run 23's tile. Run 32 is the tile that
-`make views-tile` built from an empty folder at `f563c9d`, signed off with
-the configuration of `82a7920`; the tile flow of `82a7920` differs from it
-only by the tree stage's `-balance_levels`, which left the tile's tree
-unchanged (run 34), and by the fill of its GDS.
+`d08b35a`, and streamed with run 23's tile. Run 43 is the tile that
+`make signoff-tile` built from an empty folder on a clean clone of
+`7030060`, and signed off there with `--record`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,20 +58,20 @@ unchanged (run 34), and by the fill of its GDS.
 | Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
 | Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `check_withdrawn`, runs 27 and 23 |
-| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | -0.004 ns (2 endpoints) / +0.141 ns; tile of record: -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, whole run, run 32 (commit `f563c9d`); run 23 |
-| Tile setup / hold, fast and typical corners | 0 ns | met / met (hold +0.054 ns, fast) | runs 32 and 23 |
+| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | +0.148 ns / +0.055 ns (worst hold, fast corner); tile of record: -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, whole run, run 43 (commit `7030060`); run 23 |
+| Tile setup / hold, fast and typical corners | 0 ns | met / met (hold +0.055 ns, fast) | runs 43 and 23 |
 | Top setup / hold, all corners and modes | 0 ns | setup +0.151 ns (slow, `func`), hold +0.050 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 27 |
 | Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.050 ns) | `make flat-timing`, runs 27 and 23 |
-| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 32's cells, 51.8% in run 23 | `make check-utilization-tile`, runs 32 and 23 |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 43's cells, 51.8% in run 23 | `make check-utilization-tile`, runs 43 and 23 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.647 ns (run 32; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 32 and 23; `make check-clocks-top`, run 27 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.597 ns (run 43; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 43 and 23; `make check-clocks-top`, run 27 |
 | Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.717 ns against 1.787 ns | `make check-clocks-top`, run 27 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.457 ns (run 32; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
-| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 139.2 ps (run 32; 136.7 ps in run 23); top 143.4 ps | same |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.512 ns at the slow corner, **missed** (run 43; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 156.7 ps on 3 of 1,838 pins at the slow corner, **missed** (run 43; 136.7 ps in run 23); top 143.4 ps | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
 | DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlists of runs 32 and 23; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, runs 32 and 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
+| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlists of runs 43 and 23; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, runs 43 and 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 32 |
 | Coverage | 90% lines and branches | passes | runs 27 and 23 |
@@ -89,9 +86,9 @@ scan chains at both levels with their shift simulation; the four-state
 simulation; both levels from RTL to GDS; the top's whole sign-off run (run
 27, OPEN on `levels` alone), recorded in `runs/signoff.csv`; the tile rebuilt
 by `make` from an empty folder with its wires estimated as sign-off extracts
-them and one clock branch per lane (run 32), whose whole run is recorded in
-`runs/signoff.csv` as well; the top's clock repairs in its tree stage (run
-35); antenna areas in both abstracts; the density fill in the gds stages;
+them and one clock branch per lane (run 32), and placed at a density of 0.72
+(run 43), whose whole run is recorded in `runs/signoff.csv` as well; the
+top's clock repairs in its tree stage (run 35); antenna areas in both abstracts; the density fill in the gds stages;
 the hand-off views (`make handoff`) with their own check; the rebank note and
 the integration notes; the own checks of every target that the sign-off
 command does not measure, each with a planted fault; and flat timing across
@@ -106,29 +103,27 @@ whole run passes all six (run records, sections 23 and 24). The top's
 configuration now checks density, which the top of record does not pass,
 since it was streamed before the fill (run records, section 29).
 
-CI (`.ci/run`) passed on a clean clone of `b3b3f6b` with an empty `HOME` in
+CI (`.ci/run`) passed on a clean clone of `7030060` with an empty `HOME` in
 10 minutes, on a machine loaded by other runs; the commits after it change
-only records. It runs lock, design, bench,
-mutants and coverage at the top, the tile flow through global placement,
-both early runs, the four-state simulation and the planted faults of the CI
-checks.
+only records. It runs lock, design, bench, mutants and coverage at the top,
+the tile flow through global placement, both early runs, the four-state
+simulation and the planted faults of the CI checks.
 
 Open, each in `signoff/pending`:
 
-- Tile setup: -0.004 ns on 2 endpoints of the forwarding between the lanes
-  in run 32, after three attempts at its cause (run records, section 26); the
-  tile of record (run 23) misses by 0.052 ns on 8 endpoints, which flat
-  timing repeats in each tile.
-- The top's `levels` check, which stays open while the tile's whole run is
-  open.
+- The tile's register skew and clock-pin slew in run 43 (0.512 ns against
+  0.50 ns, 156.7 ps against 150 ps), both at the slow corner. The tile's ECO
+  rounds size no clock driver for slew, as the top's do, and the tree built
+  over the denser placement spreads the bank registers by 0.51 ns.
+- The top's `levels` check, which stays open until a top is signed off over
+  a signed-off tile.
+- Flat timing of the top of record, whose tiles miss setup by 0.052 ns.
 
-Not yet run: one `make signoff` of both levels from a clean checkout, which
-rebuilds the top with run 32's tile, fills both layouts and checks density
-at the top. The top that the present flow builds (run 35, with run 23's
-tile) failed the register skew limit on `clk_map` after one ECO round
-(0.564 ns against 0.50 ns, the crossbar's gated queue entries last); with
-the root buffer after the delay rounds its tree stage spreads the registers
-over 0.453 ns (run 36), whose routed figure is not known yet.
+Not yet run to its end: one `make signoff` of both levels with the tile at a
+density of 0.72. The top that the present flow builds failed the register
+skew limit on `clk_map` after its first ECO round in run 40 (0.595 ns
+against 0.50 ns) and in run 35 (0.564 ns), and each of its ECO rounds takes
+about 53 minutes.
 
 Weaknesses found on the way, not sign-off misses: the top's extra rule decks
 have not been run to their end; the block's Liberty views hold no derate or
