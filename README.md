@@ -11,7 +11,7 @@ crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. The memory release used here has no two-port 1024x32
 SRAM, so every bank is a two-port 512x32.
 
-![Routed top of run 27: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
+![Routed top of run 40, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
 The design is **not signed off**. The block of record is still the top of
 run 27 with the tiles of run 23. Its whole sign-off run passes every check
