@@ -188,10 +188,11 @@ set eco_skew_margin_ns    0.02
 set eco_skew_limit_ns     0.45
 set eco_skew_added_ns     0.25
 
-# The tile's tree meets the 150 ps clock slew limit (136.7 ps, run 23), so
-# its tree buffers and its clock port are left as the tree stage built them.
+# Tree buffers whose loads see more than 130 ps after routing are sized up,
+# as at the top, since the tree over the denser placement left 156.7 ps on
+# lane 0's branch (run 43, 146.3 ps with the sizing in run 44).
 set eco_channel_branches  {}
-set eco_clock_slew_ns     ""
+set eco_clock_slew_ns     0.13
 
 # No macro output is buffered at the tile, whose SRAM outputs meet their
 # limit (run 23).
