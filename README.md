@@ -30,9 +30,11 @@ Its whole sign-off run had passed every check but DRC, which was still running, 
 One `make signoff` of both levels ran on a clean clone of `ad5fa74` (runs
 39 and 40), before the density change. Its tile missed setup by 0.027 ns
 and failed DRC on 84 fill boxes spaced below the kit's 0.42 um, which the
-fill now drops (`70ba7e5`). Its top had finished two of its three ECO
-rounds at +0.078 ns and +0.032 ns on sign-off's extraction when this was
-written. Every open item stands in
+fill now drops (`70ba7e5`). Its top (run 40) reached GDS 5 hours 52
+minutes after the start. Its whole sign-off run was killed by the kernel's
+out-of-memory handler during DRC and LVS, after every one of the 23 checks
+that had ended passed, setup (+0.080 ns) and hold (+0.032 ns) among them,
+and its `clk_map` register skew misses the limit (0.581 ns). Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -67,7 +69,7 @@ round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
 | SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.597 ns (run 43; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 43 and 23; `make check-clocks-top`, run 27 |
 | Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.717 ns against 1.787 ns | `make check-clocks-top`, run 27 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.512 ns at the slow corner, **missed** (run 43; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) | same |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.512 ns at the slow corner, **missed** (run 43; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) in run 27, and 0.581 ns on `clk_map`, **missed**, in run 40 | same; `check_clocks`, run 40 (`runs/grid_fuser/own_checks_run40.txt`) |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 156.7 ps on 3 of 1,838 pins at the slow corner, **missed** (run 43; 136.7 ps in run 23); top 143.4 ps | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
 | DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
@@ -111,19 +113,21 @@ simulation and the planted faults of the CI checks.
 
 Open, each in `signoff/pending`:
 
-- The tile's register skew and clock-pin slew in run 43 (0.512 ns against
-  0.50 ns, 156.7 ps against 150 ps), both at the slow corner. The tile's ECO
-  rounds size no clock driver for slew, as the top's do, and the tree built
-  over the denser placement spreads the bank registers by 0.51 ns.
+- Register clock skew at the slow corner: the tile of run 43 spreads its
+  bank registers over 0.512 ns, which its tree stage sets, and the top of
+  run 40 its crossbar registers over 0.581 ns, both against 0.50 ns. The
+  tile's clock-pin slew in run 43 (156.7 ps against 150 ps) is met by the
+  ECO's clock-driver sizing that the tile now has (146.3 ps, run 44).
 - The top's `levels` check, which stays open until a top is signed off over
   a signed-off tile.
-- Flat timing of the top of record, whose tiles miss setup by 0.052 ns.
+- Flat timing: -0.027 ns inside the tiles of run 39 under the top of run
+  40, with +0.670 ns across the boundary; no top has been built over the
+  tile of run 43 yet.
 
 Not yet run to its end: one `make signoff` of both levels with the tile at a
-density of 0.72. The top that the present flow builds failed the register
-skew limit on `clk_map` after its first ECO round in run 40 (0.595 ns
-against 0.50 ns) and in run 35 (0.564 ns), and each of its ECO rounds takes
-about 53 minutes.
+density of 0.72. On this machine it needs about 7 hours, of which the top's
+three ECO rounds take 2 hours 12 minutes, and its top sign-off run must have
+the machine's memory to itself.
 
 Weaknesses found on the way, not sign-off misses: the top's extra rule decks
 have not been run to their end; the block's Liberty views hold no derate or
