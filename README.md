@@ -22,10 +22,12 @@ kit's main rules and LVS are clean, and every own clock target is met.
 The tile is now placed at a density of 0.72, which keeps each lane's
 combine recurrence compact. `make signoff-tile` on a clean clone of
 `7030060` with an empty build folder (run 43) built it to GDS in 1 hour 33
-minutes, with setup +0.148 ns and hold +0.055 ns on sign-off's extraction.
-Its whole sign-off run had passed every check but DRC, which was still running, when this was written. Its own clock check misses two targets: the register skew is
-0.512 ns against 0.50 ns at the slow corner, and three clock-tree pins reach
-156.7 ps against 150 ps.
+minutes, and its whole sign-off run there gave **SIGNOFF PASS** on all 29
+checks, DRC with every rule deck and LVS among them: setup +0.148 ns and
+hold +0.055 ns on sign-off's extraction. Its own clock check misses two
+targets, so the tile is not yet signed off: the register skew is 0.512 ns
+against 0.50 ns at the slow corner, and three clock-tree pins reach 156.7 ps
+against 150 ps.
 
 One `make signoff` of both levels ran on a clean clone of `ad5fa74` (runs
 39 and 40), before the density change. Its tile missed setup by 0.027 ns
@@ -72,11 +74,11 @@ round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
 | Register clock skew, each corner | at most 0.50 ns | tile 0.512 ns at the slow corner, **missed** (run 43; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) in run 27, and 0.581 ns on `clk_map`, **missed**, in run 40 | same; `check_clocks`, run 40 (`runs/grid_fuser/own_checks_run40.txt`) |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 156.7 ps on 3 of 1,838 pins at the slow corner, **missed** (run 43; 136.7 ps in run 23); top 143.4 ps | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
-| DRC and LVS (kit decks) | no error | tile: both pass, extra rules included; top: both pass, main rules only (the extra rules left out, see below) | runs 23 and 27 |
+| DRC and LVS (kit decks) | no error | tile: both pass, extra rules included, with the fill (run 43); top: both pass, main rules only, without fill (run 27; the extra rules left out, see below) | runs 43 and 27 |
 | Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlists of runs 43 and 23; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, runs 43 and 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
 | No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 32 |
-| Coverage | 90% lines and branches | passes | runs 27 and 23 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 in the extra bench (run F8), 90% and 75% by the tile's own bench alone (run 43); top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 43 |
+| Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches (run 43); top 99.6% and 99.1% (run 40) | runs 43 and 40 |
 | Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 22,336 logic cells, the count that `size` reads (buffers and ties aside), of 24,245 synthesized | run 23 (`size`) |
 | Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 27 (`size`) |
 | Density, kit rules | within the kit's limits | not met by runs 23 and 27, which have no fill; with the gds stages' fill the tile passes all but TopMetal1 and TopMetal2 (left to the top) and the top passes the kit's density run | run records, section 29 |
