@@ -35,8 +35,11 @@ and failed DRC on 84 fill boxes spaced below the kit's 0.42 um, which the
 fill now drops (`70ba7e5`). Its top (run 40) reached GDS 5 hours 52
 minutes after the start. Its whole sign-off run was killed by the kernel's
 out-of-memory handler during DRC and LVS, after every one of the 23 checks
-that had ended passed, setup (+0.080 ns) and hold (+0.032 ns) among them,
-and its `clk_map` register skew misses the limit (0.581 ns). Every open item stands in
+that had ended passed, setup (+0.080 ns) and hold (+0.032 ns) among them.
+IR drop, mutants and the RTL check passed in a second run, whose LVS passed
+12 of 13 items and stopped on the tiles, since run 39's tile does not pass.
+Its DRC has not run, and its `clk_map` register skew misses the limit
+(0.581 ns). Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and measured results
