@@ -194,17 +194,16 @@ route-top: grt-top
 	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
 	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
 
-# The tree stage builds the top's clock repairs, so its first round starts
-# close (-0.166 ns on sign-off's extraction, -0.084 ns after it, run 35).
-# Each later round mends what the re-routing of the one before left.
+# The tree stage builds the top's clock repairs, so one round closes it.  In
+# run 40 the first round met setup (+0.075 ns) and hold (+0.032 ns), and the
+# second and third changed 25 and 4 nets for 53 and 24 minutes, the slew
+# that they mended being now the tree stage's own (root repeater).
 eco-top: route-top
 	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_route,8_eco)
-	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco,8_eco2)
-	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_eco2,8_eco3)
 
 final-top: eco-top
-	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco3.odb, \
-	  env $(TOP_ENV) ECO_LAST=8_eco3 $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
+	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco.odb, \
+	  env $(TOP_ENV) ECO_LAST=8_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
 
 gds-top: final-top
 	$(call stage,$(TOP)/final.gds,flow/stream.sh $(FILL_INPUTS) $(TOP)/final.odb $(TILE)/grid_tile.gds, \

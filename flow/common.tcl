@@ -395,6 +395,33 @@ proc buffer_clock_ports {} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       utl::info FLW 97 "[get_full_name $port]: root buffer for [llength $loads] branches"
+
+      # A second buffer at the branches' centre where they lie farther from
+      # the pin than a branch wire (671 um and 161 ps at the top of run 40)
+      set load_x 0
+      set load_y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok px py
+        incr load_x $px
+        incr load_y $py
+      }
+      set load_x [expr {$load_x / [llength $loads]}]
+      set load_y [expr {$load_y / [llength $loads]}]
+      set span [expr {(abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron])}]
+      if { $span > $::cts_branch_wire_um } {
+        set far_net [odb::dbNet_create $block ${name}_far_net]
+        $far_net setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $far_net
+        }
+        set repeater [odb::dbInst_create $block $master ${name}_far]
+        [$repeater findITerm A] connect $root_net
+        [$repeater findITerm X] connect $far_net
+        $repeater setLocation $load_x $load_y
+        $repeater setPlacementStatus PLACED
+        utl::info FLW 113 [format "%s: root repeater %.0f um from the pin" [get_full_name $port] $span]
+      }
     }
   }
 }

@@ -206,6 +206,122 @@ foreach {branch masters pins target window} $cts_early_branches {
 }
 legalize_branches
 
+# ------------------------------------------------------------------ Register balance
+# The tree reaches some registers late, through a small buffer that drives a
+# long wire or under a deep gated subtree, and others early, where a register
+# hangs on an inner tree net (tile of run 43: 1.695 to 2.204 ns at the tree's
+# estimate).  Small buffers on the path to a late register are taken to the
+# branch size, and each early register then gets a delay buffer of its own, a
+# round at a time, until every register of a clock arrives within the spread
+# of the latest.  This runs before the branch delays, which follow the mean.
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if { [dict exists $corners slow] } {
+        dict set found $clock $pin [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_iterm { pin } {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+}
+
+proc speed_late_registers { spread } {
+  set sized 0
+  dict for {clock pins} [register_arrivals] {
+    set times [lsort -real [dict values $pins]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    dict for {pin time} $pins {
+      if { $time <= $median + $spread / 2.0 } {
+        continue
+      }
+      set net [[pin_iterm $pin] getNet]
+      while { $net != "NULL" } {
+        set driver [driver_of $net]
+        if { $driver == "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> drive] } {
+          break
+        }
+        if { $drive < 8 } {
+          $driver swapMaster [[ord::get_db] findMaster $::cts_branch_buffer]
+          incr sized
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  utl::info FLW 114 "$sized tree buffers on paths to late registers sized up"
+}
+
+proc delay_early_registers { spread round last } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  dict for {clock pins} [register_arrivals] {
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    set earliest [tcl::mathfunc::min {*}[dict values $pins]]
+    utl::info FLW 115 [format "balance round %d, %s: registers %.3f to %.3f ns" \
+      $round $clock $earliest $latest]
+    dict for {pin time} $pins {
+      if { $time < $latest - $spread } {
+        set iterm [pin_iterm $pin]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  if { $last } {
+    return 0
+  }
+  set count 0
+  dict for {net_name iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok px py
+      incr x $px
+      incr y $py
+    }
+    set delay_net [odb::dbNet_create $block ${net_name}_balance${round}_net]
+    $delay_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    buffer_at ${net_name}_balance$round $::cts_balance_buffer [$block findNet $net_name] \
+      $delay_net [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    incr count [llength $iterms]
+  }
+  utl::info FLW 116 "balance round $round: $count early registers delayed on [dict size $groups] nets"
+  return $count
+}
+
+# Tree buffers are sized for their slew first, so that the sizing at the end
+# of the stage moves few arrivals.
+proc size_clock_drivers_for_slew {} {
+  if { $::cts_clock_slew_ns != "" } {
+    for { set round 0 } { $round < 3 } { incr round } {
+      estimate_parasitics -placement
+      upsize_clock_drivers $::cts_clock_slew_ns
+    }
+  }
+}
+
+if { $cts_register_spread_ns != "" } {
+  size_clock_drivers_for_slew
+  speed_late_registers $cts_register_spread_ns
+  for { set round 0 } { $round <= $cts_balance_rounds } { incr round } {
+    if { [delay_early_registers $cts_register_spread_ns $round \
+            [expr {$round == $cts_balance_rounds}]] == 0 } {
+      break
+    }
+    legalize_branches
+  }
+}
+
 # Each round puts one buffer in front of every branch that leads by too much,
 # and one in front of the register trees while a branch leads by too little,
 # until every branch is within its tolerance.
@@ -289,12 +405,7 @@ if { $cts_buffer_clock_ports } {
 # ------------------------------------------------------------------ Clock slew
 # Tree buffers whose loads see an edge slower than the limit less a margin
 # for routing are taken up a size, a round at a time.
-if { $cts_clock_slew_ns != "" } {
-  for { set round 0 } { $round < 3 } { incr round } {
-    estimate_parasitics -placement
-    upsize_clock_drivers $cts_clock_slew_ns
-  }
-}
+size_clock_drivers_for_slew
 
 # ------------------------------------------------------------------ Repair
 # The SDC is read again with the tree built, so that the port budgets count

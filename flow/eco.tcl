@@ -525,10 +525,14 @@ utl::info FLW 90 "[dict size $touched] nets lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
 
 # ------------------------------------------------------------------ Route
+# A round that changed no net keeps every route, and the detailed router is
+# not run again (the tile's second round of run 43 took 613 s for no net).
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-route_with_antenna_repair $eco_to
+if { [dict size $touched] > 0 } {
+  route_with_antenna_repair $eco_to
+}
 check_supplies $eco_to
 
 save_checkpoint $eco_to

@@ -120,6 +120,12 @@ set cts_channel_branches      {tiles}
 set cts_buffer_clock_ports    1
 set cts_clock_slew_ns         0.13
 
+# Every register of a clock within this spread of the latest at the tree's
+# estimate, which leaves 0.20 ns of the skew limit for routing and the ECO.
+set cts_register_spread_ns    0.30
+set cts_balance_rounds        6
+set cts_balance_buffer        sg13g2_buf_4
+
 # Delay goes in until the offset is within this of its target, which leaves
 # the window for the rest of the flow.
 set cts_offset_tolerance_ns   0.05
