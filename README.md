@@ -11,36 +11,25 @@ crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. The memory release used here has no two-port 1024x32
 SRAM, so every bank is a two-port 512x32.
 
-![Routed top of run 40, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
+![Routed top of run 50, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
-The design is **not signed off**. The block of record is still the top of
-run 27 with the tiles of run 23. Its whole sign-off run passes every check
-but `levels`, which stays open while the tile's run is: setup and hold are
-met at every corner in both modes (+0.151 ns and +0.050 ns), DRC with the
-kit's main rules and LVS are clean, and every own clock target is met.
+The design is **not signed off**. One `make -k signoff` of both levels ran
+on a clean clone of `ef484ad` with an empty build folder (runs 49 and 50),
+with the tree stage's register balance. Its tile (run 49) reached its views
+after 1 hour 39 minutes, and its whole sign-off run gave **SIGNOFF PASS** on
+all 29 checks, DRC with every rule deck and LVS among them: setup +0.154 ns
+and hold +0.046 ns on sign-off's extraction. Its own clock check passes at
+every corner (register skew 0.299 ns and clock-pin slew 144.9 ps at the slow
+corner, SRAM offset 0.547 ns).
 
-The tile is now placed at a density of 0.72, which keeps each lane's
-combine recurrence compact. `make signoff-tile` on a clean clone of
-`7030060` with an empty build folder (run 43) built it to GDS in 1 hour 33
-minutes, and its whole sign-off run there gave **SIGNOFF PASS** on all 29
-checks, DRC with every rule deck and LVS among them: setup +0.148 ns and
-hold +0.055 ns on sign-off's extraction. Its own clock check misses two
-targets, so the tile is not yet signed off: the register skew is 0.512 ns
-against 0.50 ns at the slow corner, and three clock-tree pins reach 156.7 ps
-against 150 ps.
+The top (run 50) reached its GDS 4 hours 50 minutes after the start. Its
+whole sign-off run fails `electrical` on one output over its capacitance
+limit at the slow corner, `g_raster[0].u_rasterizer.tbl_wdata[10]` at
+312.7 fF against 300 fF. The top's single ECO round routed that net again
+and judged it on its placement estimate, and the net came out at 305 fF of
+sign-off's extraction against 216 fF before the round. Its other checks had not all ended when this was written.
 
-One `make signoff` of both levels ran on a clean clone of `ad5fa74` (runs
-39 and 40), before the density change. Its tile missed setup by 0.027 ns
-and failed DRC on 84 fill boxes spaced below the kit's 0.42 um, which the
-fill now drops (`70ba7e5`). Its top (run 40) reached GDS 5 hours 52
-minutes after the start. Its whole sign-off run was killed by the kernel's
-out-of-memory handler during DRC and LVS, after every one of the 23 checks
-that had ended passed, setup (+0.080 ns) and hold (+0.032 ns) among them.
-IR drop, mutants and the RTL check passed in a second run, whose LVS passed
-12 of 13 items and stopped on the tiles, since run 39's tile does not pass.
-Its DRC has not run, and its `clk_map` register skew misses the limit
-(0.581 ns). Every open item stands in
-`signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
