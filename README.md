@@ -27,109 +27,103 @@ whole sign-off run fails `electrical` on one output over its capacitance
 limit at the slow corner, `g_raster[0].u_rasterizer.tbl_wdata[10]` at
 312.7 fF against 300 fF. The top's single ECO round routed that net again
 and judged it on its placement estimate, and the net came out at 305 fF of
-sign-off's extraction against 216 fF before the round. Its other checks had not all ended when this was written.
+sign-off's extraction against 216 fF before the round. Setup (+0.055 ns)
+and hold (+0.021 ns) are met at every corner in both modes, and LVS passes
+with the tiles inside. The top's DRC, with the fill and the density deck,
+had not ended when this was written, and flat timing follows it. Every own
+check on the final files of both levels passes: clocks, latencies on the
+netlists, scan shift, four-state, channels, utilization, TopMetal2 spacing
+and the withdrawn shape.
 
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Function figures were made at commit `11b5549` (RTL freeze) and again in the
-sign-off runs of the tile of run 23 and the top of run 27. Layout figures
-name their run, recorded in `runs/README.rst`. Run 23 is run 17's routed
-tile, which `make views-tile` built at commit `db97e24`, taken through both
-ECO rounds of commit `a2c0029`. Since `db97e24` the tile's earlier stages
-have changed only by procedures that do nothing in the tile. Run 27 is run
-13's routed top (RTL and constraints of `107d4dd`, flow of `1b5ea68` up to
-routing) taken through a first ECO round of an earlier version of the stage,
-a second round of `a2c0029` with a skew budget of 0.20 ns (run 20), a third
-round of `dabd9b1` (run 25), a fourth of `79e0d1b` (run 26) and a fifth of
-`d08b35a`, and streamed with run 23's tile. Run 43 is the tile that
-`make signoff-tile` built from an empty folder on a clean clone of
-`7030060`, and signed off there with `--record`.
+Every figure below comes from one `make -k signoff SIGNOFF_RUN_FLAGS=--record`
+on a clean clone of `ef484ad` with an empty build folder (runs 49 and 50 in
+`runs/README.rst`, section 36), unless its row names another run. Before the
+top's sign-off run started, the clone was fast-forwarded to `4124553`, which
+changes only records and the pending list, so every stage of that build is
+current at both commits. Run 49 is the tile and run 50 the top. The
+tile's sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 | `signoff run signoff/grid_fuser.toml`, whole run, run 27 (bench) |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 (bench), 6 (`check_latency`, block pins, RTL and final netlists) | run 27 (bench); `make check-latency` (`runs/grid_tile/latency_rtl_freeze.txt`); `make check-latency-netlist`, runs 27 and 23 |
-| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
-| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1, RTL and final netlist | `make check-latency`; `make check-latency-netlist`, run 23 |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels | `check_withdrawn`, runs 27 and 23 |
-| Tile setup / hold, slow corner, extracted, 5% OCV | 0 ns | +0.148 ns / +0.055 ns (worst hold, fast corner); tile of record: -0.052 ns (8 endpoints) / +0.054 ns | `signoff run signoff/grid_tile.toml`, whole run, run 43 (commit `7030060`); run 23 |
-| Tile setup / hold, fast and typical corners | 0 ns | met / met (hold +0.055 ns, fast) | runs 43 and 23 |
-| Top setup / hold, all corners and modes | 0 ns | setup +0.151 ns (slow, `func`), hold +0.050 ns (fast, `func`) | `signoff run signoff/grid_fuser.toml`, whole run, run 27 |
-| Flat setup / hold, top with four tiles | 0 ns | setup -0.052 ns (slow, `func`, inside the tiles; +0.529 ns across the boundary); hold met (+0.050 ns) | `make flat-timing`, runs 27 and 23 |
-| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 43's cells, 51.8% in run 23 | `make check-utilization-tile`, runs 43 and 23 |
-| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 27 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 27 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.597 ns (run 43; 0.607 ns in run 23); top 0.425 ns | `make check-clocks-tile`, runs 43 and 23; `make check-clocks-top`, run 27 |
-| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.717 ns against 1.787 ns | `make check-clocks-top`, run 27 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.512 ns at the slow corner, **missed** (run 43; 0.383 ns in run 23); top 0.451 ns on `clk_map`, 0.446 ns on `hclk` (slow) in run 27, and 0.581 ns on `clk_map`, **missed**, in run 40 | same; `check_clocks`, run 40 (`runs/grid_fuser/own_checks_run40.txt`) |
-| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 156.7 ps on 3 of 1,838 pins at the slow corner, **missed** (run 43; 136.7 ps in run 23); top 143.4 ps | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile passes; top VDD 0.05%, VSS 0.05% | runs 23 and 27 |
-| DRC and LVS (kit decks) | no error | tile: both pass, extra rules included, with the fill (run 43); top: both pass, main rules only, without fill (run 27; the extra rules left out, see below) | runs 43 and 27 |
-| Scan chains shift every bit | every chain | tile: 600 and 599 flops pass on the final netlists of runs 43 and 23; top: 12 chains, 13,212 flops pass on the final netlists (`runs/grid_fuser/scan_shift_run27.txt`) | `make scan-shift-tile`, runs 43 and 23; `scripts/scan_shift` as `make scan-shift-top` runs it, run 27 |
-| No unknown control output after reset (four-state) | none | none on 996 edges | `make four-state` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 in the extra bench (run F8), 90% and 75% by the tile's own bench alone (run 43); top 28 of 30 and 19 of 20; seven survivors, each with its reason (run records, section 25) | run F8; tile run 43 |
-| Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches (run 43); top 99.6% and 99.1% (run 40) | runs 43 and 40 |
-| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 22,336 logic cells, the count that `size` reads (buffers and ties aside), of 24,245 synthesized | run 23 (`size`) |
-| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 27 (`size`) |
-| Density, kit rules | within the kit's limits | not met by runs 23 and 27, which have no fill; with the gds stages' fill the tile passes all but TopMetal1 and TopMetal2 (left to the top) and the top passes the kit's density run | run records, section 29 |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the top's bench, which both runs use) | top sign-off, bench, run 50 |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the RTL and on the final netlists of both levels (`check_latency`, block pins) | run 50 (bench); `make check-latency`, `make check-latency-netlist` in run 50 |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, on the RTL and on the final netlists | `make check-latency`, `make check-latency-netlist`, runs 49 and 50 |
+| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1, on the RTL and on the final netlists | same |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels and in sign-off's layout netlists | `check_withdrawn`, runs 49 and 50 |
+| Tile setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | setup +0.154 ns (slow, `func`), hold +0.046 ns (fast, `func`) | tile sign-off, run 49 |
+| Top setup / hold, every corner and mode | 0 ns | setup +0.055 ns (slow, `func`), hold +0.021 ns (fast, `func`) | top sign-off, run 50 |
+| Flat setup / hold, top with four tiles | 0 ns | not yet run over runs 49 and 50, since it follows the top's whole run; -0.027 ns inside run 39's tiles under run 40, +0.670 ns across the boundary | `make flat-timing`, runs 50 and 49 |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 49's cells | `make check-utilization-tile`, run 49 |
+| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 50 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 50 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.547 ns; top 0.449 ns | `make check-clocks-tile`, run 49; `make check-clocks-top`, run 50 |
+| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.961 ns against the tile's insertion of 1.952 ns | `make check-clocks-top`, run 50 |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.299 ns (slow), 0.191 ns (typical), 0.130 ns (fast); top `clk_map` 0.394 ns (slow), 0.266 ns (typical), 0.191 ns (fast), `hclk` 0.143 ns (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 144.9 ps at the slow corner, none over; top 148.8 ps at the slow corner, none over | same |
+| Static IR drop | 3% per rail (1.5% per level) | tile VSS 0.055% (0.655 mV), VDD 0.050%; top VDD 0.05% (0.573 mV), VSS 0.05% (0.593 mV) | sign-off `ir`, runs 49 and 50 |
+| DRC and LVS (kit decks) | no error | tile: both pass, every rule deck with the fill; top: LVS passes with the tiles inside (12 of 12 items); DRC had not ended when this was written | sign-off `drc` and `lvs`, runs 49 and 50 |
+| Scan chains shift every bit | every chain | tile: chains of 600 and 599 flops; top: 12 chains, 13,212 flops; every bit shifts on the final netlists | `make scan-shift-tile`, `make scan-shift-top`, runs 49 and 50 |
+| No unknown control output after reset (four-state) | none | none on 996 edges (10 of 10 outputs known) | `make four-state`, run 50 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 (90.0% of the first by the tile's own bench alone); top 28 of 30 and 19 of 20; survivors with their reasons in the run records, section 25 | runs 49 and 50 |
+| Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches; top passes (at least 90%) | runs 49 and 50 |
+| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 49 (`size`) |
+| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 50 (`size`) |
+| Density, kit rules | within the kit's limits | the top's DRC, which runs the density deck, had not ended when this was written | sign-off `drc`, run 50 (the tile's configuration leaves density to the top) |
 
 ## What is closed and what is open
 
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
-simulation; both levels from RTL to GDS; the top's whole sign-off run (run
-27, OPEN on `levels` alone), recorded in `runs/signoff.csv`; the tile rebuilt
-by `make` from an empty folder with its wires estimated as sign-off extracts
-them and one clock branch per lane (run 32), and placed at a density of 0.72
-(run 43), whose whole run is recorded in `runs/signoff.csv` as well; the
-top's clock repairs in its tree stage (run 35); antenna areas in both abstracts; the density fill in the gds stages;
-the hand-off views (`make handoff`) with their own check; the rebank note and
-the integration notes; the own checks of every target that the sign-off
-command does not measure, each with a planted fault; and flat timing across
-the levels.
+simulation; both levels from RTL to GDS by one `make signoff` of a clean
+clone; the tile's whole sign-off run (run 49, SIGNOFF PASS), recorded in
+`runs/signoff.csv`; the tile placed at a density of 0.72, which keeps each
+lane's combine recurrence compact; register clock balance in the tree stage
+of both levels (run records, section 35); the top's clock repairs in its
+tree stage; antenna areas in both abstracts; the density fill in the gds
+stages; the hand-off views (`make handoff`) with their own check; the rebank
+note and the integration notes; and the own checks of every target that the
+sign-off command does not measure, each with a planted fault.
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
 on every run. Two of them, the front-end maximal set and the latchup rules
 LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on run 26's top; the other four ended there with no error, and the tile's
-whole run passes all six (run records, sections 23 and 24). The top's
-configuration now checks density, which the top of record does not pass,
-since it was streamed before the fill (run records, section 29).
+whole run passes all six (run records, sections 23 and 24).
 
-CI (`.ci/run`) passed on a clean clone of `7030060` with an empty `HOME` in
+CI (`.ci/run`) passed on a clean clone of `ef484ad` with an empty `HOME` in
 10 minutes, on a machine loaded by other runs; the commits after it change
-only records. It runs lock, design, bench, mutants and coverage at the top,
-the tile flow through global placement, both early runs, the four-state
-simulation and the planted faults of the CI checks.
+only records, pictures and the pending list. It runs lock, design, bench,
+mutants and coverage at the top, the tile flow through global placement,
+both early runs, the four-state simulation and the planted faults of the CI
+checks.
 
 Open, each in `signoff/pending`:
 
-- Register clock skew at the slow corner: the tile of run 43 spreads its
-  bank registers over 0.512 ns, which its tree stage sets, and the top of
-  run 40 its crossbar registers over 0.581 ns, both against 0.50 ns. The
-  tile's clock-pin slew in run 43 (156.7 ps against 150 ps) is met by the
-  ECO's clock-driver sizing that the tile now has (146.3 ps, run 44).
-- The top's `levels` check, which stays open until a top is signed off over
-  a signed-off tile.
-- Flat timing: -0.027 ns inside the tiles of run 39 under the top of run
-  40, with +0.670 ns across the boundary; no top has been built over the
-  tile of run 43 yet.
+- The top's `electrical` check: one table write-data output at 312.7 fF
+  against 300 fF (run 50), left by the single ECO round's re-routing.
+- The top's DRC and density, which had not ended in run 50, and flat timing
+  over runs 49 and 50, which follows them.
 
-Not yet run to its end: one `make signoff` of both levels with the tile at a
-density of 0.72. On this machine it needs about 7 hours, of which the top's
-three ECO rounds take 2 hours 12 minutes, and its top sign-off run must have
-the machine's memory to itself.
+Not yet done: `make signoff` of both levels with every check passing, which
+needs a fix for the net above and a whole run of over 6 hours
+on this machine (the tile 1 hour 39 minutes to its views, the top 3 hours
+11 minutes more to its GDS, and the top's sign-off run after that).
 
 Weaknesses found on the way, not sign-off misses: the top's extra rule decks
 have not been run to their end; the block's Liberty views hold no derate or
-clock uncertainty (*Greigite-OGF grid fuser integration*, section 9); the fill's coupling is not
-in any timing figure, since sign-off extracts from the database; two mutants
-survive whose difference the specification leaves free (crossbar sensor
-order, the walk's rate at a nearly full queue), and the bank collision check
-runs in the extra benches and own targets, not in sign-off's gate simulation.
+clock uncertainty (*Greigite-OGF grid fuser integration*, section 9); the
+fill's coupling is not in any timing figure, since sign-off extracts from
+the database; the tree stage's balance measures with its own clock wire
+values, which read the top's spread 0.135 ns narrower than sign-off's
+(run records, section 35); two mutants survive whose difference the
+specification leaves free (crossbar sensor order, the walk's rate at a
+nearly full queue), and the bank collision check runs in the extra benches
+and own targets, not in sign-off's gate simulation.
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
