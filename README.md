@@ -27,13 +27,15 @@ whole sign-off run fails `electrical` on one output over its capacitance
 limit at the slow corner, `g_raster[0].u_rasterizer.tbl_wdata[10]` at
 312.7 fF against 300 fF. The top's single ECO round routed that net again
 and judged it on its placement estimate, and the net came out at 305 fF of
-sign-off's extraction against 216 fF before the round. Setup (+0.055 ns)
-and hold (+0.021 ns) are met at every corner in both modes, and LVS passes
-with the tiles inside. The top's DRC, with the fill and the density deck,
-had not ended when this was written, and flat timing follows it. Every own
-check on the final files of both levels passes: clocks, latencies on the
-netlists, scan shift, four-state, channels, utilization, TopMetal2 spacing
-and the withdrawn shape.
+sign-off's extraction against 216 fF before the round. Its other 29 checks
+pass, so the run gives SIGNOFF FAIL on `electrical` alone: setup (+0.055 ns)
+and hold (+0.021 ns) at every corner in both modes, DRC of the filled
+layout with the density deck (5,715 s), LVS with the tiles inside, and
+`levels` over the tile of run 49. Every own check on the final files of
+both levels passes: clocks, latencies on the netlists, scan shift,
+four-state, channels, utilization, TopMetal2 spacing and the withdrawn
+shape. Flat timing follows the top's run and had not ended when this was
+written.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -45,7 +47,7 @@ on a clean clone of `ef484ad` with an empty build folder (runs 49 and 50 in
 top's sign-off run started, the clone was fast-forwarded to `4124553`, which
 changes only records and the pending list, so every stage of that build is
 current at both commits. Run 49 is the tile and run 50 the top. The
-tile's sign-off figures are recorded in `runs/signoff.csv`.
+sign-off figures of both runs are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,14 +67,14 @@ tile's sign-off figures are recorded in `runs/signoff.csv`.
 | Register clock skew, each corner | at most 0.50 ns | tile 0.299 ns (slow), 0.191 ns (typical), 0.130 ns (fast); top `clk_map` 0.394 ns (slow), 0.266 ns (typical), 0.191 ns (fast), `hclk` 0.143 ns (slow) | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 144.9 ps at the slow corner, none over; top 148.8 ps at the slow corner, none over | same |
 | Static IR drop | 3% per rail (1.5% per level) | tile VSS 0.055% (0.655 mV), VDD 0.050%; top VDD 0.05% (0.573 mV), VSS 0.05% (0.593 mV) | sign-off `ir`, runs 49 and 50 |
-| DRC and LVS (kit decks) | no error | tile: both pass, every rule deck with the fill; top: LVS passes with the tiles inside (12 of 12 items); DRC had not ended when this was written | sign-off `drc` and `lvs`, runs 49 and 50 |
+| DRC and LVS (kit decks) | no error | tile: both pass, every rule deck with the fill; top: both pass, DRC with the main rules and the density deck on the filled layout, LVS with the tiles inside (12 of 12 items); the extra rules left out, see below | sign-off `drc` and `lvs`, runs 49 and 50 |
 | Scan chains shift every bit | every chain | tile: chains of 600 and 599 flops; top: 12 chains, 13,212 flops; every bit shifts on the final netlists | `make scan-shift-tile`, `make scan-shift-top`, runs 49 and 50 |
 | No unknown control output after reset (four-state) | none | none on 996 edges (10 of 10 outputs known) | `make four-state`, run 50 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 (90.0% of the first by the tile's own bench alone); top 28 of 30 and 19 of 20; survivors with their reasons in the run records, section 25 | runs 49 and 50 |
 | Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches; top passes (at least 90%) | runs 49 and 50 |
 | Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 49 (`size`) |
 | Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 50 (`size`) |
-| Density, kit rules | within the kit's limits | the top's DRC, which runs the density deck, had not ended when this was written | sign-off `drc`, run 50 (the tile's configuration leaves density to the top) |
+| Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 50 (the tile's configuration leaves density to the top) |
 
 ## What is closed and what is open
 
@@ -106,8 +108,8 @@ Open, each in `signoff/pending`:
 
 - The top's `electrical` check: one table write-data output at 312.7 fF
   against 300 fF (run 50), left by the single ECO round's re-routing.
-- The top's DRC and density, which had not ended in run 50, and flat timing
-  over runs 49 and 50, which follows them.
+- Flat timing over runs 49 and 50, which follows the top's run and had not
+  ended when this was written.
 
 Not yet done: `make signoff` of both levels with every check passing, which
 needs a fix for the net above and a whole run of over 6 hours
