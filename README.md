@@ -34,8 +34,8 @@ layout with the density deck (5,715 s), LVS with the tiles inside, and
 `levels` over the tile of run 49. Every own check on the final files of
 both levels passes: clocks, latencies on the netlists, scan shift,
 four-state, channels, utilization, TopMetal2 spacing and the withdrawn
-shape. Flat timing follows the top's run and had not ended when this was
-written.
+shape, and so does flat timing across both levels (setup +0.055 ns, hold
++0.030 ns, +0.811 ns on the paths across the tile boundary).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -58,7 +58,7 @@ sign-off figures of both runs are recorded in `runs/signoff.csv`.
 | Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels and in sign-off's layout netlists | `check_withdrawn`, runs 49 and 50 |
 | Tile setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | setup +0.154 ns (slow, `func`), hold +0.046 ns (fast, `func`) | tile sign-off, run 49 |
 | Top setup / hold, every corner and mode | 0 ns | setup +0.055 ns (slow, `func`), hold +0.021 ns (fast, `func`) | top sign-off, run 50 |
-| Flat setup / hold, top with four tiles | 0 ns | not yet run over runs 49 and 50, since it follows the top's whole run; -0.027 ns inside run 39's tiles under run 40, +0.670 ns across the boundary | `make flat-timing`, runs 50 and 49 |
+| Flat setup / hold, top with four tiles | 0 ns | setup +0.055 ns (slow, `func`), +0.811 ns on paths across the tile boundary; hold +0.030 ns (fast, `func`) | `make flat-timing`, runs 50 and 49 |
 | Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 49's cells | `make check-utilization-tile`, run 49 |
 | Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 50 |
 | Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 50 |
@@ -108,11 +108,9 @@ Open, each in `signoff/pending`:
 
 - The top's `electrical` check: one table write-data output at 312.7 fF
   against 300 fF (run 50), left by the single ECO round's re-routing.
-- Flat timing over runs 49 and 50, which follows the top's run and had not
-  ended when this was written.
 
 Not yet done: `make signoff` of both levels with every check passing, which
-needs a fix for the net above and a whole run of over 6 hours
+needs a fix for the net above and a whole run of 6 hours 33 minutes
 on this machine (the tile 1 hour 39 minutes to its views, the top 3 hours
 11 minutes more to its GDS, and the top's sign-off run after that).
 
