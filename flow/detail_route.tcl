@@ -2,6 +2,7 @@
 # detail_route.tcl : fill, detailed routing and antenna repair
 # ============================================================================
 source flow/common.tcl
+set_thread_count $route_threads
 
 set ::clock_tree_built 1
 load_checkpoint $build_dir/7_grt.odb {slow fast}

@@ -2,6 +2,7 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 source flow/common.tcl
+set_thread_count $route_threads
 
 set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
@@ -292,7 +293,7 @@ if { $eco_macro_output_masters != {} } {
 # ------------------------------------------------------------------ Repair
 # Slew and capacitance come first, on the extracted loads.  Setup is then
 # repaired by sizing and pin swaps, which keep the placement of the design.
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_design -slew_margin $slew_margin_pct -cap_margin $eco_cap_margin_pct
 repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin_ns \
   -repair_tns 100 -skip_last_gasp -max_passes $eco_max_passes
 

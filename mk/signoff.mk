@@ -2,7 +2,7 @@
 # signoff.mk : whole sign-off of both levels and the own checks
 # ============================================================================
 
-SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_RUN_JOBS ?= 4
 
 # The top's whole run at six jobs, with the tile's report in place and the
 # extra rule decks left out, took 78 minutes, and the machine's memory in use

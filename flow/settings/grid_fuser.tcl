@@ -5,6 +5,10 @@
 # ------------------------------------------------------------------ General
 set design                grid_fuser
 set threads               8
+
+# Detailed routing and the ECO round have the machine to themselves once the
+# tile's sign-off has ended, and take most of the top's time.
+set route_threads         12
 set clock_period_ns       8.47
 
 # Wires before routing are estimated as sign-off extracts them at each
@@ -149,11 +153,19 @@ set antenna_diode         sg13g2_antennanp
 set protected_blocks      {grid_tile}
 set antenna_iterations    3
 set antenna_ratio_margin  30
-set filler_cells          {sg13g2_fill_1 sg13g2_fill_2}
+# The widest fill first: narrow fill alone gave 826,189 instances in run 50,
+# which the router, the stream and every rule deck read.
+set filler_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iteration  64
 
 # ------------------------------------------------------------------ ECO
 # As in the tile, on sign-off's own extraction of the routed database
+#
+# The round judges a net that it or the router routes again on a new route
+# that it cannot see, so slew and capacitance are repaired with more room.
+# A 1,074 um table write-data net read 216 fF before run 50's round and
+# 312.7 fF of its 300 fF after it, when the router had taken it again.
+set eco_cap_margin_pct    40
 set eco_setup_moves       sizeup,swap
 set eco_setup_margin_ns   0.05
 set eco_hold_margin_ns    0.05

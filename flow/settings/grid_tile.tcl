@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------ General
 set design                grid_tile
 set threads               6
+set route_threads         6
 set clock_period_ns       8.47
 
 # Wires before routing are estimated as sign-off extracts them at each
@@ -157,6 +158,7 @@ set eco_setup_moves       sizeup,swap
 set eco_setup_margin_ns   0.10
 set eco_hold_margin_ns    0.05
 set eco_max_passes        10000
+set eco_cap_margin_pct    20
 
 # Routed wire per micron of net span, and the load that a drive of 1 may
 # carry (sg13g2_buf_1, 0.3 pF at the slow corner).  The tile's re-routed nets
