@@ -18,7 +18,8 @@ Section numbers in the fixes refer to the specification, *Greigite-OGF occupancy
 grid fuser*. The covering tests are testbench runs, Murphi models, the
 exhaustive combine check, the project's own checks and sign-off checks.
 Section 4 gives each of them with the run that shows it on the design as it
-stands, with the tile of run 23 and the top of run 27.
+stands, with the tile of run 51 and the top of run 52, both built and signed
+off by one ``make signoff`` of a clean clone.
 
 2 First review
 ==============
@@ -162,19 +163,19 @@ the cases that each covers and the run that shows it.
 ======================= ================================== ============== ======================================
 Name                    Kind and place                     Cases          Shown by
 ======================= ================================== ============== ======================================
-workload                testbench, ``+test=workload``      O2, O5         whole sign-off runs 27 and 23,
+workload                testbench, ``+test=workload``      O2, O5         whole sign-off runs 52 and 51,
                                                                           updates_per_cycle 6.573
-latency                 testbench, ``+test=latency``       B2, O4         runs 27 and 23, query latency 6 cycles
-axis                    testbench, ``+test=axis``          O2, R6         runs 27 and 23,
+latency                 testbench, ``+test=latency``       B2, O4         runs 52 and 51, query latency 6 cycles
+axis                    testbench, ``+test=axis``          O2, R6         runs 52 and 51,
                                                                           axis_updates_per_cycle 3.762
-scroll                  testbench, ``+test=scroll``        L6, R2, R3     runs 27 and 23
-hazard                  testbench, ``+test=hazard``        L1, O1, O4, R1 runs 27 and 23
-combine                 testbench, ``+test=combine``       L5, O3         runs 27 and 23
-backpressure            testbench, ``+test=backpressure``  L4, B1         runs 27 and 23
-ahb                     testbench, ``+test=ahb``           B1             runs 27 and 23
-reset_map               testbench, ``+test=reset_map``     L2, L3, L7, R4 runs 27 and 23
-reset_ahb               testbench, ``+test=reset_ahb``     L2, R4, R5     runs 27 and 23
-reset_both              testbench, ``+test=reset_both``    L2, L3, L7, R4 runs 27 and 23
+scroll                  testbench, ``+test=scroll``        L6, R2, R3     runs 52 and 51
+hazard                  testbench, ``+test=hazard``        L1, O1, O4, R1 runs 52 and 51
+combine                 testbench, ``+test=combine``       L5, O3         runs 52 and 51
+backpressure            testbench, ``+test=backpressure``  L4, B1         runs 52 and 51
+ahb                     testbench, ``+test=ahb``           B1             runs 52 and 51
+reset_map               testbench, ``+test=reset_map``     L2, L3, L7, R4 runs 52 and 51
+reset_ahb               testbench, ``+test=reset_ahb``     L2, R4, R5     runs 52 and 51
+reset_both              testbench, ``+test=reset_both``    L2, L3, L7, R4 runs 52 and 51
 the lane pipeline model Murphi, ``tile_lanes.m``,          L1, L6, O1     run F4: five tile runs pass and the
                         ``make model``                                    planted fault is found
 the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4: four coarse runs pass
@@ -182,19 +183,19 @@ the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4
 tests/combine           exhaustive combine,                L5, O3         run 7: 2,089,156,608 fine and 30,720
                         ``make combine-check``                            coarse cases, no mismatch
 the latency check       own check, ``make check-latency``  L1, B2, O4     the RTL, and the final netlists of
-                        and ``make check-latency-netlist``                runs 23 and 27
-sign-off port timing    sign-off, ``slack``                B1             run 27: setup +0.151 ns and hold
-                                                                          +0.050 ns in both modes
-sign-off hold timing    sign-off, ``slack``                B3             run 27 (+0.050 ns, fast corner) and
-                                                                          run 23 (+0.054 ns)
-sign-off crossing check sign-off, ``crossings``            R4             run 27, 8 of 8 items
-the clock check         own check, ``make                  B4             run 27: 143.4 ps at the slow corner;
-                        check-clocks-top`` and ``make                     run 23: 136.7 ps; no pin over 150 ps
+                        and ``make check-latency-netlist``                runs 51 and 52
+sign-off port timing    sign-off, ``slack``                B1             run 52: setup +0.027 ns and hold
+                                                                          +0.016 ns, worst of both modes
+sign-off hold timing    sign-off, ``slack``                B3             run 52 (+0.016 ns, fast corner) and
+                                                                          run 51 (+0.046 ns)
+sign-off crossing check sign-off, ``crossings``            R4             run 52, 8 of 8 items
+the clock check         own check, ``make                  B4             run 52: 148.8 ps at the slow corner;
+                        check-clocks-top`` and ``make                     run 51: 144.9 ps; no pin over 150 ps
                         check-clocks-tile``
 ======================= ================================== ============== ======================================
 
 The mixed run (``+test=mixed``) covers no single case and runs every port at
 once. Case L7's setup window at the table inputs is not modelled in simulation
-and rests on the static timing of run 27. The Murphi runs of F4 model the
+and rests on the static timing of run 52. The Murphi runs of F4 model the
 pipeline as the specification describes it, not the RTL, and were not repeated
 on the netlists.

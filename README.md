@@ -11,84 +11,71 @@ crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. The memory release used here has no two-port 1024x32
 SRAM, so every bank is a two-port 512x32.
 
-![Routed top of run 50, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
+![Routed top of run 52, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
-The design is **not signed off**. One `make -k signoff` of both levels ran
-on a clean clone of `ef484ad` with an empty build folder (runs 49 and 50),
-with the tree stage's register balance. Its tile (run 49) reached its views
-after 1 hour 39 minutes, and its whole sign-off run gave **SIGNOFF PASS** on
-all 29 checks, DRC with every rule deck and LVS among them: setup +0.154 ns
-and hold +0.046 ns on sign-off's extraction. Its own clock check passes at
-every corner (register skew 0.299 ns and clock-pin slew 144.9 ps at the slow
-corner, SRAM offset 0.547 ns).
-
-The top (run 50) reached its GDS 4 hours 50 minutes after the start. Its
-whole sign-off run fails `electrical` on one output over its capacitance
-limit at the slow corner, `g_raster[0].u_rasterizer.tbl_wdata[10]` at
-312.7 fF against 300 fF. The top's single ECO round routed that net again
-and judged it on its placement estimate, and the net came out at 305 fF of
-sign-off's extraction against 216 fF before the round. Its other 29 checks
-pass, so the run gives SIGNOFF FAIL on `electrical` alone: setup (+0.055 ns)
-and hold (+0.021 ns) at every corner in both modes, DRC of the filled
-layout with the density deck (5,715 s), LVS with the tiles inside, and
-`levels` over the tile of run 49. Every own check on the final files of
-both levels passes: clocks, latencies on the netlists, scan shift,
-four-state, channels, utilization, TopMetal2 spacing and the withdrawn
-shape, and so does flat timing across both levels (setup +0.055 ns, hold
-+0.030 ns, +0.811 ns on the paths across the tile boundary).
-
-Every open item stands in `signoff/pending` with its figure.
+Both levels are **signed off**. One `make -k signoff` ran on a clean clone
+with an empty build folder and ended with status 0 after 5 hours 20 minutes
+(runs 51 and 52). The tile (run 51) gave **SIGNOFF PASS** on all 29 checks,
+DRC with every rule deck of the kit and LVS among them, and the top (run 52)
+gave **SIGNOFF PASS** on 30 checks, DRC with the main rules and the density
+deck on the filled layout, LVS with the tiles inside and `levels` over the
+tile's run among them. Flat timing across both levels and every own check on
+the final files pass.
 
 ## Targets and measured results
 
 Every figure below comes from one `make -k signoff SIGNOFF_RUN_FLAGS=--record`
-on a clean clone of `ef484ad` with an empty build folder (runs 49 and 50 in
-`runs/README.rst`, section 36), unless its row names another run. Before the
-top's sign-off run started, the clone was fast-forwarded to `4124553`, which
-changes only records and the pending list, so every stage of that build is
-current at both commits. Run 49 is the tile and run 50 the top. The
-sign-off figures of both runs are recorded in `runs/signoff.csv`.
+on a clean clone of `35b393d` with an empty build folder (runs 51 and 52 in
+`runs/README.rst`, section 37), unless its row names another run. During the
+tile's detailed route, before any sign-off run had started, the clone was
+fast-forwarded to `3c84127`, which removes the top's pending row and changes
+no input of any stage, so every stage of that build is current at
+`3c84127`. Run 51 is the tile and run 52 the top. The sign-off figures of
+both runs are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the top's bench, which both runs use) | top sign-off, bench, run 50 |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the RTL and on the final netlists of both levels (`check_latency`, block pins) | run 50 (bench); `make check-latency`, `make check-latency-netlist` in run 50 |
-| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, on the RTL and on the final netlists | `make check-latency`, `make check-latency-netlist`, runs 49 and 50 |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the top's bench, which both runs use) | top sign-off, bench, run 52 |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the RTL and on the final netlists of both levels (`check_latency`, block pins) | run 52 (bench); `make check-latency`, `make check-latency-netlist` in run 52 |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes, on the RTL and on the final netlists | `make check-latency`, `make check-latency-netlist`, runs 51 and 52 |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2; one stall cycle at distance 1, on the RTL and on the final netlists | same |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels and in sign-off's layout netlists | `check_withdrawn`, runs 49 and 50 |
-| Tile setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | setup +0.154 ns (slow, `func`), hold +0.046 ns (fast, `func`) | tile sign-off, run 49 |
-| Top setup / hold, every corner and mode | 0 ns | setup +0.055 ns (slow, `func`), hold +0.021 ns (fast, `func`) | top sign-off, run 50 |
-| Flat setup / hold, top with four tiles | 0 ns | setup +0.055 ns (slow, `func`), +0.811 ns on paths across the tile boundary; hold +0.030 ns (fast, `func`) | `make flat-timing`, runs 50 and 49 |
-| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 49's cells | `make check-utilization-tile`, run 49 |
-| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 50 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 50 |
-| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.547 ns; top 0.449 ns | `make check-clocks-tile`, run 49; `make check-clocks-top`, run 50 |
-| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.961 ns against the tile's insertion of 1.952 ns | `make check-clocks-top`, run 50 |
-| Register clock skew, each corner | at most 0.50 ns | tile 0.299 ns (slow), 0.191 ns (typical), 0.130 ns (fast); top `clk_map` 0.394 ns (slow), 0.266 ns (typical), 0.191 ns (fast), `hclk` 0.143 ns (slow) | same |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists of both levels and in sign-off's layout netlists | `check_withdrawn`, runs 51 and 52 |
+| Tile setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | setup +0.154 ns (slow, `func`), hold +0.046 ns (fast, `func`) | tile sign-off, run 51 |
+| Top setup / hold, every corner and mode | 0 ns | setup +0.027 ns (slow, `func`), hold +0.016 ns (fast, `func`) | top sign-off, run 52 |
+| Flat setup / hold, top with four tiles | 0 ns | setup +0.027 ns (slow, `func`), +0.810 ns on paths across the tile boundary; hold +0.016 ns (fast, `func`) | `make flat-timing`, runs 52 and 51 |
+| Tile outline | 1.5:1, 52% starting utilization | 1610.40 x 1073.52 um, fixed at RTL freeze; 52.2% with run 51's cells | `make check-utilization-tile`, run 51 |
+| Block outline | 1.3:1 | 3897.12 x 2997.54 um (1.30:1) | top floorplan, run 52 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 52 |
+| SRAM clock offset, slow corner | 0.50 +/- 0.15 ns | tile 0.547 ns; top 0.450 ns | `make check-clocks-tile`, run 51; `make check-clocks-top`, run 52 |
+| Tile clock offset at the top, slow corner | tile insertion +/- 0.15 ns | 1.962 ns against the tile's insertion of 1.952 ns | `make check-clocks-top`, run 52 |
+| Register clock skew, each corner | at most 0.50 ns | tile 0.299 ns (slow), 0.191 ns (typical), 0.130 ns (fast); top `clk_map` 0.394 ns (slow), 0.266 ns (typical), 0.191 ns (fast), `hclk` 0.140 ns (slow) | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | tile 144.9 ps at the slow corner, none over; top 148.8 ps at the slow corner, none over | same |
-| Static IR drop | 3% per rail (1.5% per level) | tile VSS 0.055% (0.655 mV), VDD 0.050%; top VDD 0.05% (0.573 mV), VSS 0.05% (0.593 mV) | sign-off `ir`, runs 49 and 50 |
-| DRC and LVS (kit decks) | no error | tile: both pass, every rule deck with the fill; top: both pass, DRC with the main rules and the density deck on the filled layout, LVS with the tiles inside (12 of 12 items); the extra rules left out, see below | sign-off `drc` and `lvs`, runs 49 and 50 |
-| Scan chains shift every bit | every chain | tile: chains of 600 and 599 flops; top: 12 chains, 13,212 flops; every bit shifts on the final netlists | `make scan-shift-tile`, `make scan-shift-top`, runs 49 and 50 |
-| No unknown control output after reset (four-state) | none | none on 996 edges (10 of 10 outputs known) | `make four-state`, run 50 |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 (90.0% of the first by the tile's own bench alone); top 28 of 30 and 19 of 20; survivors with their reasons in the run records, section 25 | runs 49 and 50 |
-| Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches; top passes (at least 90%) | runs 49 and 50 |
-| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 49 (`size`) |
-| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 50 (`size`) |
-| Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 50 (the tile's configuration leaves density to the top) |
+| Static IR drop | 3% per rail (1.5% per level) | tile VSS 0.055% (0.655 mV), VDD 0.050% (0.604 mV); top VSS 0.050% (0.598 mV), VDD 0.048% (0.571 mV) | sign-off `ir`, runs 51 and 52 |
+| DRC and LVS (kit decks) | no error | tile: both pass, every rule deck with the fill; top: both pass, DRC with the main rules and the density deck on the filled layout, LVS with the tiles inside (12 of 12 items); the extra rules left out, see below | sign-off `drc` and `lvs`, runs 51 and 52 |
+| Scan chains shift every bit | every chain | tile: chains of 600 and 599 flops; top: 12 chains, 13,212 flops; every bit shifts on the final netlists | `make scan-shift-tile`, `make scan-shift-top`, runs 51 and 52 |
+| No unknown control output after reset (four-state) | none | none (10 of 10 outputs known) | `make four-state`, run 52 |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20; survivors with their reasons in the run records, section 25 | runs 51 and 52 |
+| Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches; top 99.6% lines and 99.1% branches | runs 51 and 52 |
+| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 51 (`size`) |
+| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 52 (`size`) |
+| Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 52 (the tile's configuration leaves density to the top) |
 
 ## What is closed and what is open
 
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
 scan chains at both levels with their shift simulation; the four-state
-simulation; both levels from RTL to GDS by one `make signoff` of a clean
-clone; the tile's whole sign-off run (run 49, SIGNOFF PASS), recorded in
-`runs/signoff.csv`; the tile placed at a density of 0.72, which keeps each
-lane's combine recurrence compact; register clock balance in the tree stage
-of both levels (run records, section 35); the top's clock repairs in its
-tree stage; antenna areas in both abstracts; the density fill in the gds
-stages; the hand-off views (`make handoff`) with their own check; the rebank
-note and the integration notes; and the own checks of every target that the
+simulation; both levels from RTL to GDS and through their whole sign-off
+runs by one `make signoff` of a clean clone (runs 51 and 52, SIGNOFF PASS at
+both levels), recorded in `runs/signoff.csv`; flat timing across both
+levels; the tile placed at a density of 0.72, which keeps each lane's
+combine recurrence compact; register clock balance in the tree stage of both
+levels (run records, section 35); the top's clock repairs in its tree stage;
+the ECO round's capacitance room for re-routed nets (run records, section
+37); antenna areas in both abstracts; the density fill in the gds stages;
+the hand-off views (`make handoff`) with their own check; the rebank note
+and the integration notes; and the own checks of every target that the
 sign-off command does not measure, each with a planted fault.
+`signoff/pending` holds no row.
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
@@ -97,25 +84,21 @@ LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on run 26's top; the other four ended there with no error, and the tile's
 whole run passes all six (run records, sections 23 and 24).
 
-CI (`.ci/run`) passed on a clean clone of `ef484ad` with an empty `HOME` in
-10 minutes, on a machine loaded by other runs; the commits after it change
-only records, pictures and the pending list. It runs lock, design, bench,
+CI (`.ci/run`) passed on a clean clone of `3c84127` with an empty `HOME` in
+10 minutes, beside the tile's flow of run 51. It runs lock, design, bench,
 mutants and coverage at the top, the tile flow through global placement,
 both early runs, the four-state simulation and the planted faults of the CI
 checks.
 
-Open, each in `signoff/pending`:
+Not yet done: the release runs (`signoff run --release`) of both levels on
+the build of record.
 
-- The top's `electrical` check: one table write-data output at 312.7 fF
-  against 300 fF (run 50), left by the single ECO round's re-routing.
-
-Not yet done: `make signoff` of both levels with every check passing, which
-needs a fix for the net above and a whole run of 6 hours 33 minutes
-on this machine (the tile 1 hour 39 minutes to its views, the top 3 hours
-11 minutes more to its GDS, and the top's sign-off run after that).
-
-Weaknesses found on the way, not sign-off misses: the top's extra rule decks
-have not been run to their end; the block's Liberty views hold no derate or
+Weaknesses found on the way, not sign-off misses: the top's setup (+0.027
+ns) and hold (+0.016 ns) keep less than the ECO round's margins of 0.05 ns;
+the top's worst clock-pin slew, 148.8 ps against 150 ps, sits below a size-1
+clock gate; the ECO stage's incremental global route writes its congestion
+report to a file named `-end_incremental` in the checkout's root; the top's
+extra rule decks have not been run to their end; the block's Liberty views hold no derate or
 clock uncertainty (*Greigite-OGF grid fuser integration*, section 9); the
 fill's coupling is not in any timing figure, since sign-off extracts from
 the database; the tree stage's balance measures with its own clock wire
