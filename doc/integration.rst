@@ -13,10 +13,13 @@ the north edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
 interface*, and the design in *Greigite-OGF occupancy grid fuser*.
 
 Every figure in this datasheet is of the block of record, which is the top of
-run 27 built with the tile of run 23, unless a row names another run. The block
-is not signed off. The tile misses setup at the slow corner by 0.052 ns on 8
-endpoints inside the tile (run 23), flat timing finds the same miss in each
-tile, and the whole run of the top is open on that alone (section 11).
+run 52 built with the tile of run 51 by one ``make signoff``, unless a row
+names another run. Both levels are signed off. The whole run of the tile (run
+51) ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
++0.154 ns and a hold slack of +0.046 ns. The whole run of the top (run 52)
+ends with SIGNOFF PASS on all 30 of its checks, with +0.027 ns and +0.016 ns
+(section 11). Flat timing of both levels passes in both modes at the slow and
+fast corners (runs 51 and 52, section 9).
 
 2 Outline and pins
 ==================
@@ -27,7 +30,7 @@ tile, and the whole run of the top is open on that alone (section 11).
 The outline is given below, read from the final DEF of the top.
 
 ============ ======================================================================
-Figure       Value (run 27)
+Figure       Value (run 52)
 ============ ======================================================================
 Die          3897.12 x 2997.54 um (11,681,773 um2), origin at the lower-left corner
 Core         3876.96 x 2974.86 um
@@ -46,7 +49,7 @@ is on the south edge. The pins of each interface are given below with their
 span along the edge, measured from the lower-left corner of the die (x on the
 north edge, y on the west and east edges). The pins of one edge are interleaved
 within these spans. The figures are the output of ``scripts/pin_table
-build/grid_fuser/final.def`` on run 27.
+build/grid_fuser/final.def`` on run 52.
 
 ===== ================= ======== ====== ========================
 Edge  Interface         In / out Layer  Span along the edge (um)
@@ -60,7 +63,7 @@ West  Lidar stream      66 / 1   Metal3 2242.38 to 2985.78
 West  Ego-motion        33 / 1   Metal3 2286.06 to 2313.78
 ===== ================= ======== ====== ========================
 
-The clock, reset and test control pins are placed as given below.
+The clock, reset and test control pins are placed as given below (run 52).
 
 ============= === ===== =======
 Pin           Dir Edge  x (um)
@@ -83,7 +86,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
 pins on TopMetal2, the kit's top metal, as straps that run east to west across
 the whole die. The SoC connects its grid to the end of every strap at the west
 and east edges, on TopMetal2. The straps are given below
-(``scripts/pin_table``, run 27).
+(``scripts/pin_table``, run 52).
 
 === ========= ====== ========== ========== ================
 Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
@@ -93,9 +96,9 @@ VSS TopMetal2 59     4.00       50.40      23.94 to 2947.14
 === ========= ====== ========== ========== ================
 
 One more VSS strap lies at y = 1098.00 um, over the channel between the tile
-rows, from x = 1936.38 to 3602.58 um. It does not reach an edge and needs no
-connection. Inside the block, TopMetal2 joins the TopMetal1 grid of the top and
-the TopMetal1 supply pins of each tile.
+rows, from x = 1936.38 to 3602.58 um (run 52). It does not reach an edge and
+needs no connection. Inside the block, TopMetal2 joins the TopMetal1 grid of
+the top and the TopMetal1 supply pins of each tile.
 
 3.2 IR drop
 -----------
@@ -104,17 +107,17 @@ The static IR-drop limit of 3% of each rail is shared as 1.5% in the tile and
 1.5% in the top. The drops found by sign-off are given below. Every figure is
 an estimate, because the analysis is static, with ideal supplies at the pins
 and the power of the workload at the typical corner alone. The figures of the
-top also count each tile as its abstract, with the 14.8 mW of run 23.
+top also count each tile as its abstract, with the 15.27 mW of run 51.
 
-==================== ===== ================== ================== =========
+==================== ===== ================== ================== ==========
 Level                Share VDD drop, estimate VSS drop, estimate Run
-==================== ===== ================== ================== =========
-Tile (``grid_tile``) 1.5%  0.045% (0.54 mV)   0.049% (0.59 mV)   23
-Top (``grid_fuser``) 1.5%  0.052% (0.62 mV)   0.046% (0.55 mV)   27
-Block                3%    0.10%              0.10%              23 and 27
-==================== ===== ================== ================== =========
+==================== ===== ================== ================== ==========
+Tile (``grid_tile``) 1.5%  0.050% (0.60 mV)   0.055% (0.66 mV)   51
+Top (``grid_fuser``) 1.5%  0.048% (0.57 mV)   0.050% (0.60 mV)   52
+Block                3%    0.098% (1.18 mV)   0.104% (1.25 mV)   51 and 52
+==================== ===== ================== ================== ==========
 
-The block draws 102.4 mW on the workload at the typical corner (run 27, an
+The block draws 110.4 mW on the workload at the typical corner (run 52, an
 estimate resting on the tiles' abstracts and on activity without cell delays).
 
 4 Clocks
@@ -123,18 +126,18 @@ estimate resting on the tiles' abstracts and on activity without cell delays).
 The block has two asynchronous clocks, ``clk_map`` at 8.47 ns (118 MHz) and
 ``hclk`` at 10.0 ns, both at 40 ns in scan shift. The insertion delay from each
 clock pin to the registers of the top and the register skew are given below for
-each corner, from ``make check-clocks-top`` on run 27 with the flow's
+each corner, from ``make check-clocks-top`` on run 52 with the flow's
 extraction. The limit on skew is 0.50 ns at every corner.
 
 =========== ====================== ==================== ===================== =========
 Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
 =========== ====================== ==================== ===================== =========
-``clk_map`` slow (1.08 V, 125 C)   3.852                3.616 to 4.066        0.451
-``clk_map`` typical (1.20 V, 25 C) 2.477                2.319 to 2.619        0.300
-``clk_map`` fast (1.32 V, -40 C)   1.724                1.620 to 1.824        0.204
-``hclk``    slow                   0.693                0.493 to 0.939        0.446
-``hclk``    typical                0.445                0.317 to 0.598        0.281
-``hclk``    fast                   0.306                0.216 to 0.408        0.192
+``clk_map`` slow (1.08 V, 125 C)   3.598                3.403 to 3.797        0.394
+``clk_map`` typical (1.20 V, 25 C) 2.319                2.191 to 2.456        0.266
+``clk_map`` fast (1.32 V, -40 C)   1.613                1.518 to 1.708        0.191
+``hclk``    slow                   0.539                0.489 to 0.629        0.140
+``hclk``    typical                0.349                0.313 to 0.407        0.093
+``hclk``    fast                   0.240                0.213 to 0.281        0.067
 =========== ====================== ==================== ===================== =========
 
 The port budgets of section 6 count from the mean clock arrival at the port
@@ -142,15 +145,15 @@ registers, so the SoC times each port against the arrival at the clock pin plus
 the mean insertion delay of the table. The tiles' registers are not in these
 figures. Their clock pins are fed by a branch that leads the registers of the
 top by the insertion delay of the tile, so that both levels are clocked
-together. That branch and the SRAM branch are given below (run 27).
+together. That branch and the SRAM branch are given below (run 52).
 
 ========================================================= ================================ ======== ========
 Figure                                                    Slow                             Typical  Fast
 ========================================================= ================================ ======== ========
-Tile clock pins ahead of the top's registers              1.717 ns (target 1.787 +/- 0.15) 1.110 ns 0.777 ns
-Tile registers, mean insertion from the tile pin (run 23) 1.881 ns                         1.175 ns 0.793 ns
-SRAM clock pins ahead of the top's registers              0.425 ns (target 0.50 +/- 0.15)  0.264 ns 0.159 ns
-Worst clock-pin slew (limit 150 ps)                       143.4 ps                         109.0 ps 98.6 ps
+Tile clock pins ahead of the top's registers              1.962 ns (target 1.952 +/- 0.15) 1.226 ns 0.825 ns
+Tile registers, mean insertion from the tile pin (run 51) 1.982 ns                         1.266 ns 0.879 ns
+SRAM clock pins ahead of the top's registers              0.450 ns (target 0.50 +/- 0.15)  0.291 ns 0.184 ns
+Worst clock-pin slew (limit 150 ps)                       148.8 ps                         109.2 ps 92.4 ps
 ========================================================= ================================ ======== ========
 
 5 Resets
@@ -199,7 +202,7 @@ Every input is registered beside its pin and every output is driven by a
 register beside its pin, except ``query_rsp_ready``, ``query_req_valid``,
 ``query_req_addr`` and the AHB-Lite address-phase inputs, which are used before
 their first register within the time inside. The port register skew at the slow
-corner is 0.107 ns on ``clk_map`` and 0.249 ns on ``hclk`` (sign-off, run 27).
+corner is 0.172 ns on ``clk_map`` and 0.092 ns on ``hclk`` (sign-off, run 52).
 
 7 Scan
 ======
@@ -207,7 +210,7 @@ corner is 0.107 ns on ``clk_map`` and 0.249 ns on ``hclk`` (sign-off, run 27).
 Scan is mux-D with twelve chains, one per bit of ``scan_in`` and ``scan_out``.
 No chain crosses between a tile and the top. The chains are given below with
 their lengths as the scan shift simulation measured them on the final netlists
-of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
+of runs 51 and 52 (``make scan-shift-top``, 13,212 flops).
 
 ============================== ========================================== =========== =====
 ``scan_in`` / ``scan_out`` bit Chain                                      Clock       Flops
@@ -220,8 +223,8 @@ of run 27 and run 23 (``make scan-shift-top``, 13,212 flops).
 ============================== ========================================== =========== =====
 
 The two modes are given below. ``scan_en`` and ``scan_mode`` are static within
-a mode. A full load of the longest chain takes 2,768 shifts, or 110.7 us at 25
-MHz.
+a mode. A full load of the longest chain takes 2,768 shifts on runs 51 and 52,
+or 110.7 us at 25 MHz.
 
 ========= ============= =========== ================== ===============================================
 Mode      ``scan_mode`` ``scan_en`` Clocks             Other settings
@@ -258,75 +261,89 @@ that of the tile once for each of ``u_tile0`` to ``u_tile3`` with ``-path``,
 each with the hierarchy divider of its own file. The SDC of the mode is read
 with propagated clocks, and the parasitics are read again after it. An SoC that
 times the block flat does the same with its own constraints around the block.
-The results on runs 27 and 23 are given below, where the boundary figures count
+The results on runs 51 and 52 are given below, where the boundary figures count
 only the paths that cross the edge of a tile.
 
-=============== =========================== =================== ========= ==================
-Mode, corner    Setup WNS                   Setup WNS, boundary Hold WNS  Hold WNS, boundary
-=============== =========================== =================== ========= ==================
-``func``, slow  -0.052 ns, inside the tiles +0.529 ns           +0.096 ns +0.697 ns
-``func``, fast  +1.700 ns                   +2.361 ns           +0.050 ns +0.203 ns
-``shift``, slow +25.498 ns                  +26.259 ns          +0.191 ns +0.697 ns
-``shift``, fast +28.083 ns                  +28.091 ns          +0.050 ns +0.203 ns
-=============== =========================== =================== ========= ==================
+=============== ===================== =================== ========= ==================
+Mode, corner    Setup WNS             Setup WNS, boundary Hold WNS  Hold WNS, boundary
+=============== ===================== =================== ========= ==================
+``func``, slow  +0.027 ns, in the top +0.810 ns           +0.105 ns +0.418 ns
+``func``, fast  +1.682 ns             +2.640 ns           +0.016 ns +0.125 ns
+``shift``, slow +25.198 ns            +26.540 ns          +0.176 ns +0.417 ns
+``shift``, fast +27.966 ns            +28.370 ns          +0.031 ns +0.125 ns
+=============== ===================== =================== ========= ==================
 
-The setup miss lies inside each tile, on 8 endpoints around the write registers
-of bank 0.
+The worst setup path runs in the top, from
+``u_crossbar.g_tile[2].g_sensor[1].u_queue.read_ptr[1]`` to
+``g_raster[0].u_rasterizer.tile_count[11]``, and is the one that sign-off of
+the top reports.
 
 The block's Liberty views (``make handoff``) hold neither the 5% derates nor
 the clock uncertainty, so an SoC that times the block by its view must add
-both. Against flat timing of runs 27 and 23 the slow view is 0.33 to 0.50 ns
-optimistic on its setup arcs and 0.10 to 0.23 ns on its clock-to-output arcs
-(``make compare-port-arcs``), and within 0.03 ns on outputs once the late
-derate is taken out of the flat figure.
+both. ``make compare-port-arcs`` compares the slow view of run 52 with flat
+timing of runs 51 and 52 on 11 inputs and 9 outputs. The view is 0.30 to 0.50
+ns optimistic on its setup arcs and 0.09 to 0.23 ns on its clock-to-output
+arcs, and within 0.04 ns on outputs once the late derate is taken out of the
+flat figure.
 
 10 Antenna data
 ===============
 
 The antenna check of the SoC needs, for each pin, the gate area that its net
-reaches inside the block and the diffusion that protects it. These were
-measured on run 27 by ``scripts/pin_antenna``, which reads the net of every
-signal pin from ``build/grid_fuser/final.odb`` and adds up the ANTENNAGATEAREA
-and ANTENNADIFFAREA that the kit's LEF gives for each cell pin on it. No block
-pin reaches a tile pin directly, so none of them depends on the abstract of the
-tile, which has no antenna areas yet. The gate area of each input pin group is
-given below.
+reaches inside the block and the diffusion that protects it. The hand-off LEF
+of the block (``make handoff``, run 52) gives both on each of its 336 signal
+pins, as ANTENNAGATEAREA and ANTENNADIFFAREA with ANTENNAMODEL OXIDE1. The same
+areas were measured on run 52 by ``scripts/pin_antenna``, which reads the net
+of every signal pin from ``build/grid_fuser/final.odb`` and adds up the
+ANTENNAGATEAREA and ANTENNADIFFAREA that the kit's LEF gives for each cell pin
+on it. Its figures agree with the LEF on every pin. No block pin reaches a tile
+pin directly, so none of them depends on the abstract of the tile. The gate
+area of each input pin group is given below (run 52).
 
 ============================================== ====== ======================= =====================================================
 Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
 ============================================== ====== ======================= =====================================================
-AHB-Lite inputs                                52     0.181                   ``sg13g2_buf_1``; ``ahb_htrans[0]`` is unread (0)
-``hresetn``                                    1      0.361                   two ``sg13g2_buf_1``
+AHB-Lite inputs                                52     0.181                   ``sg13g2_buf_1``, ``ahb_htrans[0]`` is unread (0)
+``hresetn``                                    1      0.361                   two ``sg13g2_buf_1`` and three diodes
+                                                                              (``sg13g2_antennanp``, 6.046 um2 of diffusion)
 ``map_rst_n``                                  1      0.181                   ``sg13g2_buf_1``
 ``clk_map``, ``hclk``                          1 each 1.451                   ``sg13g2_buf_16``
-Stream controls (``tvalid``, ``tlast``)        4      0.181                   ``sg13g2_buf_1``
-Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109                   ``sg13g2_dlygate4sd3_1``; bits 63 to 49
-                                                                              are unread (0)
+Stream controls (``tvalid``, ``tlast``)        4      0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1`` on
+                                                                              ``radar_tvalid``
+Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109 to 0.181          ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` on six bits
+                                                                              of ``lidar_tdata``, bits 63 to 49 are unread (0)
 Ego-motion inputs                              33     0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
-Map query inputs                               18     0.109 to 0.315          ``sg13g2_buf_1`` to ``_4``, ``sg13g2_dlygate4sd3_1``;
+Map query inputs                               18     0.109 to 0.213          ``sg13g2_buf_1``, ``_2``, ``sg13g2_dlygate4sd3_1``,
                                                                               ``query_req_addr[14:13]`` are unread (0)
 ``scan_en``                                    1      2.902                   two ``sg13g2_buf_16``
-``scan_mode``                                  1      0.725                   ``sg13g2_buf_8``
-``scan_in``                                    12     0.109 to 0.725          buffers and delay cells, with a diode
-                                                                              (``sg13g2_antennanp``) on some bits
+``scan_mode``                                  1      1.451                   ``sg13g2_buf_16``
+``scan_in``                                    12     0.181 to 0.725          ``sg13g2_buf_1``, ``_2`` and ``_8``
 ============================================== ====== ======================= =====================================================
 
 Every output is driven by an ``sg13g2_buf_1`` with 0.709 um2 of diffusion,
-except ``scan_out``, whose drivers give 0.709 to 5.654 um2. The metal area of
-each pin's net inside the block was not measured. The views stage does not
-write antenna areas into a LEF yet, so those values come with the LEF once it
-does.
+except ``scan_out``, whose drivers give 0.707 to 5.654 um2. The metal area of
+each pin's net inside the block was not measured.
+
+The abstract of the tile (run 51) gives the antenna gate and diffusion areas
+of its pins, taken from the tile's own layout, so the antenna check of the top
+also covers the nets into the tiles. The top places an ``sg13g2_antennanp``
+diode beside the tiles on every net into a tile input. On runs 51 and 52, 321
+nets reach tile inputs and carry 321 diodes, and no net breaks the antenna
+ratio of the kit. Without the diodes 53 of these nets would break it, the worst
+with a ratio of 2032.4 against the limit of 200.0 on Metal4
+(``scripts/tile_input_antennas.tcl``, run by ``make handoff``).
 
 11 Sign-off coverage
 ====================
 
-Both levels were taken through the whole sign-off run, the tile in run 23 and
-the top in run 27. The tile run is OPEN on its setup slack alone, and the top
-run is OPEN on ``levels`` alone, because it takes the verdict of the tile run.
-What the two runs covered and what they left out is given below.
+Both levels were taken through the whole sign-off run, the tile in run 51 and
+the top in run 52, and both runs end with SIGNOFF PASS. The tile passes all 29
+of its checks. The top passes all 30 of its checks, among them ``levels``,
+which takes the verdict of the tile run. What the two runs covered and what
+they left out is given below.
 
 ======== =============================================== =====================================================
-Area     Covered (runs 23 and 27)                        Left out or open
+Area     Covered (runs 51 and 52)                        Left out or open
 ======== =============================================== =====================================================
 Function 12 testbench runs on the RTL and on the         crossings by structure only, and not in ``shift``
          synthesized and final netlists of both levels,
@@ -336,24 +353,30 @@ Logic    equivalence of the RTL, synthesized and final   compared with ``scan_en
 Timing   setup, hold, slew, capacitance and fanout at    tiles timed by their Liberty view at the top, not
          three corners in both modes, on the extraction  flat, and extraction nominal, with +/-12% for the
          of sign-off                                     slow and fast corners
-Layout   placement, macros, supply grid, routing,        antenna at the tile inputs at the top, for want of
-         antenna, power and static IR drop               antenna areas in the tile LEF, activity without
-                                                         cell delays, IR with ideal supplies
-DRC      tile with the main and extra rules of the kit   the six extra rule decks at the top, and density
-         (run 23), top with the main rules (run 27)      at both levels
+Layout   placement, macros, supply grid, routing,        activity without cell delays, IR with ideal supplies
+         antenna with the tile inputs at the top, power
+         and static IR drop
+DRC      tile with the main and extra rules of the kit   the six extra rule decks at the top
+         (run 51), top with the main rules and, on the
+         filled layout, the density rules (run 52)
 LVS      both levels, with the SRAMs of the kit trusted, the inside of the SRAMs
          and the tile trusted at the top
-Levels   the top run reads the report of the tile run    open, because the tile run is OPEN on setup
+Levels   the top run reads the report of the tile run    nothing
 ======== =============================================== =====================================================
 
 The top run leaves out the extra rule decks of the kit (its maximal rule set),
 as a release of over 10,000 cells does. Two of them, the front-end maximal set
 and the latchup rules LU.c and LU.c1, each run flat on one thread and take
 longer than a working session on the top. They had not ended after 170 minutes
-on the layout of run 26, against 45 and 72 minutes on the tile. The other four
-extra decks ended on run 26 with no error, and the tile run 23 passes all six.
-The density rules of the kit were not checked on either level at the time of
-run 27.
+on the layout of run 26, while on the tile of run 51 they took 48 and 76
+minutes. The other four extra decks ended on run 26 with no error, and the tile
+run 51 passes all six.
+
+The density rules of the kit run in the top run, on the layout after fill,
+which holds the filled tiles. They pass on run 52, with Activ the closest at
+37.82% against its 35% minimum. The tile run leaves density to the top,
+because the tile leaves TopMetal1 and TopMetal2 unfilled for the wires and
+straps of the top and alone stays under the 25% minimum of the kit on them.
 
 The targets that sign-off does not measure are held by the own checks given
 below.
@@ -361,15 +384,15 @@ below.
 ====================== ============================== =================================================
 Target                 Check                          Result
 ====================== ============================== =================================================
-Flat timing            ``make flat-timing``           setup -0.052 ns inside the tiles, +0.529 ns
-                                                      across the boundary, hold +0.050 ns (runs 27, 23)
+Flat timing            ``make flat-timing``           setup +0.027 ns, +0.810 ns across the
+                                                      boundary, hold +0.016 ns (runs 51 and 52)
 Clock trees            ``make check-clocks-top``,     skew, slew and branch offsets met
-                       ``make check-clocks-tile``     (runs 27 and 23)
-Scan shift             ``make scan-shift-top``        12 of 12 chains, 13,212 flops (run 27)
+                       ``make check-clocks-tile``     (runs 51 and 52)
+Scan shift             ``make scan-shift-top``        12 of 12 chains, 13,212 flops (runs 51 and 52)
 Latency                ``make check-latency``,        met on the RTL and on the final netlists
-                       ``make check-latency-netlist`` (runs 23 and 27)
-Withdrawn SRAM         ``make check-withdrawn``       no instance in 6 netlists (runs 23 and 27)
-Channels               ``make check-channels``        39.84 um across, 39.90 um up (run 27)
-TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 27)
+                       ``make check-latency-netlist`` (runs 51 and 52)
+Withdrawn SRAM         ``make check-withdrawn``       no instance in 6 netlists (runs 51 and 52)
+Channels               ``make check-channels``        39.84 um across, 39.90 um up (run 52)
+TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 52)
 Four-state after reset ``make four-state``            no unknown control output (RTL)
 ====================== ============================== =================================================

@@ -29,10 +29,10 @@ Coarse bank area            264,167 um2            301,300 um2
 ===============
 
 The cost of the rebank at each level is given below. Logic figures come from a
-synthesis of the RTL of runs 23 and 27 that keeps the hierarchy
+synthesis of the RTL of runs 51 and 52 that keeps the hierarchy
 (``scripts/module_cells``, with an area-oriented mapping at the slow corner).
 They give each part's share and differ from the flow's delay-oriented netlist
-(25,805 tile cells here against 24,245 in run 23), so they are estimates. The
+(25,805 tile cells here against 25,260 in run 51), so they are estimates. The
 4:1 read select and the four-way bank arbitration lie inside the lanes and the
 issue stage, and are not counted apart from them.
 
@@ -48,31 +48,34 @@ Tile  Write register beside each bank    one edge more, 9 edges from port  run r
                                          to write instead of 8 (limit 10)
 Tile  Forwarding                         one more source, the word in the  specification, section 8.3
                                          write register (distance 4)
-Tile  Setup at the slow corner           -0.052 ns on 8 endpoints around   sign-off, run 23
-                                         bank 0's write registers
+Tile  Setup at the slow corner           +0.154 ns, met; the worst path    sign-off, run 51
+                                         ends in lane 1's result register
 Top   Bank macro area                    +37,133 um2 (+14%)                kit LEF sizes
 Top   Second coarse lane with its        1,825 cells, 31,530 um2           hierarchical synthesis,
       combine                                                              estimate
-Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 27
-                                         (run 26), and 6 of the 8 SRAM
-                                         output buffers of run 27
-Top   Worst setup path                   +0.151 ns, coarse bank 1          sign-off, run 27
-                                         A_DOUT[2] to ``raw[2]``
+Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 52
+                                         in run 26, a buffer at every SRAM
+                                         output since; worst 30.1 fF of
+                                         64 fF in run 52
+Top   Worst setup path                   +0.027 ns, crossbar queue to a    sign-off, run 52
+                                         rasterizer's tile count, no bank
+                                         on it
 ===== ================================== ================================= ==========================
 
 The banks sit in the four core corners, and the lane results come from the
 middle band. In run 2 the result path to a corner bank missed setup by 1.0 ns,
-3.6 ns of it in repeaters, so a write register was added beside each bank. The
-tile's last setup miss (run 23) still lies at these registers. At the top, the
-worst setup path is the top's own and does not pass through a tile.
+3.6 ns of it in repeaters, so a write register was added beside each bank. With
+it, the tile meets setup (run 51), and its worst path lies inside a lane's
+combine. At the top, the worst setup path is the top's own and does not pass
+through a tile or a bank.
 
 3 Latencies
 ===========
 
-The latencies are measured by ``make check-latency`` on the RTL of runs 23 and
-27, and by ``make check-latency-netlist`` on the final netlists of run 23
-(tile) and run 27 (top, simulated with four copies of the tile netlist of run
-23). The netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
+The latencies are measured by ``make check-latency`` on the RTL of runs 51 and
+52, and by ``make check-latency-netlist`` on the final netlists of run 51
+(tile) and run 52 (top, simulated with four copies of the tile netlist of run
+51), both inside the ``make signoff`` that built them. The netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
 ``LATENCY_TOP_NETLIST``, so it can be run again on a later run of record. Both
 simulations are cycle-based, with the kit's functional SRAM and cell models and
 no cell delays, so they count cycles and leave timing to sign-off. The edges of
@@ -83,15 +86,15 @@ below. Every figure meets its limit.
 =============================================== =================== ==================== ======================
 Figure                                          Limit               RTL                  Final netlists
 =============================================== =================== ==================== ======================
-Update latency, tile port to SRAM write         10 cycles or fewer  9 edges, both lanes, 9 edges (run 23)
+Update latency, tile port to SRAM write         10 cycles or fewer  9 edges, both lanes, 9 edges (run 51)
                                                                     all 4 banks
-Map query latency, request pin to response pin  7 cycles or fewer   6 cycles, fine and   6 cycles (run 27 with
-                                                                    coarse               the tiles of run 23)
-Same-word forwarding into the combine input     within one cycle    1 cycle, no stall at 1 cycle (run 23)
+Map query latency, request pin to response pin  7 cycles or fewer   6 cycles, fine and   6 cycles (run 52 with
+                                                                    coarse               the tiles of run 51)
+Same-word forwarding into the combine input     within one cycle    1 cycle, no stall at 1 cycle (run 51)
                                                                     distance 2
-Same cell one edge behind                       one stall cycle     1 stall cycle        1 stall cycle (run 23)
+Same cell one edge behind                       one stall cycle     1 stall cycle        1 stall cycle (run 51)
                                                 (specified)
-Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 23)
+Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 51)
 =============================================== =================== ==================== ======================
 
 4 Other figures
@@ -104,10 +107,10 @@ withdrawn-shape count is ``scripts/check_withdrawn`` on the netlists that
 ============================================= ========================================= ==================
 Figure                                        Value                                     Run
 ============================================= ========================================= ==================
-Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and sign-off 23 and 27
+Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and sign-off 51 and 52
                                               netlist of both levels (6 netlists)
-SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      23
-SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        27
-Sustained fine updates per cycle, workload    6.573 (at least 6)                        27, whole sign-off
+SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      51
+SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        52
+Sustained fine updates per cycle, workload    6.573 (at least 6)                        52, whole sign-off
                                                                                         run (bench)
 ============================================= ========================================= ==================
