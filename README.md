@@ -60,6 +60,35 @@ both runs are recorded in `runs/signoff.csv`.
 | Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 52 (`size`) |
 | Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 52 (the tile's configuration leaves density to the top) |
 
+## Release 1.0
+
+Release 1.0 is the design at commit `3c84127`, from which the build of
+record (runs 51 and 52) was made. The commits after it change only
+documents, records and pictures, so every stage of that build is current at
+the release. With no row in `signoff/pending`, both levels were signed off
+again with `signoff run --release` on that build, which applies the release
+bars and compares every figure with the record in `runs/signoff.csv`
+(run records, section 38).
+
+| Level | Release run | Verdict | Record |
+|---|---|---|---|
+| `grid_tile` | run 54, on run 51 | SIGNOFF PASS, 30 checks, `record` 17 of 17 | `runs/grid_tile/release_run51.txt` |
+| `grid_fuser` | run 55, on run 52 | SIGNOFF PASS, 31 checks, `record` 18 of 18 | `runs/grid_fuser/release_run52.txt` |
+
+The hand-off target is `make handoff`, with `make check-handoff`. It writes
+to `build/handoff/` the GDS of `grid_fuser` with its tiles and SRAMs, its
+LEF abstract with the antenna areas of its pins, its Liberty at the slow,
+typical and fast corners in `func`, the final netlists of both levels, the
+SPEF of both levels at the slow and fast corners from sign-off's
+extraction, and the SDC of both modes for the top and the tile. The
+integration datasheet (`doc/integration.rst`) and the rebank note
+(`doc/rebank_note.rst`) give the figures of this build.
+
+Closed at the release: every target in the table above, both levels'
+sign-off and release runs, flat timing and every own check. Open: nothing
+in `signoff/pending`. The weaknesses listed under the next heading stand,
+none of them a sign-off miss.
+
 ## What is closed and what is open
 
 Closed: RTL freeze (specification, section 15) with the outlines fixed;
@@ -75,7 +104,8 @@ the ECO round's capacitance room for re-routed nets (run records, section
 the hand-off views (`make handoff`) with their own check; the rebank note
 and the integration notes; and the own checks of every target that the
 sign-off command does not measure, each with a planted fault.
-`signoff/pending` holds no row.
+`signoff/pending` holds no row, and the release runs of both levels pass
+(section Release 1.0).
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
@@ -89,9 +119,6 @@ CI (`.ci/run`) passed on a clean clone of `3c84127` with an empty `HOME` in
 mutants and coverage at the top, the tile flow through global placement,
 both early runs, the four-state simulation and the planted faults of the CI
 checks.
-
-Not yet done: the release runs (`signoff run --release`) of both levels on
-the build of record.
 
 Weaknesses found on the way, not sign-off misses: the top's setup (+0.027
 ns) and hold (+0.016 ns) keep less than the ECO round's margins of 0.05 ns;
