@@ -5,18 +5,18 @@ Greigite-OGF grid fuser design review
 1 Reviews
 =========
 
-Two reviews of the architecture plan are recorded. The first review was made
-before design work by reviewers who had no part in the plan and were given only
-the requirements and the plan. They worked concrete cases through the plan step
-by step, recomputed its budgets and reported only faults that they could show
-with a failing case. The review looked for faults in limits, errors and mode changes
-(cases L), in the budgets (cases B) and in ordinary operation (cases O). The plan
-was then fixed. The second review examined the plan with those fixes in place
-(cases R). A later change to the architecture gets the same review.
+Two reviews of the architecture are recorded. The first review was made before
+design work, independently of the architecture work and from the requirements
+and the architecture alone. Concrete cases were worked through the architecture
+step by step, its budgets were recomputed, and only faults that could be shown
+with a failing case were reported. The review looked for faults in limits,
+errors and mode changes (cases L), in the budgets (cases B) and in ordinary
+operation (cases O). The architecture was then fixed. The second review
+examined the architecture with those fixes in place (cases R). A later change to the architecture gets the same review.
 
 Section numbers in the fixes refer to the specification, *Greigite-OGF occupancy
 grid fuser*. The covering tests are testbench runs, Murphi models, the
-exhaustive combine check, the project's own checks and sign-off checks.
+exhaustive combine check, project checks and sign-off checks.
 Section 4 gives each of them with the run that shows it on the design as it
 stands, with the tile of run 51 and the top of run 52, both built and signed
 off by one ``make signoff`` of a clean clone.
@@ -24,7 +24,7 @@ off by one ``make signoff`` of a clean clone.
 2 First review
 ==============
 
-The cases of the first review of the architecture plan are listed below.
+The cases of the first review of the architecture are listed below.
 
 ==== ============================================== ========= ============================================== ==============================
 Ref  Case                                           Severity  Fix                                            Covered by
@@ -91,10 +91,10 @@ O1   Cells (8, 20) and (12, 20) share tile 0, bank  serious   The issue stage co
      does not define. A query can meet the same               added (specification 8.2).
      edge.
 O2   With the tile chosen by ``{wy[0], wx[0]}``, a  serious   Per-sensor tile queues of at least 8 entries,  workload
-     radar ray along y = 64 and a lidar ray along y           with walkers that stall only on their own      (``updates_per_cycle``), axis
-     = 66 put 64 updates on each of tiles 0 and 1.            queues, carry the imbalance from one ray pair  (``axis_updates_per_cycle``)
-     Two lanes take them in 32 cycles, so the pair            to the next. The specification states the rate
-     runs at 4 updates per cycle, and no interleave           of such pairs, and the sustained rate is
+     radar ray along y = 64 and a lidar ray along y           with walkers that stall only on the queues     (``updates_per_cycle``), axis
+     = 66 put 64 updates on each of tiles 0 and 1.            they feed, carry the imbalance from one ray    (``axis_updates_per_cycle``)
+     Two lanes take them in 32 cycles, so the pair            pair to the next. The specification states the
+     runs at 4 updates per cycle, and no interleave           rate of such pairs, and the sustained rate is
      of the low coordinate bits that was tried                measured on the detection workload.
      spreads every ray over four tiles.
 O3   With a free mass of 0.6, seven updates take a  serious   Free plus occupied is limited to 251 on the    combine, tests/combine
@@ -110,8 +110,8 @@ O5   With the coarse bank ``cx[2] ^ cy[0]``, a      minor     Each coarse lane h
      tried does better.
 ==== ============================================== ========= ============================================== ==============================
 
-Every case above is a design decision whose tests are the runs and checks named
-in the last column. Each of them exists and passes, as section 4 gives.
+Each case above is a design decision, tested by the runs and checks named in
+the last column. All of them exist and pass (section 4).
 
 3 Second review
 ===============
@@ -182,20 +182,21 @@ the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4
                         ``make model``
 tests/combine           exhaustive combine,                L5, O3         run 7: 2,089,156,608 fine and 30,720
                         ``make combine-check``                            coarse cases, no mismatch
-the latency check       own check, ``make check-latency``  L1, B2, O4     the RTL, and the final netlists of
-                        and ``make check-latency-netlist``                runs 51 and 52
+the latency check       project check,                     L1, B2, O4     the RTL, and the final netlists of
+                        ``make check-latency`` and                        runs 51 and 52
+                        ``make check-latency-netlist``
 sign-off port timing    sign-off, ``slack``                B1             run 52: setup +0.027 ns and hold
                                                                           +0.016 ns, worst of both modes
 sign-off hold timing    sign-off, ``slack``                B3             run 52 (+0.016 ns, fast corner) and
                                                                           run 51 (+0.046 ns)
 sign-off crossing check sign-off, ``crossings``            R4             run 52, 8 of 8 items
-the clock check         own check, ``make                  B4             run 52: 148.8 ps at the slow corner;
-                        check-clocks-top`` and ``make                     run 51: 144.9 ps; no pin over 150 ps
-                        check-clocks-tile``
+the clock check         project check,                     B4             148.8 ps at the slow corner in run 52
+                        ``make check-clocks-top`` and                     and 144.9 ps in run 51, no pin over
+                        ``make check-clocks-tile``                        150 ps
 ======================= ================================== ============== ======================================
 
 The mixed run (``+test=mixed``) covers no single case and runs every port at
-once. Case L7's setup window at the table inputs is not modelled in simulation
+once. The setup window of case L7 at the table inputs is not modelled in simulation
 and rests on the static timing of run 52. The Murphi runs of F4 model the
 pipeline as the specification describes it, not the RTL, and were not repeated
 on the netlists.

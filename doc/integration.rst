@@ -12,7 +12,7 @@ in the south of the die, and the logic and SRAMs of the top in a strip along
 the north edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
 interface*, and the design in *Greigite-OGF occupancy grid fuser*.
 
-Every figure in this datasheet is of the block of record, which is the top of
+All figures in this datasheet are of the block of record, which is the top of
 run 52 built with the tile of run 51 by one ``make signoff``, unless a row
 names another run. Both levels are signed off. The whole run of the tile (run
 51) ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
@@ -84,7 +84,7 @@ Pin           Dir Edge  x (um)
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
 pins on TopMetal2, the kit's top metal, as straps that run east to west across
-the whole die. The SoC connects its grid to the end of every strap at the west
+the whole die. The SoC connects its grid to the end of each strap at the west
 and east edges, on TopMetal2. The straps are given below
 (``scripts/pin_table``, run 52).
 
@@ -104,8 +104,8 @@ the top and the TopMetal1 supply pins of each tile.
 -----------
 
 The static IR-drop limit of 3% of each rail is shared as 1.5% in the tile and
-1.5% in the top. The drops found by sign-off are given below. Every figure is
-an estimate, because the analysis is static, with ideal supplies at the pins
+1.5% in the top. The drops found by sign-off are given below. All figures are
+estimates, because the analysis is static, with ideal supplies at the pins
 and the power of the workload at the typical corner alone. The figures of the
 top also count each tile as its abstract, with the 15.27 mW of run 51.
 
@@ -141,8 +141,8 @@ Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Sk
 =========== ====================== ==================== ===================== =========
 
 The port budgets of section 6 count from the mean clock arrival at the port
-registers, so the SoC times each port against the arrival at the clock pin plus
-the mean insertion delay of the table. The tiles' registers are not in these
+registers. The SoC therefore times each port against the arrival at the clock
+pin plus the mean insertion delay of the table. The tiles' registers are not in these
 figures. Their clock pins are fed by a branch that leads the registers of the
 top by the insertion delay of the tile, so that both levels are clocked
 together. That branch and the SRAM branch are given below (run 52).
@@ -242,7 +242,7 @@ The block routes its signals on Metal1 to TopMetal1 and its supply on TopMetal2
 over the whole outline, and the routes from the top to the south tiles cross
 the north tiles on TopMetal1. The SoC therefore places no cell and routes no
 wire inside the outline on any layer. Signal pins are reached from outside the
-edge on their own layer, and the supply straps at the west and east edges on
+edge on the layer of the pin, and the supply straps at the west and east edges on
 TopMetal2. The placement blockages in the DEF are internal and do not concern
 the SoC.
 
@@ -254,11 +254,11 @@ paths inside the tiles. The hierarchy is timed flat by ``make flat-timing``,
 which reads the sign-off layouts and parasitics of both levels. Its inputs are
 named by ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF`` and
 ``FLAT_TILE_SPEF``, where a SPEF entry is a folder that holds one file per
-corner. For each mode and corner the session reads the standard-cell and SRAM
+corner. For each mode and corner the check reads the standard-cell and SRAM
 Liberty of the corner, reads the tile netlist and then the top netlist, and
 links ``grid_fuser`` with no black boxes. It reads the SPEF of the top, then
 that of the tile once for each of ``u_tile0`` to ``u_tile3`` with ``-path``,
-each with the hierarchy divider of its own file. The SDC of the mode is read
+each with the hierarchy divider of its file. The SDC of the mode is read
 with propagated clocks, and the parasitics are read again after it. An SoC that
 times the block flat does the same with its own constraints around the block.
 The results on runs 51 and 52 are given below, where the boundary figures count
@@ -279,8 +279,8 @@ The worst setup path runs in the top, from
 the top reports.
 
 The block's Liberty views (``make handoff``) hold neither the 5% derates nor
-the clock uncertainty, so an SoC that times the block by its view must add
-both. ``make compare-port-arcs`` compares the slow view of run 52 with flat
+the clock uncertainty. An SoC that times the block by its view must therefore
+add both. ``make compare-port-arcs`` compares the slow view of run 52 with flat
 timing of runs 51 and 52 on 11 inputs and 9 outputs. The view is 0.30 to 0.50
 ns optimistic on its setup arcs and 0.09 to 0.23 ns on its clock-to-output
 arcs, and within 0.04 ns on outputs once the late derate is taken out of the
@@ -296,9 +296,9 @@ pins, as ANTENNAGATEAREA and ANTENNADIFFAREA with ANTENNAMODEL OXIDE1. The same
 areas were measured on run 52 by ``scripts/pin_antenna``, which reads the net
 of every signal pin from ``build/grid_fuser/final.odb`` and adds up the
 ANTENNAGATEAREA and ANTENNADIFFAREA that the kit's LEF gives for each cell pin
-on it. Its figures agree with the LEF on every pin. No block pin reaches a tile
-pin directly, so none of them depends on the abstract of the tile. The gate
-area of each input pin group is given below (run 52).
+on it. Its figures agree with the LEF on all pins. None of them depends on the
+abstract of the tile, because no block pin reaches a tile pin directly. The
+gate area of each input pin group is given below (run 52).
 
 ============================================== ====== ======================= =====================================================
 Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
@@ -325,9 +325,9 @@ except ``scan_out``, whose drivers give 0.707 to 5.654 um2. The metal area of
 each pin's net inside the block was not measured.
 
 The abstract of the tile (run 51) gives the antenna gate and diffusion areas
-of its pins, taken from the tile's own layout, so the antenna check of the top
-also covers the nets into the tiles. The top places an ``sg13g2_antennanp``
-diode beside the tiles on every net into a tile input. On runs 51 and 52, 321
+of its pins, taken from the layout of the tile. The antenna check of the top
+therefore also covers the nets into the tiles. The top places an
+``sg13g2_antennanp`` diode beside the tiles on each net into a tile input. On runs 51 and 52, 321
 nets reach tile inputs and carry 321 diodes, and no net breaks the antenna
 ratio of the kit. Without the diodes 53 of these nets would break it, the worst
 with a ratio of 2032.4 against the limit of 200.0 on Metal4
@@ -367,7 +367,7 @@ Levels   the top run reads the report of the tile run    nothing
 The top run leaves out the extra rule decks of the kit (its maximal rule set),
 as a release of over 10,000 cells does. Two of them, the front-end maximal set
 and the latchup rules LU.c and LU.c1, each run flat on one thread and take
-longer than a working session on the top. They had not ended after 170 minutes
+longer than is practical on the top. They had not ended after 170 minutes
 on the layout of run 26, while on the tile of run 51 they took 48 and 76
 minutes. The other four extra decks ended on run 26 with no error, and the tile
 run 51 passes all six.
@@ -378,8 +378,8 @@ which holds the filled tiles. They pass on run 52, with Activ the closest at
 because the tile leaves TopMetal1 and TopMetal2 unfilled for the wires and
 straps of the top and alone stays under the 25% minimum of the kit on them.
 
-The targets that sign-off does not measure are held by the own checks given
-below.
+The targets that sign-off does not measure are held by the separate checks
+given below.
 
 ====================== ============================== =================================================
 Target                 Check                          Result

@@ -10,7 +10,7 @@ RM_IHPSG13_2P_1024x32_c2_bm_bist. Each tile holds a quarter of the fine map,
 2,048 words of 32 bits, and the coarse map holds 1,024 words. With the
 withdrawn shape these would have been two banks in each tile and one coarse
 bank. Each tile now has four two-port RM_IHPSG13_2P_512x32_c2_bm_bist banks,
-and the coarse map two, each with its own coarse lane. The latency limits of
+and the coarse map two, with one coarse lane per bank. The latency limits of
 the specification are unchanged. The banks are compared below, with areas from
 the kit's LEF sizes (685.49 x 385.37 um and 685.49 x 219.77 um).
 
@@ -31,10 +31,10 @@ Coarse bank area            264,167 um2            301,300 um2
 The cost of the rebank at each level is given below. Logic figures come from a
 synthesis of the RTL of runs 51 and 52 that keeps the hierarchy
 (``scripts/module_cells``, with an area-oriented mapping at the slow corner).
-They give each part's share and differ from the flow's delay-oriented netlist
-(25,805 tile cells here against 25,260 in run 51), so they are estimates. The
-4:1 read select and the four-way bank arbitration lie inside the lanes and the
-issue stage, and are not counted apart from them.
+They give the share of each part and are estimates, because they differ from
+the delay-oriented netlist of the flow (25,805 tile cells here against 25,260
+in run 51). The 4:1 read select and the four-way bank arbitration lie inside
+the lanes and the issue stage, and are not counted apart from them.
 
 ===== ================================== ================================= ==========================
 Level Item                               Cost                              Source
@@ -48,26 +48,27 @@ Tile  Write register beside each bank    one edge more, 9 edges from port  run r
                                          to write instead of 8 (limit 10)
 Tile  Forwarding                         one more source, the word in the  specification, section 8.3
                                          write register (distance 4)
-Tile  Setup at the slow corner           +0.154 ns, met; the worst path    sign-off, run 51
-                                         ends in lane 1's result register
+Tile  Setup at the slow corner           +0.154 ns, met, with the worst    sign-off, run 51
+                                         path ending in the result
+                                         register of lane 1
 Top   Bank macro area                    +37,133 um2 (+14%)                kit LEF sizes
 Top   Second coarse lane with its        1,825 cells, 31,530 um2           hierarchical synthesis,
       combine                                                              estimate
 Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 52
-                                         in run 26, a buffer at every SRAM
-                                         output since; worst 30.1 fF of
-                                         64 fF in run 52
+                                         in run 26. A buffer at each SRAM
+                                         output since, with the worst at
+                                         30.1 fF of 64 fF in run 52
 Top   Worst setup path                   +0.027 ns, crossbar queue to a    sign-off, run 52
                                          rasterizer's tile count, no bank
                                          on it
 ===== ================================== ================================= ==========================
 
-The banks sit in the four core corners, and the lane results come from the
-middle band. In run 2 the result path to a corner bank missed setup by 1.0 ns,
-3.6 ns of it in repeaters, so a write register was added beside each bank. With
-it, the tile meets setup (run 51), and its worst path lies inside a lane's
-combine. At the top, the worst setup path is the top's own and does not pass
-through a tile or a bank.
+The banks are placed in the four core corners, and the lane results come from
+the middle band. In run 2 the result path to a corner bank missed setup by
+1.0 ns, with 3.6 ns of it in repeaters. A write register was therefore added
+beside each bank. With it, the tile meets setup (run 51), and its worst path lies
+inside the combine of a lane. At the top, the worst setup path lies in the top
+logic and does not pass through a tile or a bank.
 
 3 Latencies
 ===========
@@ -75,13 +76,14 @@ through a tile or a bank.
 The latencies are measured by ``make check-latency`` on the RTL of runs 51 and
 52, and by ``make check-latency-netlist`` on the final netlists of run 51
 (tile) and run 52 (top, simulated with four copies of the tile netlist of run
-51), both inside the ``make signoff`` that built them. The netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
-``LATENCY_TOP_NETLIST``, so it can be run again on a later run of record. Both
-simulations are cycle-based, with the kit's functional SRAM and cell models and
-no cell delays, so they count cycles and leave timing to sign-off. The edges of
+51), both inside the ``make signoff`` that built them. The netlist target
+takes the netlists as ``LATENCY_TILE_NETLIST`` and ``LATENCY_TOP_NETLIST``,
+which allows it to be run again on a later run of record. Both simulations are
+cycle-based, with the functional SRAM and cell models of the kit and no cell
+delays. They count cycles and leave timing to sign-off. The edges of
 the update latency count the accepting edge as edge 1 and include the write
 edge, as the pipeline table of the specification does. The results are given
-below. Every figure meets its limit.
+below. All figures meet their limits.
 
 =============================================== =================== ==================== ======================
 Figure                                          Limit               RTL                  Final netlists

@@ -22,10 +22,10 @@ two-port 1024x32 SRAM, so the fine banks and the coarse map use the two-port
 512x32 SRAM, and the RM_IHPSG13_2P_1024x32_c2_bm_bist shape has no instance at
 any level.
 
-The levels are listed below with their sizes. The plan estimated 16,000
-cells for each tile and 15,000 for the top. The first synthesis (logic cells,
-buffers and ties aside) gave the figures below, and the planned size is
-corrected to them.
+The levels are listed below with their sizes. The requirements estimated
+16,000 cells for each tile and 15,000 for the top. The first synthesis (logic
+cells, buffers and ties aside) gave the figures below, and the estimated size
+is corrected to them.
 
 ========= ============== ========================== ====== ====================================
 Level     Module         Instances                  Cells  Macros
@@ -677,10 +677,10 @@ pins and Metal5 stripes across each bank's Metal4 supply pins.
 
 The four tiles form a 2 x 2 cluster in the south of the block, all in R0,
 tile 0 south-west, 1 south-east, 2 north-west and 3 north-east, with channels
-of 39.84 um across and 39.90 um up (at most 40 um). The top's own cells and
-macros fill a strip along the north edge, with the sensor model tables at its
-west end and the coarse banks at its centre. The strip is sized from the
-top's own cells and macros at 50% utilization, which makes it about 748 um
+of 39.84 um across and 39.90 um up (at most 40 um). The cells and macros of
+the top fill a strip along the north edge, with the sensor model tables at its
+west end and the coarse banks at its centre. The strip is sized from these
+cells and macros at 50% utilization, which makes it about 748 um
 high, so the 1.3:1 outline is wider than the cluster, which is centred with
 soft blockages at its sides. The frozen netlist gives the figures below.
 
@@ -726,8 +726,8 @@ arrives too late, buffers are added in front of the register trees instead.
 
 At the top, the four tile clock pins get a branch of the same kind, which
 leads the top's registers by the tile's own register insertion delay, so that
-the registers of both levels are clocked together. The tile's slow view
-session writes that delay for the top's tree. The top's branches use
+the registers of both levels are clocked together. The run that writes the
+slow view of the tile also writes that delay for the tree of the top. The top's branches use
 ``sg13g2_buf_16`` repeaters at most 400 um apart. Its tile branch arrives
 about 2.2 ns after the clock root, so up to 14 buffers go in front of the
 top's register trees, and in each round every branch that leads by too much

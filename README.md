@@ -8,8 +8,8 @@ runs at 118 MHz in IHP SG13G2. Four identical hardened partitions
 (`grid_tile`, each with four two-port 512x32 banks) sit under the top
 (`grid_fuser`), which holds the stream ingest, two rasterizers, the update
 crossbar, the scroll controller, the coarse map, the query router and the
-AHB-Lite register file. The memory release used here has no two-port 1024x32
-SRAM, so every bank is a two-port 512x32.
+AHB-Lite register file. Each bank is a two-port 512x32, because the memory
+release used here has no two-port 1024x32 SRAM.
 
 ![Routed top of run 52, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
@@ -28,9 +28,9 @@ Every figure below comes from one `make -k signoff SIGNOFF_RUN_FLAGS=--record`
 on a clean clone of `35b393d` with an empty build folder (runs 51 and 52 in
 `runs/README.rst`, section 37), unless its row names another run. During the
 tile's detailed route, before any sign-off run had started, the clone was
-fast-forwarded to `3c84127`, which removes the top's pending row and changes
-no input of any stage, so every stage of that build is current at
-`3c84127`. Run 51 is the tile and run 52 the top. The sign-off figures of
+fast-forwarded to `3c84127`, which removes the pending row of the top and
+changes no input of any stage. Every stage of that build is therefore current
+at `3c84127`. Run 51 is the tile and run 52 the top. The sign-off figures of
 both runs are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
@@ -56,16 +56,16 @@ both runs are recorded in `runs/signoff.csv`.
 | No unknown control output after reset (four-state) | none | none (10 of 10 outputs known) | `make four-state`, run 52 |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20; top 28 of 30 and 19 of 20; survivors with their reasons in the run records, section 25 | runs 51 and 52 |
 | Coverage | 90% lines and branches | tile 100.0% lines and 99.1% branches; top 99.6% lines and 99.1% branches | runs 51 and 52 |
-| Tile cells (plan 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 51 (`size`) |
-| Top cells (plan 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 52 (`size`) |
+| Tile cells (estimate 16,000) | 48,000 logic cells (1.5 times the 32,000 of the sign-off limits) | 23,439 logic cells, the count that `size` reads (buffers and ties aside), of 25,260 synthesized | run 51 (`size`) |
+| Top cells (estimate 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 52 (`size`) |
 | Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 52 (the tile's configuration leaves density to the top) |
 
 ## Release 1.0
 
 Release 1.0 is the design at commit `3c84127`, from which the build of
 record (runs 51 and 52) was made. The commits after it change only
-documents, records and pictures, so every stage of that build is current at
-the release. With no row in `signoff/pending`, both levels were signed off
+documents, records and pictures. Every stage of that build is therefore
+current at the release. With no row in `signoff/pending`, both levels were signed off
 again with `signoff run --release` on that build, which applies the release
 bars and compares every figure with the record in `runs/signoff.csv`
 (run records, section 38).
@@ -91,19 +91,29 @@ none of them a sign-off miss.
 
 ## What is closed and what is open
 
-Closed: RTL freeze (specification, section 15) with the outlines fixed;
-scan chains at both levels with their shift simulation; the four-state
-simulation; both levels from RTL to GDS and through their whole sign-off
-runs by one `make signoff` of a clean clone (runs 51 and 52, SIGNOFF PASS at
-both levels), recorded in `runs/signoff.csv`; flat timing across both
-levels; the tile placed at a density of 0.72, which keeps each lane's
-combine recurrence compact; register clock balance in the tree stage of both
-levels (run records, section 35); the top's clock repairs in its tree stage;
-the ECO round's capacitance room for re-routed nets (run records, section
-37); antenna areas in both abstracts; the density fill in the gds stages;
-the hand-off views (`make handoff`) with their own check; the rebank note
-and the integration notes; and the own checks of every target that the
-sign-off command does not measure, each with a planted fault.
+The following items are closed:
+
+- RTL freeze (specification, section 15) with the outlines fixed
+- scan chains at both levels with their shift simulation
+- the four-state simulation
+- both levels from RTL to GDS and through their whole sign-off runs by one
+  `make signoff` of a clean clone (runs 51 and 52, SIGNOFF PASS at both
+  levels), recorded in `runs/signoff.csv`
+- flat timing across both levels
+- the tile placed at a density of 0.72, which keeps the combine recurrence of
+  each lane compact
+- register clock balance in the tree stage of both levels (run records,
+  section 35)
+- the clock repairs of the top in its tree stage
+- the capacitance room of the ECO round for re-routed nets (run records,
+  section 37)
+- antenna areas in both abstracts
+- the density fill in the gds stages
+- the hand-off views (`make handoff`) with their own check
+- the rebank note and the integration notes
+- the own checks of every target that the sign-off command does not measure,
+  each with a planted fault
+
 `signoff/pending` holds no row, and the release runs of both levels pass
 (section Release 1.0).
 
@@ -111,8 +121,8 @@ The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
 on every run. Two of them, the front-end maximal set and the latchup rules
 LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
-on run 26's top; the other four ended there with no error, and the tile's
-whole run passes all six (run records, sections 23 and 24).
+on the top of run 26. The other four ended there with no error, and the whole
+run of the tile passes all six (run records, sections 23 and 24).
 
 CI (`.ci/run`) passed on a clean clone of `3c84127` with an empty `HOME` in
 10 minutes, beside the tile's flow of run 51. It runs lock, design, bench,
@@ -120,20 +130,27 @@ mutants and coverage at the top, the tile flow through global placement,
 both early runs, the four-state simulation and the planted faults of the CI
 checks.
 
-Weaknesses found on the way, not sign-off misses: the top's setup (+0.027
-ns) and hold (+0.016 ns) keep less than the ECO round's margins of 0.05 ns;
-the top's worst clock-pin slew, 148.8 ps against 150 ps, sits below a size-1
-clock gate; the ECO stage's incremental global route writes its congestion
-report to a file named `-end_incremental` in the checkout's root; the top's
-extra rule decks have not been run to their end; the block's Liberty views hold no derate or
-clock uncertainty (*Greigite-OGF grid fuser integration*, section 9); the
-fill's coupling is not in any timing figure, since sign-off extracts from
-the database; the tree stage's balance measures with its own clock wire
-values, which read the top's spread 0.135 ns narrower than sign-off's
-(run records, section 35); two mutants survive whose difference the
-specification leaves free (crossbar sensor order, the walk's rate at a
-nearly full queue), and the bank collision check runs in the extra benches
-and own targets, not in sign-off's gate simulation.
+The following weaknesses were found on the way. None of them is a sign-off
+miss.
+
+- The setup (+0.027 ns) and hold (+0.016 ns) slacks of the top keep less than
+  the ECO round margins of 0.05 ns.
+- The worst clock-pin slew of the top, 148.8 ps against 150 ps, is below a
+  size-1 clock gate.
+- The incremental global route of the ECO stage writes its congestion report
+  to a file named `-end_incremental` in the root of the checkout.
+- The extra rule decks of the top have not been run to their end.
+- The Liberty views of the block hold no derate or clock uncertainty
+  (*Greigite-OGF grid fuser integration*, section 9).
+- The coupling of the fill is not in any timing figure, since sign-off
+  extracts from the database.
+- The balance of the tree stage is measured with the clock wire values of that
+  stage, which read the spread of the top 0.135 ns narrower than sign-off does
+  (run records, section 35).
+- Two mutants survive whose difference the specification leaves free
+  (crossbar sensor order, the walk rate at a nearly full queue).
+- The bank collision check runs in the extra benches and own targets, not in
+  the gate simulation of sign-off.
 
 The sign-off limits give 32,000 planned cells for the tile and 30,000 for the
 top, twice the requirements' estimates of 16,000 and 15,000. The measured
@@ -156,12 +173,12 @@ gives the cause.
 | `make combine-check` | the exhaustive combine comparison against the reference model |
 | `.ci/run` | what CI runs on a clean clone (`make ci`) |
 
-Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF
-PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
+Tools needed: the `signoff` command (the sign-off of the project, in which
+only SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout with its Python module, rumur for
 `make model`, and the IHP SG13G2 kit in `$PDK_ROOT` with
 OpenROAD-flow-scripts' platform files and utilities in `$FLOW_HOME`.
-`build/` is not committed; `make` rebuilds every result from the checkout.
+`build/` is not committed, and `make` rebuilds all results from the checkout.
 
 ## Documents
 
@@ -169,7 +186,7 @@ OpenROAD-flow-scripts' platform files and utilities in `$FLOW_HOME`.
 |---|---|
 | `doc/specification.rst` | the design: clocks, resets, formats, walk, combine, scroll, partition pipeline, registers, floorplan, clock trees, RTL freeze |
 | `doc/interface.rst` | the port and register view, with the outcome wherever requests meet |
-| `doc/design_review.rst` | both reviews of the plan, with fixes and the runs that cover them |
+| `doc/design_review.rst` | both reviews of the architecture, with fixes and the runs that cover them |
 | `doc/rebank_note.rst` | the memory rebank, its cost and the measured latencies against the limits |
 | `doc/integration.rst` | the integration datasheet: outline, pins, supplies, clocks, resets, budgets, scan, flat timing, antenna data |
 | `flow/README.rst` | the flow stages, floorplan derivation, grid and flow checks |
