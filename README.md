@@ -147,8 +147,13 @@ miss.
 - The balance of the tree stage is measured with the clock wire values of that
   stage, which read the spread of the top 0.135 ns narrower than sign-off does
   (run records, section 35).
-- Two mutants survive whose difference the specification leaves free
-  (crossbar sensor order, the walk rate at a nearly full queue).
+- Seven mutants survive at the sign-off bars, four in the tile and three at
+  the top. Five are equivalent by the reasoning of the run records, section
+  25, and two change only what the specification leaves free (crossbar
+  sensor order, the walk rate at a nearly full queue).
+- Some comments in the constraints and flow scripts still explain routine
+  lines or point at tables of the specification. They were left as built,
+  because an edit would make the build of record stale.
 - The bank collision check runs in the extra benches and own targets, not in
   the gate simulation of sign-off.
 
