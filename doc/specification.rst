@@ -703,6 +703,94 @@ kit's TM2.bR spacing applies), with Metal5 straps over its own SRAMs, and it
 joins each tile's TopMetal1 supply pins from TopMetal2. The static IR-drop
 limit of 3% per rail is shared as 1.5% in the tile and 1.5% in the top.
 
+13.3 Compact derivative
+-----------------------
+
+``grid_fuser_compact`` is the released block in a smaller 1.3:1 outline of at
+most 10,400,000 um2. It has the same RTL, testbench, tile and limits. Only the
+top's floorplan, pins, grid, clock tree and routing differ, and its flow
+settings and floorplan stage are its own.
+
+The released die leaves two columns beside the cluster without logic, 307.68
+and 308.64 um wide over the cluster's 2186.94 um height (1.35 mm2, 11.5% of the
+die). The die less these columns is 10.33 mm2. With the released core margins
+(10.08 um at the sides, 11.34 um at the top and bottom), 742 rows are the most
+whose 1.3:1 die stays within 10,400,000 um2, and 743 rows give 10,420,702 um2.
+The outline is given below.
+
+================================ ========================================
+Figure                           Value
+================================ ========================================
+Die                              3675.84 x 2827.44 um (10,393,217 um2)
+Core                             3655.68 x 2804.76 um (10,253,305 um2)
+Rows                             742
+Aspect ratio                     1.3001
+Tile cluster                     3260.64 x 2186.94 um, centred at the south edge
+Columns beside the cluster       197.28 um (west) and 197.76 um (east)
+Strip                            577.92 um high, above a 39.90 um row over the cluster
+================================ ========================================
+
+The cluster keeps the released layout and channels (39.84 um across, 39.90 um
+up). The top's cells go in the strip and in the row above the cluster, where
+the released top has them, and the columns keep their soft blockages. A column
+joins the rest of the top only at its north end, so a cell near its south end
+is up to 2,190 um of wire from the strip, and TopMetal1 runs vertically over
+the tiles, so a column cannot reach the tiles' ports across the cluster. Only
+a small unit with few, registered connections would suit a column. The strip
+is tried first, and a unit moves into a column only where the congestion map
+or the worst paths of that trial ask for it.
+
+The regions are compared below with the released top at the floorplan. Free
+area is the strip and the row above the cluster, less the macros and their
+placement halos (518,757 um2 in both outlines). The top's cells are 815,112 um2
+at the floorplan and 1,079,500 um2 after the flow of run 52, and its four
+macros are 400,278 um2.
+
+============================================= ====================== ======================
+Region                                        Release 1.0            Derivative
+============================================= ====================== ======================
+Core                                          11,533,413 um2         10,253,305 um2
+Tile cluster                                  7,130,824 um2          7,130,824 um2
+Columns (soft blockage)                       1,347,855 um2          863,929 um2
+Strip                                         748.02 um, 2,900,044   577.92 um, 2,112,691
+Row above the cluster                         154,691 um2            145,862 um2
+Free area                                     2,535,977 um2          1,739,795 um2
+Top cells over free area, floorplan           32.1%                  46.9%
+Top cells over free area, after the flow      42.6%                  62.1%
+============================================= ====================== ======================
+
+The strip therefore carries the top at about 47% at the floorplan and 62%
+after the flow. Every macro stays flush with the north core edge in R0: the
+sensor model tables at the west end, the coarse banks at the centre with the
+116 north pins (174 um at 1.5 um) between them. The 168 stream and ego-motion
+pins take 252 um of the strip's 578 um on the west edge, and the 52 query pins
+78 um on the east edge, both in the strip's height.
+
+The grid is the released one over the whole core, columns included:
+TopMetal1 straps of 3.0 um and TopMetal2 lines of 4.0 um, both at 50.4 um,
+Metal5 straps over the top's SRAMs, and TopMetal2 joining each tile's TopMetal1
+supply pins. The top's share of the IR-drop limit stays 1.5%. The released top
+dropped 0.048% on VDD and 0.050% on VSS with the tiles' power counted (run 52),
+and the derivative draws the same current over a denser strip, so its drop is
+expected below 0.1%.
+
+The clock tree keeps its structure and targets (section 14). The ``clk_map``
+pin moves down with the north edge, 170 um nearer the cluster, so the path to
+the tile branch's root at the channel crossing shortens from about 1,880 um to
+1,710 um. The tree stage still sets the tile branch to lead the top's
+registers by the tile's insertion delay, within 0.15 ns.
+
+The routes to the tiles are those of the release. Each tile has 109 signal
+ports on its north edge, between its north banks. The north tiles' ports face
+the row above the cluster, and the south tiles' face the horizontal channel,
+which the top reaches on TopMetal1 over the north tiles. Over a tile,
+TopMetal1 has 706 tracks at 2.28 um, of which the tile's own straps take about
+one in five, so the 109 routes to a south tile use under a fifth of what is
+free. The vertical channel (83 tracks on each of Metal2 and Metal4, 17 on
+TopMetal1) carries the tile clock branch. The longest route from the top to a
+tile port, from the query router at the east end to tile 0, shortens from
+about 4,120 um to 3,840 um of Manhattan length.
+
 14 Clock trees
 ==============
 
