@@ -78,9 +78,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: place kit
 .PHONY: synth-tile floorplan-tile pdn-tile gpl-tile place-tile views-tile
 .PHONY: cts-tile grt-tile route-tile eco-tile final-tile gds-tile
-.PHONY: synth-top floorplan-top pdn-top gpl-top place-top
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top
-.PHONY: picture-tile picture-top flow-cases
+.PHONY: picture-tile flow-cases
 
 place: place-tile place-top
 
@@ -160,56 +158,72 @@ views-tile: gds-tile
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-synth-top: kit
-	$(call stage,$(TOP)/synth.v,flow/synth.tcl flow/cell_report.py flow/settings/grid_fuser.tcl $(KIT_VIEWS) $(TOP_RTL), \
-	  env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl && \
-	  flow/cell_report.py $(TOP)/synth_stat.json $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(TOP)/synth_cells.rpt $(KIT)/lef/*.lef)
+# The released top and its compact derivative share every stage but the
+# floorplan.  Each has its own build folder, settings and sign-off
+# configuration, named by the stem of the target (synth-top, synth-compact).
+TOP_LEVELS := top compact
 
-floorplan-top: synth-top views-tile
-	$(call stage,$(TOP)/2_floorplan.odb,flow/floorplan.tcl flow/floorplan_grid_fuser.tcl $(TOP_COMMON) $(TOP)/synth.v, \
-	  env $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
+top_DIR       := $(TOP)
+top_ENV       := $(TOP_ENV)
+top_COMMON    := $(TOP_COMMON)
+top_SETTINGS  := flow/settings/grid_fuser.tcl
+top_FLOORPLAN := flow/floorplan.tcl flow/floorplan_grid_fuser.tcl
+top_CONFIG    := signoff/grid_fuser.toml
 
-pdn-top: floorplan-top
-	$(call stage,$(TOP)/3_pdn.odb,flow/pdn.tcl flow/pdn_grid_fuser.tcl $(TOP_COMMON) $(TOP)/2_floorplan.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
+top_stage = $(foreach level,$(TOP_LEVELS),$(1)-$(level))
 
-gpl-top: pdn-top
-	$(call stage,$(TOP)/4_gpl.odb,flow/global_place.tcl $(TOP_COMMON) $(TOP)/3_pdn.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(TOP)/logs/4_gpl.log)
+.PHONY: $(foreach stage,synth floorplan pdn gpl place cts grt route eco final gds picture,$(call top_stage,$(stage)))
 
-place-top: gpl-top
-	$(call stage,$(TOP)/5_place.odb,flow/place.tcl $(TOP_COMMON) $(TOP)/4_gpl.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log)
+$(call top_stage,synth): synth-%: kit
+	$(call stage,$($*_DIR)/synth.v,flow/synth.tcl flow/cell_report.py $($*_SETTINGS) $(KIT_VIEWS) $(TOP_RTL), \
+	  env $($*_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $($*_DIR)/logs/1_synth.log -c flow/synth.tcl && \
+	  flow/cell_report.py $($*_DIR)/synth_stat.json $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $($*_DIR)/synth_cells.rpt $(KIT)/lef/*.lef)
 
-cts-top: place-top
-	$(call stage,$(TOP)/6_cts.odb,flow/cts.tcl $(TOP_COMMON) $(TOP)/5_place.odb $(TILE)/grid_tile_insertion.txt, \
-	  env $(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/6_cts.log)
+$(call top_stage,floorplan): floorplan-%: synth-% views-tile
+	$(call stage,$($*_DIR)/2_floorplan.odb,$($*_FLOORPLAN) $($*_COMMON) $($*_DIR)/synth.v, \
+	  env $($*_ENV) $(OPENROAD) $(firstword $($*_FLOORPLAN)) 2>&1 | tee $($*_DIR)/logs/2_floorplan.log)
 
-grt-top: cts-top
-	$(call stage,$(TOP)/7_grt.odb,flow/global_route.tcl $(TOP_COMMON) $(TOP)/6_cts.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/7_grt.log)
+$(call top_stage,pdn): pdn-%: floorplan-%
+	$(call stage,$($*_DIR)/3_pdn.odb,flow/pdn.tcl flow/pdn_grid_fuser.tcl $($*_COMMON) $($*_DIR)/2_floorplan.odb, \
+	  env $($*_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $($*_DIR)/logs/3_pdn.log)
 
-route-top: grt-top
-	$(call stage,$(TOP)/8_route.odb,flow/detail_route.tcl $(TOP_COMMON) $(TOP)/7_grt.odb, \
-	  env $(TOP_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_route.log)
+$(call top_stage,gpl): gpl-%: pdn-%
+	$(call stage,$($*_DIR)/4_gpl.odb,flow/global_place.tcl $($*_COMMON) $($*_DIR)/3_pdn.odb, \
+	  env $($*_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $($*_DIR)/logs/4_gpl.log)
+
+$(call top_stage,place): place-%: gpl-%
+	$(call stage,$($*_DIR)/5_place.odb,flow/place.tcl $($*_COMMON) $($*_DIR)/4_gpl.odb, \
+	  env $($*_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $($*_DIR)/logs/5_place.log)
+
+$(call top_stage,cts): cts-%: place-%
+	$(call stage,$($*_DIR)/6_cts.odb,flow/cts.tcl $($*_COMMON) $($*_DIR)/5_place.odb $(TILE)/grid_tile_insertion.txt, \
+	  env $($*_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $($*_DIR)/logs/6_cts.log)
+
+$(call top_stage,grt): grt-%: cts-%
+	$(call stage,$($*_DIR)/7_grt.odb,flow/global_route.tcl $($*_COMMON) $($*_DIR)/6_cts.odb, \
+	  env $($*_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $($*_DIR)/logs/7_grt.log)
+
+$(call top_stage,route): route-%: grt-%
+	$(call stage,$($*_DIR)/8_route.odb,flow/detail_route.tcl $($*_COMMON) $($*_DIR)/7_grt.odb, \
+	  env $($*_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $($*_DIR)/logs/8_route.log)
 
 # The tree stage builds the top's clock repairs, so one round closes it.  In
 # run 40 the first round met setup (+0.075 ns) and hold (+0.032 ns), and the
 # second and third changed 25 and 4 nets for 53 and 24 minutes, the slew
 # that they mended being now the tree stage's own (root repeater).
-eco-top: route-top
-	$(call eco_round,$(TOP),signoff/grid_fuser.toml,$(TOP_ENV),$(TOP_COMMON),8_route,8_eco)
+$(call top_stage,eco): eco-%: route-%
+	$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_route,8_eco)
 
-final-top: eco-top
-	$(call stage,$(TOP)/final.odb,flow/final.tcl $(TOP_COMMON) $(TOP)/8_eco.odb, \
-	  env $(TOP_ENV) ECO_LAST=8_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log)
+$(call top_stage,final): final-%: eco-%
+	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/8_eco.odb, \
+	  env $($*_ENV) ECO_LAST=8_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $($*_DIR)/logs/9_final.log)
 
-gds-top: final-top
-	$(call stage,$(TOP)/final.gds,flow/stream.sh $(FILL_INPUTS) $(TOP)/final.odb $(TILE)/grid_tile.gds, \
-	  flow/stream.sh $(TOP) grid_fuser $(TOP_MACROS:%=$(KIT)/lef/%.lef) $(TILE)/grid_tile.lef \
-	    2>&1 | tee $(TOP)/logs/9_stream.log && \
-	  $(call fill_gds,$(TOP),$(FILL_TOP_ARGS)))
+$(call top_stage,gds): gds-%: final-%
+	$(call stage,$($*_DIR)/final.gds,flow/stream.sh $(FILL_INPUTS) $($*_DIR)/final.odb $(TILE)/grid_tile.gds, \
+	  flow/stream.sh $($*_DIR) grid_fuser $(TOP_MACROS:%=$(KIT)/lef/%.lef) $(TILE)/grid_tile.lef \
+	    2>&1 | tee $($*_DIR)/logs/9_stream.log && \
+	  $(call fill_gds,$($*_DIR),$(FILL_TOP_ARGS)))
 
 # ----------------------------------------------------------------------------
 # Pictures and planted faults
@@ -217,8 +231,8 @@ gds-top: final-top
 picture-tile: place-tile
 	flow/layout_picture.sh $(TILE)/5_place.odb $(TILE)/5_place.png $(KIT)/lef/*.lef
 
-picture-top: place-top
-	flow/layout_picture.sh $(TOP)/5_place.odb $(TOP)/5_place.png $(KIT)/lef/*.lef $(TILE)/grid_tile.lef
+$(call top_stage,picture): picture-%: place-%
+	flow/layout_picture.sh $($*_DIR)/5_place.odb $($*_DIR)/5_place.png $(KIT)/lef/*.lef $(TILE)/grid_tile.lef
 
 flow-cases: floorplan-tile
 	flow/check_cases.sh

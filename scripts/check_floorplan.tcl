@@ -7,6 +7,7 @@ set settings  $::env(CHECK_SETTINGS)
 set floorplan $::env(CHECK_FLOORPLAN)
 set placed    $::env(CHECK_PLACED)
 set stage     $::env(CHECK_STAGE)
+set settings_only [expr {$placed eq ""}]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -15,7 +16,10 @@ set bank_master  RM_IHPSG13_2P_512x32_c2_bm_bist
 set tile_master  grid_tile
 set targets [dict create \
   grid_tile  [dict create aspect 1.5 utilization 0.52 top_layer Metal5    chains 2] \
-  grid_fuser [dict create aspect 1.3 utilization {}   top_layer TopMetal1 chains 12 own_chains 4 tiles 4]]
+  grid_fuser [dict create aspect 1.3 utilization {}   top_layer TopMetal1 chains 12 own_chains 4 tiles 4] \
+  grid_fuser_compact \
+             [dict create aspect 1.3 utilization {}   top_layer TopMetal1 chains 12 own_chains 4 tiles 4 \
+                          die_area_um2 10400000 design grid_fuser]]
 set aspect_tolerance      0.01
 set utilization_tolerance 0.02
 set channel_limit_um      40.0
@@ -85,6 +89,8 @@ if {![dict exists $targets $level]} {
   exit 1
 }
 set target [dict get $targets $level]
+set design [expr {[dict exists $target design] ? [dict get $target design] : $level}]
+set top_level [dict exists $target tiles]
 
 # ----------------------------------------------------------------------------
 # Flow settings
@@ -147,7 +153,7 @@ if {$level eq "grid_tile"} {
   }
 }
 
-if {$level eq "grid_fuser"} {
+if {$top_level} {
   set channel_setting [setting tile_channel_um]
   if {$channel_setting ne ""} {
     judge [expr {$channel_setting <= $channel_limit_um}] settings \
@@ -167,6 +173,47 @@ if {$level eq "grid_fuser"} {
   }
   set halo_pins [setting macro_halo_pins_um]
   set halo_side [setting macro_halo_side_um]
+
+  set edge_setting [setting pin_edges]
+  if {$edge_setting ne ""} {
+    set same 1
+    dict for {edge patterns} $edge_patterns {
+      if {![dict exists $edge_setting $edge] || [lsort [dict get $edge_setting $edge]] ne [lsort $patterns]} {
+        set same 0
+      }
+    }
+    judge [expr {$same && [dict size $edge_setting] == [dict size $edge_patterns]}] settings \
+      "pin_edges [string trim [regsub -all {\s+} $edge_setting { }]]"
+  }
+}
+
+# An outline given by rows is judged from the settings alone, as the floorplan
+# stage computes it: whole rows, and the width rounded up to whole sites.
+if {[dict exists $target die_area_um2]} {
+  set rows [setting core_rows]
+  set margin [setting core_margin_um]
+  if {$rows ne "" && $margin ne "" && $aspect_setting ne ""} {
+    set margin_x [expr {ceil($margin / 0.48) * 0.48}]
+    set margin_y [expr {ceil($margin / 3.78) * 3.78}]
+    set planned_height [expr {$rows * 3.78 + 2.0 * $margin_y}]
+    set planned_width [expr {ceil(($aspect_setting * $planned_height - 2.0 * $margin_x) / 0.48 - 1e-9) * 0.48 + 2.0 * $margin_x}]
+    set planned_area [expr {$planned_width * $planned_height}]
+    set limit [dict get $target die_area_um2]
+    judge [expr {$planned_area <= $limit}] settings \
+      [format "core_rows %d: die %.2f x %.2f um, %.0f um2 (at most %.0f)" \
+        $rows $planned_width $planned_height $planned_area $limit]
+  }
+  foreach name {tile_orientation macro_orientation} {
+    set orientation [setting $name]
+    if {$orientation ne ""} {
+      judge [expr {$orientation eq "R0"}] settings "$name $orientation (target R0)"
+    }
+  }
+}
+
+if {$settings_only} {
+  puts "check_floorplan: $misses misses in $level settings"
+  exit [expr {$misses > 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -212,8 +259,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {[$block getName] ne $level} {
-  miss database "$placed holds [$block getName], not $level"
+if {[$block getName] ne $design} {
+  miss database "$placed holds [$block getName], not $design"
 }
 
 # Supply pins are the grid's and are judged by sign-off
@@ -228,6 +275,11 @@ set wanted [dict get $target aspect]
 judge [expr {abs($aspect / $wanted - 1.0) <= $aspect_tolerance}] aspect \
   [format "die %.2f x %.2f um, %.4f:1 (target %.1f:1 within %.0f%%)" \
     $die_width $die_height $aspect $wanted [expr {100.0 * $aspect_tolerance}]]
+if {[dict exists $target die_area_um2]} {
+  set limit [dict get $target die_area_um2]
+  judge [expr {$die_width * $die_height <= $limit}] aspect \
+    [format "die %.0f um2 (at most %.0f)" [expr {$die_width * $die_height}] $limit]
+}
 
 # Instances by kind
 set banks {}
@@ -380,7 +432,7 @@ if {$level eq "grid_tile"} {
 # ----------------------------------------------------------------------------
 # Top tiles, channels and pins
 # ----------------------------------------------------------------------------
-if {$level eq "grid_fuser"} {
+if {$top_level} {
   judge [expr {[llength $tiles] == [dict get $target tiles]}] tiles \
     "[llength $tiles] instances of $tile_master (target [dict get $target tiles])"
   foreach tile $tiles {

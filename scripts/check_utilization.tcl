@@ -11,7 +11,7 @@ set databases $::env(CHECK_DATABASES)
 # ----------------------------------------------------------------------------
 # Only the tile's starting utilization, at the floorplan, has a limit. The
 # other figures are reported.
-set targets [dict create grid_tile 0.52 grid_fuser {}]
+set targets [dict create grid_tile 0.52 grid_fuser {} grid_fuser_compact {}]
 set tolerance 0.01
 set start_stage 2_floorplan
 
@@ -48,6 +48,9 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 
+# The derivative's databases hold the released top's design
+set design [expr {$level eq "grid_fuser_compact" ? "grid_fuser" : $level}]
+
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
@@ -80,8 +83,8 @@ foreach path $databases {
   }
   set block [[$db getChip] getBlock]
   set dbu [$block getDbUnitsPerMicron]
-  if {[$block getName] ne $level} {
-    judge 0 utilization "$path holds [$block getName], not $level"
+  if {[$block getName] ne $design} {
+    judge 0 utilization "$path holds [$block getName], not $design"
   }
 
   set core [$block getCoreArea]

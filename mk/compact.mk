@@ -1,0 +1,84 @@
+# ============================================================================
+# compact.mk : compact derivative of the block top
+# ============================================================================
+
+COMPACT := build/grid_fuser_compact
+
+compact_DIR       := $(COMPACT)
+compact_SETTINGS  := flow/settings/grid_fuser.tcl flow/settings/grid_fuser_compact.tcl
+compact_ENV       := DESIGN=grid_fuser_compact BUILD_DIR=$(COMPACT) KIT_DIR=$(KIT) SDC_FILE=$(TOP_SDC) TILE_DIR=$(TILE)
+compact_COMMON    := flow/common.tcl $(compact_SETTINGS) $(TOP_SDC) $(KIT_VIEWS) $(TILE_VIEWS)
+compact_FLOORPLAN := flow/floorplan_grid_fuser_compact.tcl
+compact_CONFIG    := signoff/grid_fuser_compact.toml
+
+COMPACT_SIGNOFF := $(SIGNOFF_OUT)/grid_fuser_compact
+COMPACT_OWN     := build/own_checks_compact
+
+.PHONY: signoff-compact signoff-compact-top own-signoff-checks-compact flat-timing-compact
+.PHONY: check-withdrawn-compact check-floorplan-compact check-utilization-compact
+.PHONY: ci-early-compact ci-floorplan-compact ci-withdrawn-compact check-cases-floorplan-compact
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The derivative is built on the tile of release 1.0, whose own sign-off run
+# the top's check of the levels reads.  Run it with -k, as make signoff.
+signoff-compact: signoff-tile signoff-compact-top own-signoff-checks-compact flat-timing-compact
+	@grep -H . $(SIGNOFF_OUT)/grid_tile.status $(SIGNOFF_OUT)/grid_fuser_compact.status
+	@! grep -qv '^0$$' $(SIGNOFF_OUT)/grid_tile.status $(SIGNOFF_OUT)/grid_fuser_compact.status
+
+signoff-compact-top: gds-compact signoff-tile
+	status=0; $(SIGNOFF) run $(compact_CONFIG) $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_TOP_JOBS) \
+	  --out $(COMPACT_SIGNOFF) || status=$$?; echo $$status > $(SIGNOFF_OUT)/grid_fuser_compact.status
+
+# Every own check of the top, on the derivative's final files
+own-signoff-checks-compact: views-tile gds-compact
+	$(MAKE) -k check-withdrawn-compact check-floorplan-compact check-utilization-compact \
+	  check-latency-netlist check-channels check-tm2-spacing scan-shift-top check-clocks-top four-state \
+	  LATENCY_TOP_NETLIST=$(COMPACT)/final.v CHANNELS_DB=$(COMPACT)/final.odb TM2_GDS=$(COMPACT)/final.gds \
+	  SCAN_TOP_NETLIST=$(COMPACT)/final.v SCAN_TILE_NETLIST=$(TILE)/final.v SIMS_DIR=build/sims_compact \
+	  CLOCKS_TOP_DB=$(COMPACT)/final.odb CLOCKS_TOP_PARASITICS="-spef $(COMPACT)/final.spef" \
+	  OWN_DIR=$(COMPACT_OWN) STA_DIR=build/sta_compact
+
+flat-timing-compact: signoff-compact-top
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(COMPACT_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(COMPACT_SIGNOFF)/parasitics \
+	  STA_DIR=build/sta_compact
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative
+# ----------------------------------------------------------------------------
+check-withdrawn-compact: synth-compact
+	scripts/check_withdrawn $(COMPACT)/synth.v \
+	  $(wildcard $(COMPACT)/final.v $(COMPACT_SIGNOFF)/layout/final.v)
+
+check-floorplan-compact: gpl-compact
+	scripts/check_floorplan grid_fuser_compact $(COMPACT)
+
+check-utilization-compact:
+	scripts/check_utilization grid_fuser_compact $(COMPACT) $(UTILIZATION_STAGES)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The derivative's top is not placed in CI, because its floorplan needs the
+# tile's views.  Its settings are held to the outline and its constraints to
+# the limits on the synthesized netlist.
+ci: ci-early-compact ci-floorplan-compact ci-withdrawn-compact check-cases-floorplan-compact
+
+ci-early-compact: synth-compact
+	$(SIGNOFF) run $(compact_CONFIG) --early $(COMPACT)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_compact
+
+ci-floorplan-compact:
+	scripts/check_floorplan -settings-only grid_fuser_compact
+
+ci-withdrawn-compact: synth-compact
+	scripts/check_withdrawn $(COMPACT)/synth.v
+
+check-cases-floorplan-compact:
+	@mkdir -p $(CASES_DIR)
+	! scripts/check_floorplan -settings tests/cases/check_floorplan/compact_faults.tcl -settings-only grid_fuser_compact \
+	  > $(CASES_DIR)/floorplan_compact.log
+	grep -q "^FAIL  settings  *core_rows 743: .* 10420702 um2 (at most 10400000)" $(CASES_DIR)/floorplan_compact.log
+	grep -q "^FAIL  settings  *macro_orientation MX (target R0)" $(CASES_DIR)/floorplan_compact.log
+	grep -q "^FAIL  settings  *pin_edges west {radar_\* lidar_\* ego_\* query_\*} north" $(CASES_DIR)/floorplan_compact.log
+	@echo "check-cases-floorplan-compact: the extra row, the flipped macros and the moved query pins were found"
