@@ -656,7 +656,7 @@ Figure                           Value
 ================================ ========================================
 Cell area at the floorplan       262,941 um2
 Bank area (4 x 685.49 x 219.77)  602,601 um2
-Die                              1610.40 x 1073.52 um (1,728,817 um2)
+Die                              1610.40 x 1073.52 um (1,728,797 um2)
 Core                             1590.24 x 1050.84 um (1,671,088 um2)
 Utilization                      51.8%
 ================================ ========================================
@@ -682,15 +682,17 @@ the top fill a strip along the north edge, with the sensor model tables at its
 west end and the coarse banks at its centre. The strip is sized from these
 cells and macros at 50% utilization, which makes it about 748 um
 high, so the 1.3:1 outline is wider than the cluster, which is centred with
-soft blockages at its sides. The frozen netlist gives the figures below.
+soft blockages at its sides. The strip's utilization counts the cells and
+macros over the strip's height across the cluster's width. The frozen netlist
+gives the figures below.
 
 ================================ ========================================
 Figure                           Value
 ================================ ========================================
 Tile cluster                     3260.64 x 2186.94 um
 Top cell area at the floorplan   814,724 um2
-Die                              3897.12 x 2997.54 um (11,681,888 um2)
-Core                             3876.96 x 2974.86 um (11,533,418 um2)
+Die                              3897.12 x 2997.54 um (11,681,773 um2)
+Core                             3876.96 x 2974.86 um (11,533,413 um2)
 Utilization (tiles as macros)    70.5%
 ================================ ========================================
 
@@ -728,23 +730,25 @@ Aspect ratio                     1.3001
 Tile cluster                     3260.64 x 2186.94 um, centred at the south edge
 Columns beside the cluster       197.28 um (west) and 197.76 um (east)
 Strip                            577.92 um high, above a 39.90 um row over the cluster
+Utilization (tiles as macros)    79.3%
 ================================ ========================================
 
 The cluster keeps the released layout and channels (39.84 um across, 39.90 um
 up). The top's cells go in the strip and in the row above the cluster, where
 the released top has them, and the columns keep their soft blockages. A column
-joins the rest of the top only at its north end, so a cell near its south end
-is up to 2,190 um of wire from the strip, and TopMetal1 runs vertically over
-the tiles, so a column cannot reach the tiles' ports across the cluster. Only
-a small unit with few, registered connections would suit a column. The strip
-is tried first, and a unit moves into a column only where the congestion map
-or the worst paths of that trial ask for it.
+meets the rest of the top at its north end and at the horizontal channel. A
+cell near a column's south end is up to 2,190 um of wire from the strip, and
+the horizontal channel's tracks are those that the routes to the south tiles
+use. Only a small unit with few, registered connections would suit a column.
+The strip is tried first, and a unit moves into a column only where the
+congestion map or the worst paths of that trial ask for it.
 
 The regions are compared below with the released top at the floorplan. Free
 area is the strip and the row above the cluster, less the macros and their
 placement halos (518,757 um2 in both outlines). The top's cells are 815,112 um2
-at the floorplan and 1,079,500 um2 after the flow of run 52, and its four
-macros are 400,278 um2.
+at the floorplan and 1,079,500 um2 after the flow of run 52 (814,724 um2 at
+RTL freeze, before the tile scan outputs were gated), and its four macros are
+400,278 um2.
 
 ============================================= ====================== ======================
 Region                                        Release 1.0            Derivative
@@ -778,18 +782,36 @@ The clock tree keeps its structure and targets (section 14). The ``clk_map``
 pin moves down with the north edge, 170 um nearer the cluster, so the path to
 the tile branch's root at the channel crossing shortens from about 1,880 um to
 1,710 um. The tree stage still sets the tile branch to lead the top's
-registers by the tile's insertion delay, within 0.15 ns.
+registers by the tile's insertion delay, within 0.15 ns. The branch root
+stays at the crossing, although the north pair's branch then runs back up the
+vertical channel, because every tile's clock buffer is then the same distance
+from it and the four tiles are clocked together without balancing. A root at
+the channel's north end would put the south pair about 1,110 um further out
+than the north pair, about 0.4 ns apart at the slow corner against a window of
+0.15 ns. The tile port budgets stay the release's. The clock paths of the top
+and a tile share only the root buffer, so 5% OCV takes about 0.4 ns of a
+top-to-tile path, and the branch's wire delay, which scales less than the
+cells, puts the tiles' registers up to about 0.2 ns later than the top's at the
+fast corner. Flat timing of both levels at the slow and fast corners, with
+OCV, covers both.
 
 The routes to the tiles are those of the release. Each tile has 109 signal
-ports on its north edge, between its north banks. The north tiles' ports face
-the row above the cluster, and the south tiles' face the horizontal channel,
-which the top reaches on TopMetal1 over the north tiles. Over a tile,
-TopMetal1 has 706 tracks at 2.28 um, of which the tile's own straps take about
-one in five, so the 109 routes to a south tile use under a fifth of what is
-free. The vertical channel (83 tracks on each of Metal2 and Metal4, 17 on
-TopMetal1) carries the tile clock branch. The longest route from the top to a
-tile port, from the query router at the east end to tile 0, shortens from
-about 4,120 um to 3,840 um of Manhattan length.
+ports on its north edge, in the 219.26 um gap between its north banks. The
+north tiles' ports face the row above the cluster, and the south tiles' face
+the horizontal channel, which the top reaches on TopMetal1 over the north
+tiles. TopMetal1's width and space of 1.64 um allow one line every 3.28 um, so
+only every other 2.28 um track can be used: 353 over a tile, of which the
+tile's own straps leave 242 to 298. The 109 routes to a south tile use 37% to
+45% of them. Only about 48 usable tracks lie over the port gap itself, so about
+70 of those routes come down beside it and run along the horizontal channel,
+which has 95 tracks on each of Metal3 and Metal5. The vertical channel has 83
+tracks on each of Metal2 and Metal4 and 8 usable on TopMetal1. It carries the
+tile clock branch and one TopMetal1 strap of each supply, which feed the
+Metal1 rails of the rows between the tiles. Whether both straps fall inside
+the channel depends on the strap phase, and the grid stage's check stops on
+any rail that is left unconnected. The longest route from the top to a tile
+port, from the query router at the east end to tile 0, shortens from about
+4,120 um to 3,840 um of Manhattan length.
 
 14 Clock trees
 ==============
