@@ -11,7 +11,7 @@ compact_COMMON    := flow/common.tcl $(compact_SETTINGS) $(TOP_SDC) $(KIT_VIEWS)
 compact_FLOORPLAN := flow/floorplan_grid_fuser_compact.tcl
 compact_CONFIG    := signoff/grid_fuser_compact.toml
 
-COMPACT_SIGNOFF := $(SIGNOFF_OUT)/grid_fuser_compact
+COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/grid_fuser_compact
 COMPACT_OWN     := build/own_checks_compact
 
 .PHONY: signoff-compact signoff-compact-top own-signoff-checks-compact flat-timing-compact
@@ -82,3 +82,34 @@ check-cases-floorplan-compact:
 	grep -q "^FAIL  settings  *macro_orientation MX (target R0)" $(CASES_DIR)/floorplan_compact.log
 	grep -q "^FAIL  settings  *pin_edges west {radar_\* lidar_\* ego_\* query_\*} north" $(CASES_DIR)/floorplan_compact.log
 	@echo "check-cases-floorplan-compact: the extra row, the flipped macros and the moved query pins were found"
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The released hand-off targets, pointed at the derivative's databases.  They
+# read sign-off's extraction of a level under the level's own name, so the
+# derivative's run is linked in as grid_fuser.
+HANDOFF_COMPACT := build/handoff_compact
+compact_handoff  = $(MAKE) $(1) HANDOFF=$(HANDOFF_COMPACT) HANDOFF_SIGNOFF=$(HANDOFF_COMPACT)/signoff \
+                     TOP=$(COMPACT) TOP_ENV="$(compact_ENV)" TOP_COMMON="$(compact_COMMON)" \
+                     FLAT_TOP_NETLIST=$(COMPACT_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(COMPACT_SIGNOFF)/parasitics
+
+.PHONY: handoff-compact check-handoff-compact check-cases-handoff-compact compare-port-arcs-compact
+.PHONY: compact-signoff-links
+
+compact-signoff-links:
+	@mkdir -p $(HANDOFF_COMPACT)/signoff
+	ln -sfn $(abspath $(COMPACT_SIGNOFF)) $(HANDOFF_COMPACT)/signoff/grid_fuser
+	ln -sfn $(abspath $(SIGNOFF_OUT)/grid_tile) $(HANDOFF_COMPACT)/signoff/grid_tile
+
+handoff-compact: compact-signoff-links
+	$(call compact_handoff,handoff)
+
+check-handoff-compact: compact-signoff-links
+	$(call compact_handoff,check-handoff)
+
+check-cases-handoff-compact: compact-signoff-links
+	$(call compact_handoff,check-cases-handoff)
+
+compare-port-arcs-compact: compact-signoff-links
+	$(call compact_handoff,compare-port-arcs)
