@@ -113,3 +113,19 @@ check-cases-handoff-compact: compact-signoff-links
 
 compare-port-arcs-compact: compact-signoff-links
 	$(call compact_handoff,compare-port-arcs)
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the top's floorplan check
+# ----------------------------------------------------------------------------
+# A tile's scan output gate moved from scan_mode to scan_en must cost the
+# chain through that tile.
+.PHONY: check-cases-floorplan-chains
+
+check-cases-floorplan-chains: place-compact
+	@mkdir -p $(CASES_DIR)
+	SOURCE_DIR=$(COMPACT) CASE_DIR=$(CASES_DIR)/ungated \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/check_floorplan/ungate_tile_scan.tcl \
+	  > $(CASES_DIR)/ungate_tile_scan.log 2>&1
+	! scripts/check_floorplan grid_fuser_compact $(CASES_DIR)/ungated > $(CASES_DIR)/floorplan_ungated.log
+	grep -q "^FAIL  chains  *11 chains (target 12)" $(CASES_DIR)/floorplan_ungated.log
+	@echo "check-cases-floorplan-chains: the tile chain behind the moved gate was found"

@@ -553,6 +553,38 @@ judge [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] scan \
 # from a net to the next scan input (a scan flop's SCD or a tile's scan_in),
 # searched through buffers, inverters and delay cells, because a Q net also
 # feeds functional logic and hold repair puts delay cells into the chain.
+# The top gates each tile's scan output with scan_mode, so a two-input gate
+# whose other input comes from that port is passed too.
+proc from_port {net port} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc scan_mode_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_n?and2_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+  return [expr {$other ne "NULL" && [from_port [$other getNet] scan_mode]}]
+}
+
 proc next_hop {net} {
   set waiting [list $net]
   set seen {}
@@ -581,8 +613,8 @@ proc next_hop {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-        set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [scan_mode_gate $iterm]} {
+        set output [$inst findITerm [expr {[regexp {inv|nand} $master] ? "Y" : "X"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend waiting [$output getNet]
         }
