@@ -1,9 +1,6 @@
 # ============================================================================
 # floorplan_grid_fuser_compact.tcl : outline, cluster, strip and pins
 # ============================================================================
-# The released floorplan stage sizes the die from the strip's utilization.
-# This stage takes the derivative's outline from its row count instead, and
-# keeps the released stage's netlist, scan and pin steps.
 source flow/common.tcl
 
 # ------------------------------------------------------------------ Netlist
@@ -27,8 +24,6 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------------ Areas
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.48
-set row_height 3.78
 
 proc box_area { inst } {
   set master [$inst getMaster]
@@ -79,7 +74,11 @@ lassign [master_size [lindex $tiles 0]] tile_width tile_height
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 
 # ------------------------------------------------------------------ Die
-# Tile origins and channels on the top's track grid, as in the released top
+# The outline comes from the row count, where the released top derives it
+# from the strip's utilization.  Tile origins and channels stay on the top's
+# track grid.
+set site_width 0.48
+set row_height 3.78
 set channel_x [expr {floor($tile_channel_um / 0.48) * 0.48}]
 set channel_y [expr {floor($tile_channel_um / 0.42) * 0.42}]
 set cluster_width  [expr {2.0 * $tile_width + $channel_x}]

@@ -12,7 +12,8 @@ source flow/settings/grid_fuser.tcl
 set core_rows             742
 
 # The columns beside the cluster stay free of the top's cells, which the
-# strip holds at about 51% of its free area at the floorplan.
+# strip and the row above the cluster hold at 47% of their free area
+# at the floorplan.
 set column_blockages      1
 
 # Tiles and the top's macros in R0, every pin row facing the logic above it
