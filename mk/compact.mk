@@ -95,6 +95,7 @@ compact_handoff  = $(MAKE) $(1) HANDOFF=$(HANDOFF_COMPACT) HANDOFF_SIGNOFF=$(HAN
                      FLAT_TOP_NETLIST=$(COMPACT_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(COMPACT_SIGNOFF)/parasitics
 
 .PHONY: handoff-compact check-handoff-compact check-cases-handoff-compact compare-port-arcs-compact
+.PHONY: antenna-tile-inputs-compact
 .PHONY: compact-signoff-links
 
 compact-signoff-links:
@@ -113,6 +114,9 @@ check-cases-handoff-compact: compact-signoff-links
 
 compare-port-arcs-compact: compact-signoff-links
 	$(call compact_handoff,compare-port-arcs)
+
+antenna-tile-inputs-compact: compact-signoff-links
+	$(call compact_handoff,antenna-tile-inputs)
 
 # ----------------------------------------------------------------------------
 # Bad inputs of the top's floorplan check
