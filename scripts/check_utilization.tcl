@@ -70,6 +70,98 @@ if {$target ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Regions of a top
+# ----------------------------------------------------------------------------
+# The top's cells by where their centres lie: above the tile cluster (the
+# strip and the row over the cluster), in the columns beside it, and in the
+# channels between the tiles.  Free area is a region less its hard blockages,
+# which cover the macros with their halos.
+proc overlap {box x1 y1 x2 y2} {
+  set dx [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+  set dy [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+proc report_regions {block stage} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "grid_tile"} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  if {[llength $tiles] == 0} {
+    return
+  }
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      incr placed
+    }
+  }
+  if {$placed == 0} {
+    line NOTE region "$stage: no cell is placed yet"
+    return
+  }
+  set core [$block getCoreArea]
+  set left   [tcl::mathfunc::min {*}[lmap box $tiles {$box xMin}]]
+  set right  [tcl::mathfunc::max {*}[lmap box $tiles {$box xMax}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $tiles {$box yMin}]]
+  set top    [tcl::mathfunc::max {*}[lmap box $tiles {$box yMax}]]
+  set regions [list \
+    above   [list [list [$core xMin] $top [$core xMax] [$core yMax]]] \
+    columns [list [list [$core xMin] [$core yMin] $left $top] [list $right [$core yMin] [$core xMax] $top]] \
+    channels [list [list $left $bottom $right $top]]]
+
+  foreach {name boxes} $regions {
+    set area 0.0
+    set blocked 0.0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+      foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+          set blocked [expr {$blocked + [overlap [$blockage getBBox] $x1 $y1 $x2 $y2]}]
+        }
+      }
+      if {$name eq "channels"} {
+        foreach tile $tiles {
+          set blocked [expr {$blocked + [overlap $tile $x1 $y1 $x2 $y2]}]
+        }
+      }
+    }
+    set cells 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in $::physical_types} continue
+      set physical 0
+      foreach pattern $::physical_patterns {
+        if {[string match $pattern [$master getName]]} {
+          set physical 1
+        }
+      }
+      if {$physical || ![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach region $boxes {
+        lassign $region x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+          incr count
+          break
+        }
+      }
+    }
+    set free [expr {($area - $blocked) / $dbu / $dbu}]
+    set share [expr {$free > 0 ? 100.0 * $cells / $dbu / $dbu / $free : 0.0}]
+    line NOTE region [format "%s: %-8s %d cells, %s um2 over %s um2 free (%.1f%%)" $stage $name $count \
+      [grouped [expr {$cells / $dbu / $dbu}]] [grouped $free] $share]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------------
 set started 0
@@ -116,6 +208,8 @@ foreach path $databases {
       set cell_area [expr {$cell_area + $area}]
     }
   }
+
+  report_regions $block $stage
 
   if {$core_area <= 0.0} {
     judge 0 utilization "$stage: no core area in $path"
