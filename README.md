@@ -166,10 +166,12 @@ gives the cause.
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: lock, design, bench, mutants and coverage at the top, the tile flow through global placement, the early sign-off run of both levels, the four-state simulation, the withdrawn-shape and floorplan checks and their planted faults |
+| `make ci` | the CI checks: lock, design, bench, mutants and coverage at the top, the tile flow through global placement, the early sign-off runs of the tile, the top and the compact derivative, the four-state simulation, the withdrawn-shape and floorplan checks (the derivative's settings included) and their planted faults |
 | `make views-tile` | the tile from RTL to GDS, with its abstract, layout and timing views for the top |
 | `make gds-top` | the top from RTL to GDS, after the tile |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at both levels, then every own check (hours, outside CI) |
+| `make gds-compact`, `make signoff-compact` | the compact derivative to GDS on the tile, and its whole sign-off with the tile's, its own checks and flat timing (hours, outside CI) |
+| `make handoff-compact`, `make check-handoff-compact` | the derivative's hand-off views in `build/handoff_compact/`, and their check |
 | `make own-checks`, `make own-check-cases` | the own target checks on the final files, and their planted faults |
 | `make handoff`, `make check-handoff` | the hand-off views of both levels in `build/handoff/`, and the check of their pins against the GDS and netlists |
 | `make check-latency-netlist` | the latencies on the final netlists of both levels |
@@ -191,7 +193,7 @@ OpenROAD-flow-scripts' platform files and utilities in `$FLOW_HOME`.
 |---|---|
 | `doc/specification.rst` | the design: clocks, resets, formats, walk, combine, scroll, partition pipeline, registers, floorplan, clock trees, RTL freeze |
 | `doc/interface.rst` | the port and register view, with the outcome wherever requests meet |
-| `doc/design_review.rst` | both reviews of the architecture, with fixes and the runs that cover them |
+| `doc/design_review.rst` | both reviews of the architecture and the review of the compact floorplan, with fixes and the runs that cover them |
 | `doc/rebank_note.rst` | the memory rebank, its cost and the measured latencies against the limits |
 | `doc/integration.rst` | the integration datasheet: outline, pins, supplies, clocks, resets, budgets, scan, flat timing, antenna data |
 | `flow/README.rst` | the flow stages, floorplan derivation, grid and flow checks |
