@@ -169,6 +169,7 @@ top_COMMON    := $(TOP_COMMON)
 top_SETTINGS  := flow/settings/grid_fuser.tcl
 top_FLOORPLAN := flow/floorplan.tcl flow/floorplan_grid_fuser.tcl
 top_CONFIG    := signoff/grid_fuser.toml
+top_ECO_LAST  := 8_eco
 
 top_stage = $(foreach level,$(TOP_LEVELS),$(1)-$(level))
 
@@ -211,13 +212,15 @@ $(call top_stage,route): route-%: grt-%
 # The tree stage builds the top's clock repairs, so one round closes it.  In
 # run 40 the first round met setup (+0.075 ns) and hold (+0.032 ns), and the
 # second and third changed 25 and 4 nets for 53 and 24 minutes, the slew
-# that they mended being now the tree stage's own (root repeater).
+# that they mended being now the tree stage's own (root repeater).  A level
+# whose last round is 8_eco2 gets a second round, as the tile does.
 $(call top_stage,eco): eco-%: route-%
 	$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_route,8_eco)
+	$(if $(filter 8_eco2,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
 
 $(call top_stage,final): final-%: eco-%
-	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/8_eco.odb, \
-	  env $($*_ENV) ECO_LAST=8_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $($*_DIR)/logs/9_final.log)
+	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/$($*_ECO_LAST).odb, \
+	  env $($*_ENV) ECO_LAST=$($*_ECO_LAST) $(OPENROAD) flow/final.tcl 2>&1 | tee $($*_DIR)/logs/9_final.log)
 
 $(call top_stage,gds): gds-%: final-%
 	$(call stage,$($*_DIR)/final.gds,flow/stream.sh $(FILL_INPUTS) $($*_DIR)/final.odb $(TILE)/grid_tile.gds, \

@@ -11,6 +11,12 @@ compact_COMMON    := flow/common.tcl $(compact_SETTINGS) $(TOP_SDC) $(KIT_VIEWS)
 compact_FLOORPLAN := flow/floorplan_grid_fuser_compact.tcl
 compact_CONFIG    := signoff/grid_fuser_compact.toml
 
+# Its first ECO round left setup at -0.521 ns at sign-off (run 58, round 1)
+# on a crossbar queue pointer that the round had routed again, which it sees
+# only as a placement estimate.  A second round on sign-off's extraction of
+# the first mends such nets, as in the tile.
+compact_ECO_LAST  := 8_eco2
+
 COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/grid_fuser_compact
 COMPACT_OWN     := build/own_checks_compact
 
