@@ -215,31 +215,31 @@ clock offsets and IR drop worked through. Its cases are listed below.
 Ref  Case                                           Severity  Fix                                            Covered by
 ==== ============================================== ========= ============================================== ==============================
 C1   The Metal1 rails of the rows in the vertical   serious   None needed in this outline: the VDD strap at  the grid stage's supply check
-     channel can be fed only by TopMetal1 straps              1826.42 um and the VSS strap at 1835.58 um     and sign-off ``grid`` of the
-     inside it. Placed 110.40 um further west than            both lie inside the channel (1817.76 to        derivative's run of record
+     channel can be fed only by TopMetal1 straps              1826.42 um and the VSS strap at 1835.58 um     and sign-off ``grid``, run 58
+     inside it. Placed 110.40 um further west than            both lie inside the channel (1817.76 to
      in the release, the channel was worked out to            1857.60 um). The case placed the channel
      hold at most one of the two straps.                      without the 10.08 um core margin. The
                                                               specification now states that the phase
                                                               decides it and that the grid stage stops on
                                                               an unconnected rail.
-C2   TopMetal1's width and space of 1.64 um allow   minor     Capacities recounted at 3.28 um: 242 to 298    the trials' global route
-     one line every 3.28 um, so only every other              free tracks over a tile, 37% to 45% used by    congestion, routing of the
-     2.28 um track is usable. About 70 routes to a            the routes to a south tile, and the sideways   run of record
+C2   TopMetal1's width and space of 1.64 um allow   minor     Capacities recounted at 3.28 um: 242 to 298    global route congestion of
+     one line every 3.28 um, so only every other              free tracks over a tile, 37% to 45% used by    trial 1 (run 56), routing of
+     2.28 um track is usable. About 70 routes to a            the routes to a south tile, and the sideways   run 58
      south tile come down beside its port gap and             runs counted against the horizontal channel's
      run along the horizontal channel, which the              95 tracks on Metal3 and Metal5.
      plan did not count.
 C3   The tile branch's root at the channel          minor     Kept, with the reason now given: the root at   ``make check-clocks-top`` on
-     crossing makes the north pair's branch run               the crossing puts every tile's clock buffer    the run of record (tile offset)
+     crossing makes the north pair's branch run               the crossing puts every tile's clock buffer    run 58 (tile offset)
      back up the vertical channel, about 3,650 um             at the same distance, and a root at the
      in all, against 2,540 um from a root at the              channel's north end would clock the two pairs
      channel's north end.                                     about 0.4 ns apart, beyond the 0.15 ns window.
-C4   The clock paths of the top and a tile share    minor     The tile port budgets stay the release's, and  flat timing of the run of
-     only the root buffer, so 5% OCV takes about              flat timing of both levels with OCV at the     record, setup at the slow
-     0.4 ns of a top-to-tile path, and at the fast            slow and fast corners judges these paths.      corner and hold at the fast
-     corner the tiles' registers are about 0.2 ns                                                            corner across the boundary
+C4   The clock paths of the top and a tile share    minor     The tile port budgets stay the release's, and  flat timing of runs 58 and 57,
+     only the root buffer, so 5% OCV takes about              flat timing of both levels with OCV at the     setup at the slow corner and
+     0.4 ns of a top-to-tile path, and at the fast            slow and fast corners judges these paths.      hold at the fast corner across
+     corner the tiles' registers are about 0.2 ns                                                            the boundary
      later than the top's.
-C5   The plan kept the columns empty because a      minor     The reason is corrected: the horizontal        the trials' congestion map
-     column meets the top only at its north end,              channel's tracks are those that the routes to  and worst paths
+C5   The plan kept the columns empty because a      minor     The reason is corrected: the horizontal        congestion map and worst
+     column meets the top only at its north end,              channel's tracks are those that the routes to  paths of trial 1 (run 56)
      but the horizontal channel also meets both               the south tiles use, and the trial decides
      columns.                                                 whether a unit moves into a column.
 C6   Figures disagreed: the released die            minor     Corrected to 11,681,773 um2 (die),             the specification, sections
