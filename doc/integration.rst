@@ -19,7 +19,8 @@ names another run. Both levels are signed off. The whole run of the tile (run
 +0.154 ns and a hold slack of +0.046 ns. The whole run of the top (run 52)
 ends with SIGNOFF PASS on all 30 of its checks, with +0.027 ns and +0.016 ns
 (section 11). Flat timing of both levels passes in both modes at the slow and
-fast corners (runs 51 and 52, section 9).
+fast corners (runs 51 and 52, section 9). Section 12 gives the compact
+derivative, which is not signed off.
 
 2 Outline and pins
 ==================
@@ -396,3 +397,123 @@ Channels               ``make check-channels``        39.84 um across, 39.90 um 
 TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 52)
 Four-state after reset ``make four-state``            no unknown control output (RTL)
 ====================== ============================== =================================================
+
+12 Compact derivative
+=====================
+
+``grid_fuser_compact`` is the same block in a smaller outline, built with the
+same RTL and the tile of run 51. Its ports, budgets, resets, scan chains and
+antenna model are those of sections 2 to 10, and the outline, the pin
+positions along the edges, the supply straps and the clock and power figures
+differ. The figures below are those of its run of record, run 58, which one
+``make signoff-compact`` built on a clean clone (run records, section 40).
+The derivative is not signed off. Its sign-off run fails ``slack``, with setup at -0.405 ns at the
+slow corner on one net (run records, section 40), and its clock check misses
+the register skew and the clock-pin slew limits at the slow corner. Its rule
+decks, LVS and flat timing had not ended when this section was written.
+
+12.1 Outline and pins
+---------------------
+
+The outline is given below, read from the final DEF of the derivative.
+
+============ ======================================================================
+Figure       Value (run 58)
+============ ======================================================================
+Die          3675.84 x 2827.44 um (10,393,217 um2), origin at the lower-left corner
+Core         3655.68 x 2804.76 um
+Aspect ratio 1.30:1
+Macros       as in section 2.1
+Layers used  Metal1 to TopMetal1 for signals, TopMetal2 for the supply
+============ ======================================================================
+
+The pins have the layers and shapes of section 2.2 and lie on the same
+edges. Their spans along the edges are given below (``scripts/pin_table
+build/grid_fuser_compact/final.def``, run 58).
+
+===== ================= ======== ====== ========================
+Edge  Interface         In / out Layer  Span along the edge (um)
+===== ================= ======== ====== ========================
+North Test              14 / 12  Metal4 1751.04 to 1924.80
+North AHB-Lite          52 / 34  Metal4 1792.32 to 1882.56
+North Clocks and resets 4 / 0    Metal4 1802.88 to 1920.00
+East  Map query         18 / 34  Metal3 2238.18 to 2281.02
+West  Radar stream      66 / 1   Metal3 2239.02 to 2803.50
+West  Lidar stream      66 / 1   Metal3 2240.70 to 2816.10
+West  Ego-motion        33 / 1   Metal3 2284.38 to 2312.10
+===== ================= ======== ====== ========================
+
+The clock, reset and test control pins are placed as given below.
+
+============= === ===== =======
+Pin           Dir Edge  x (um)
+============= === ===== =======
+``clk_map``   in  North 1920.00
+``hclk``      in  North 1875.84
+``map_rst_n`` in  North 1802.88
+``hresetn``   in  North 1817.28
+``scan_en``   in  North 1919.04
+``scan_mode`` in  North 1914.24
+============= === ===== =======
+
+12.2 Supplies
+-------------
+
+VDD and VSS are TopMetal2 straps across the whole die, as in section 3.1. They
+are given below (``scripts/pin_table``, run 58).
+
+=== ========= ====== ========== ========== ================
+Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
+=== ========= ====== ========== ========== ================
+VDD TopMetal2 55     4.00       50.40      49.14 to 2770.74
+VSS TopMetal2 56     4.00       50.40      23.94 to 2795.94
+=== ========= ====== ========== ========== ================
+
+One more VSS strap lies at y = 1098.00 um, over the channel between the tile
+rows, from x = 172.38 to 1838.58 um. It does not reach an edge and needs no
+connection.
+
+The drops found by sign-off are given below. As in section 3.2, they are
+estimates from a static analysis with ideal supplies at the pins, and each
+tile counts as its abstract with the power of run 51.
+
+==================================== ===== ================== ==================
+Level                                Share VDD drop, estimate VSS drop, estimate
+==================================== ===== ================== ==================
+Top (``grid_fuser_compact``, run 58) 1.5%  0.082% (0.98 mV)   0.081% (0.97 mV)
+==================================== ===== ================== ==================
+
+The analysis of run 58 ran before the tile's sign-off report of that build was
+in place, so it counts the tiles without their power, and the figures are
+lower than the drop with the tiles counted.
+
+12.3 Clocks and timing
+----------------------
+
+The insertion delay from each clock pin to the registers of the top and the
+register skew are given below for each corner, from ``make check-clocks-top``
+on run 58 with the flow's extraction.
+
+=========== ====================== ==================== ===================== ================
+Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
+=========== ====================== ==================== ===================== ================
+``clk_map`` slow (1.08 V, 125 C)   3.846                3.621 to 4.131        0.510, over 0.50
+``clk_map`` typical (1.20 V, 25 C) 2.473                2.334 to 2.661        0.327
+``clk_map`` fast (1.32 V, -40 C)   1.715                1.615 to 1.858        0.243
+``hclk``    slow                   1.157                0.970 to 1.299        0.329
+``hclk``    typical                0.750                0.631 to 0.842        0.211
+``hclk``    fast                   0.523                0.443 to 0.588        0.145
+=========== ====================== ==================== ===================== ================
+
+The branches to the tiles and to the SRAMs are given below.
+
+============================================ ================================ ======== ========
+Figure                                       Slow                             Typical  Fast
+============================================ ================================ ======== ========
+Tile clock pins ahead of the top's registers 1.959 ns (target 1.952 +/- 0.15) 1.236 ns 0.841 ns
+SRAM clock pins ahead of the top's registers 0.391 ns (target 0.50 +/- 0.15)  0.241 ns 0.138 ns
+Worst clock-pin slew (limit 150 ps)          152.2 ps, over the limit         120.6 ps 104.2 ps
+============================================ ================================ ======== ========
+
+Flat timing of the derivative follows its sign-off run and had not run when
+this section was written.

@@ -99,6 +99,15 @@ Same cell one edge behind                       one stall cycle     1 stall cycl
 Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 51)
 =============================================== =================== ==================== ======================
 
+The compact derivative (``grid_fuser_compact``) has the same RTL and tile.
+``make check-latency-netlist`` on its final netlist of run 58, with four copies
+of the tile netlist of run 57, gives the same figures as the final netlists
+above: 9 edges from tile port to bank write in both lanes, 6 cycles from
+request pin to response pin for fine and coarse queries, forwarding within 1
+cycle with no stall at distance 2, one stall cycle at distance 1, and 4 cycles
+at a tile. Its synthesized and final netlists hold no
+RM_IHPSG13_2P_1024x32_c2_bm_bist.
+
 4 Other figures
 ===============
 

@@ -9,7 +9,11 @@ runs at 118 MHz in IHP SG13G2. Four identical hardened partitions
 (`grid_fuser`), which holds the stream ingest, two rasterizers, the update
 crossbar, the scroll controller, the coarse map, the query router and the
 AHB-Lite register file. Each bank is a two-port 512x32, because the memory
-release used here has no two-port 1024x32 SRAM.
+release used here has no two-port 1024x32 SRAM. A compact derivative,
+`grid_fuser_compact`, holds the same RTL, testbench and tile in a smaller 1.3:1
+outline of 3675.84 x 2827.44 um (10,393,217 um2, 11.0% below release 1.0), with
+only the top's floorplan, pins, grid, clock tree and routing changed
+(release 1.1).
 
 ![Routed top of run 52, built by make signoff from a clean clone: the tile cluster in the south, the top's strip along the north edge](runs/grid_fuser_routed.png)
 
@@ -22,7 +26,14 @@ deck on the filled layout, LVS with the tiles inside and `levels` over the
 tile's run among them. Flat timing across both levels and every own check on
 the final files pass.
 
-## Targets and measured results
+The compact derivative (run 58, with the tile's run 57) is **not signed
+off**. Its sign-off run fails `slack` with setup at -0.405 ns on one net, and
+its clock check finds a register skew of 0.510 ns and a clock-pin slew of
+152.2 ps at the slow corner. The three misses stand in `signoff/pending`. Its
+rule decks, LVS and flat timing had not ended when this was written (run
+records, section 40).
+
+## Targets and measured results, release 1.0
 
 Every figure below comes from one `make -k signoff SIGNOFF_RUN_FLAGS=--record`
 on a clean clone of `35b393d` with an empty build folder (runs 51 and 52 in
@@ -60,6 +71,36 @@ both runs are recorded in `runs/signoff.csv`.
 | Top cells (estimate 15,000) | 45,000 logic cells (1.5 times the 30,000 of the sign-off limits) | 39,575 logic cells, the count that `size` reads (buffers and ties aside), of 48,357 synthesized | run 52 (`size`) |
 | Density, kit rules | within the kit's limits | the top passes the density deck on its filled layout | sign-off `drc`, run 52 (the tile's configuration leaves density to the top) |
 
+## Targets and measured results, compact derivative
+
+The derivative `grid_fuser_compact` was built by one
+`make -k signoff-compact SIGNOFF_RUN_FLAGS=--record` on a clean clone with an
+empty build folder (runs 57 and 58, run records, section 40). Its tile, run
+57, is byte-identical to run 51 and passes the same 29 checks, so the tile's
+rows of the table above hold for it. The derivative's sign-off figures are
+recorded in `runs/signoff.csv` under `grid_fuser_compact`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Outline | 1.3:1, at most 10,400,000 um2 | 3675.84 x 2827.44 um, 10,393,217 um2 (1.3001:1) | sign-off `goals` and `make check-floorplan-compact`, run 58 |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the same bench on the RTL, and on its synthesized and final netlists in `gatesim`) | sign-off bench, run 58 |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the final netlists of the derivative with four copies of the tile's (`check_latency`, block pins) | run 58 |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes on the final netlists | `make check-latency-netlist`, run 58 |
+| Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2, on the final netlists | same |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists | `check_withdrawn`, run 58 |
+| Top setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | **setup -0.405 ns (slow, `func`), open**; hold +0.005 ns (fast, `func`) | sign-off `slack`, run 58 |
+| Flat setup / hold, top with four tiles | 0 ns | not run: flat timing follows the sign-off run, which had not ended | `make flat-timing-compact`, runs 58 and 57 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 58 |
+| Top cells over the free area above the cluster | none (reported) | 46.9% at the floorplan, 60.9% on the final database; no cell in the columns | `make check-utilization-compact`, run 58 |
+| SRAM and tile clock offsets, slow corner | 0.50 +/- 0.15 ns; tile insertion +/- 0.15 ns | SRAM 0.391 ns; tile 1.959 ns against the tile's 1.952 ns | `make check-clocks-top` on the derivative, run 58 |
+| Register clock skew, each corner | at most 0.50 ns | **`clk_map` 0.510 ns at the slow corner, open**; 0.327 ns (typical), 0.243 ns (fast); `hclk` 0.329 ns (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | **152.2 ps at the slow corner, open**; 120.6 ps (typical), 104.2 ps (fast) | same |
+| Static IR drop, top | 1.5% per rail | VDD 0.082% (0.98 mV), VSS 0.081% (0.97 mV), with the tiles counted without their power | sign-off `ir`, run 58 |
+| DRC and LVS (kit decks) | no error | not recorded: the rule decks and LVS were running when this was written | sign-off `drc` and `lvs`, run 58 |
+| Scan chains shift every bit | every chain | 12 chains, 13,212 flops, every bit shifts on the final netlists | `make scan-shift-top` on the derivative, run 58 |
+| No unknown control output after reset (four-state) | none | none, on the RTL that both outlines share | `make four-state`, run 58 |
+| Mutants and coverage | 26 of 30 and 14 of 20; 90% | coverage 99.6% lines and 99.1% branches (the RTL is release 1.0's); mutants not recorded yet | run 58 |
+
 ## Release 1.0
 
 Release 1.0 is the design at commit `3c84127`, from which the build of
@@ -89,6 +130,39 @@ sign-off and release runs, flat timing and every own check. Open: nothing
 in `signoff/pending`. The weaknesses listed under the next heading stand,
 none of them a sign-off miss.
 
+## Release 1.1
+
+Release 1.1 adds the compact derivative `grid_fuser_compact`: the block of
+release 1.0 with the same RTL, testbench, tile and limits in a 1.3:1 outline of
+3675.84 x 2827.44 um (10,393,217 um2, 11.0% less than release 1.0), against a
+limit of 10,400,000 um2. Only the top's floorplan, pins, grid, clock tree and
+routing differ. The specification, section 13.3, derives the outline, and the
+design review, section 5, holds its review. The derivative's build of record
+is runs 57 and 58, made at `f870aa4`, and every stage of it is current at
+the last commit on main at this stop. The release is not signed off yet, because the derivative has three
+open items.
+
+| Configuration | Build of record | Verdict |
+|---|---|---|
+| `grid_tile` | run 51 (release 1.0), and run 57 of the derivative's build, byte-identical to it | SIGNOFF PASS, 29 checks (both runs) |
+| `grid_fuser` | runs 51 and 52 (release 1.0), every stage current at the last commit on main at this stop | SIGNOFF PASS, 30 checks; release run PASS |
+| `grid_fuser_compact` | run 58 | not signed off: `slack` fails (setup -0.405 ns); DRC and LVS not recorded; two own-check misses (skew, slew) |
+
+The derivative's targets are `make signoff-compact` (its run of record, with
+`SIGNOFF_RUN_FLAGS=--record`), and `make handoff-compact` with
+`make check-handoff-compact` for its hand-off views in `build/handoff_compact/`,
+which have not been written from run 58 yet. `make signoff` still builds
+release 1.0: at the last commit on main at this stop the content digest of each of its 32 stages equals
+that of the build of runs 51 and 52 (run records, section 40).
+
+Open for release 1.1: the derivative's setup miss (-0.405 ns on one net), its
+register skew (0.510 ns) and clock-pin slew (152.2 ps) at the slow corner, all
+three in `signoff/pending`; its DRC, LVS and flat timing, which run 58 had not
+finished when this was written; then its hand-off views and
+`signoff run --release` on a run of record. Closed: the outline with its
+review and trial, the derivative's flow, make targets and CI checks, and the
+targets of the table above that have a measured figure.
+
 ## What is closed and what is open
 
 The following items are closed:
@@ -114,8 +188,9 @@ The following items are closed:
 - the own checks of every target that the sign-off command does not measure,
   each with a planted fault
 
-`signoff/pending` holds no row, and the release runs of both levels pass
-(section Release 1.0).
+For release 1.0, `signoff/pending` holds no row, and the release runs of both
+levels pass (section Release 1.0). The rows now in `signoff/pending` are the
+compact derivative's three misses (section Release 1.1).
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
@@ -124,11 +199,12 @@ LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on the top of run 26. The other four ended there with no error, and the whole
 run of the tile passes all six (run records, sections 23 and 24).
 
-CI (`.ci/run`) passed on a clean clone of `3c84127` with an empty `HOME` in
-10 minutes, beside the tile's flow of run 51. It runs lock, design, bench,
-mutants and coverage at the top, the tile flow through global placement,
-both early runs, the four-state simulation and the planted faults of the CI
-checks.
+CI (`.ci/run`) passed on a clean clone of `aa7c2a0` with an empty `HOME` in
+9 minutes, beside the tile's flow of run 57. It runs lock, design, bench,
+mutants and coverage at the top, the tile flow through global placement, the
+early runs of the tile, the top and the compact derivative (on its
+synthesized netlist), the derivative's floorplan settings against its outline,
+the four-state simulation and the planted faults of the CI checks.
 
 The following weaknesses were found on the way. None of them is a sign-off
 miss.
@@ -151,6 +227,12 @@ miss.
   the top. Five are equivalent by the reasoning of the run records, section
   25, and two change only what the specification leaves free (crossbar
   sensor order, the walk rate at a nearly full queue).
+- The derivative's floorplan stage repeats the netlist, scan and pin steps of
+  the released floorplan stage, because that stage is an input of every stage
+  of release 1.0 and was left as built.
+- In the derivative, the flow SDC's budget on `scan_en` into the `hclk`
+  registers misses by up to 0.084 ns on the flow's own extraction. Sign-off
+  holds `scan_en` constant in both modes, so it times no such path.
 - Some comments in the constraints and flow scripts still explain routine
   lines or point at tables of the specification. They were left as built,
   because an edit would make the build of record stale.
