@@ -96,10 +96,10 @@ recorded in `runs/signoff.csv` under `grid_fuser_compact`.
 | Register clock skew, each corner | at most 0.50 ns | **`clk_map` 0.510 ns at the slow corner, open**; 0.327 ns (typical), 0.243 ns (fast); `hclk` 0.329 ns (slow) | same |
 | Clock-pin slew, every tree pin, each corner | at most 150 ps | **152.2 ps at the slow corner, open**; 120.6 ps (typical), 104.2 ps (fast) | same |
 | Static IR drop, top | 1.5% per rail | VDD 0.082% (0.98 mV), VSS 0.081% (0.97 mV), with the tiles counted without their power | sign-off `ir`, run 58 |
-| DRC and LVS (kit decks) | no error | not recorded: the rule decks and LVS were running when this was written | sign-off `drc` and `lvs`, run 58 |
+| DRC and LVS (kit decks) | no error | not recorded: LVS and the front-end and back-end decks were still running when this was written; the wells and density decks ended with no error | sign-off `drc` and `lvs`, run 58 |
 | Scan chains shift every bit | every chain | 12 chains, 13,212 flops, every bit shifts on the final netlists | `make scan-shift-top` on the derivative, run 58 |
 | No unknown control output after reset (four-state) | none | none, on the RTL that both outlines share | `make four-state`, run 58 |
-| Mutants and coverage | 26 of 30 and 14 of 20; 90% | coverage 99.6% lines and 99.1% branches (the RTL is release 1.0's); mutants not recorded yet | run 58 |
+| Mutants and coverage | 26 of 30 and 14 of 20; 90% | sign-off `mutants` 2 of 2 items and `coverage` 99.6% lines and 99.1% branches, on the RTL of release 1.0 | run 58 |
 
 ## Release 1.0
 
