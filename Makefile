@@ -44,16 +44,16 @@ define stage
 	    echo "$(notdir $(1)) $$SECONDS s" >> $(dir $(1))logs/runtimes.txt; }'
 endef
 
-# One ECO round: sign-off's parasitics of the database FROM, then the ECO
-# stage from FROM to TO.
-#   $(call eco_round,LEVEL_DIR,CONFIG,ENV,COMMON,FROM,TO)
+# One ECO round: sign-off's parasitics of the database FROM, then the stage
+# SCRIPT from FROM to TO.
+#   $(call eco_round,LEVEL_DIR,CONFIG,ENV,COMMON,FROM,TO[,SCRIPT])
 define eco_round
 	$(call stage,$(1)/$(5)_slow.spef,$(2) $(1)/$(5).odb, \
 	  $(SIGNOFF) run $(2) --only parasitics -D routed=$(5) --out $(1)/parasitics_$(5) && \
 	  cp $(1)/parasitics_$(5)/parasitics/slow_1p08V_125C.spef $(1)/$(5)_slow.spef && \
 	  cp $(1)/parasitics_$(5)/parasitics/fast_1p32V_m40C.spef $(1)/$(5)_fast.spef)
-	$(call stage,$(1)/$(6).odb,flow/eco.tcl $(4) $(1)/$(5).odb $(1)/$(5)_slow.spef, \
-	  env $(3) ECO_FROM=$(5) ECO_TO=$(6) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/logs/$(6).log)
+	$(call stage,$(1)/$(6).odb,$(or $(7),flow/eco.tcl) $(4) $(1)/$(5).odb $(1)/$(5)_slow.spef, \
+	  env $(3) ECO_FROM=$(5) ECO_TO=$(6) $(OPENROAD) $(or $(7),flow/eco.tcl) 2>&1 | tee $(1)/logs/$(6).log)
 endef
 
 KIT_SOURCES := $(sort $(foreach view,lef lib gds verilog, \
@@ -213,10 +213,12 @@ $(call top_stage,route): route-%: grt-%
 # run 40 the first round met setup (+0.075 ns) and hold (+0.032 ns), and the
 # second and third changed 25 and 4 nets for 53 and 24 minutes, the slew
 # that they mended being now the tree stage's own (root repeater).  A level
-# whose last round is 8_eco2 gets a second round, as the tile does.
+# whose last stage is 8_eco2 gets a second round, as the tile does, and one
+# whose last stage is 8_trim gets the trim stage after the second round.
 $(call top_stage,eco): eco-%: route-%
 	$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_route,8_eco)
-	$(if $(filter 8_eco2,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
+	$(if $(filter 8_eco2 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
+	$(if $(filter 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco2,8_trim,flow/eco_trim.tcl))
 
 $(call top_stage,final): final-%: eco-%
 	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/$($*_ECO_LAST).odb, \

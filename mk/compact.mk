@@ -14,8 +14,10 @@ compact_CONFIG    := signoff/grid_fuser_compact.toml
 # Its first ECO round left setup at -0.521 ns at sign-off (run 58, round 1)
 # on a crossbar queue pointer that the round had routed again, which it sees
 # only as a placement estimate.  A second round on sign-off's extraction of
-# the first mends such nets, as in the tile.
-compact_ECO_LAST  := 8_eco2
+# the first mends such nets, as in the tile.  The second round still left
+# -0.405 ns, clock slew at 152.2 ps and register skew at 0.510 ns (run 58),
+# which the trim stage takes on sign-off's extraction of that round.
+compact_ECO_LAST  := 8_trim
 
 COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/grid_fuser_compact
 COMPACT_OWN     := build/own_checks_compact
