@@ -27,7 +27,10 @@ set trim_buffer_wire_um   200
 set trim_clock_slew_ns    0.140
 set trim_skew_ns          0.46
 set trim_skew_cost_ns     0.20
-set trim_balance_buffer   sg13g2_buf_8
+set trim_skew_rounds      3
+set trim_balance_small    sg13g2_buf_2
+set trim_balance_large    sg13g2_buf_4
+set trim_balance_fanout   6
 
 # ------------------------------------------------------------------ Netlist
 proc instance_state { inst } {
@@ -104,8 +107,10 @@ report_timing_summary ${eco_to}_before
 # ------------------------------------------------------------------ Register skew
 # Routing spread the registers' arrivals from 0.30 ns at the tree stage to
 # 0.51 ns (run 58).  Each register that leads the latest by more than the
-# target gets a delay buffer on its leaf, provided its own input has the hold
-# slack and its output the setup slack to give.
+# target gets a delay buffer on its leaf, a round at a time, provided its own
+# input has the hold slack and its output the setup slack to give.  Taking
+# registers off a leaf also speeds up its driver, so a round can move them by
+# less than the buffer's own delay.
 proc register_arrivals {} {
   set found [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -118,48 +123,59 @@ proc register_arrivals {} {
   return $found
 }
 
-set groups [dict create]
-set kept 0
-dict for {clock pins} [register_arrivals] {
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
-  set earliest [tcl::mathfunc::min {*}[dict values $pins]]
-  utl::info FLW 122 [format "%s: registers %.3f to %.3f ns" $clock $earliest $latest]
-  dict for {name time} $pins {
-    if { $time >= $latest - $trim_skew_ns } {
-      continue
+proc delay_early_registers { round } {
+  set groups [dict create]
+  set kept 0
+  dict for {clock pins} [register_arrivals] {
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    set earliest [tcl::mathfunc::min {*}[dict values $pins]]
+    utl::info FLW 122 [format "round %d, %s: registers %.3f to %.3f ns" $round $clock $earliest $latest]
+    dict for {name time} $pins {
+      if { $time >= $latest - $::trim_skew_ns } {
+        continue
+      }
+      set inst [file dirname $name]
+      set input [get_pins -quiet $inst/D]
+      set output [get_pins -quiet $inst/Q]
+      if { $input == "" || $output == ""
+           || [get_property $input slack_min] < $::trim_skew_cost_ns
+           || [get_property $output slack_max] < $::trim_skew_cost_ns } {
+        incr kept
+        continue
+      }
+      set clock_pin [get_pins $name]
+      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
-    set inst [file dirname $name]
-    set input [get_pins -quiet $inst/D]
-    set output [get_pins -quiet $inst/Q]
-    if { $input == "" || $output == ""
-         || [get_property $input slack_min] < $trim_skew_cost_ns
-         || [get_property $output slack_max] < $trim_skew_cost_ns } {
-      incr kept
-      continue
-    }
-    set clock_pin [get_pins $name]
-    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
+
+  set count 0
+  dict for {net pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {double($x) / [llength $pins] / $::dbu}]
+    set y [expr {double($y) / [llength $pins] / $::dbu}]
+    set cell [expr {[llength $pins] > $::trim_balance_fanout ? $::trim_balance_large : $::trim_balance_small}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name trim_balance_${round}_$count -net_name trim_balance_net_${round}_$count \
+      -location [list $x $y]
+    incr count
+  }
+  utl::info FLW 123 "round $round: [llength [concat {*}[dict values $groups]]] early registers delayed on $count leaves, $kept left for their slack"
+  return $count
 }
 
-set count 0
-dict for {net pins} $groups {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
+for { set round 1 } { $round <= $trim_skew_rounds } { incr round } {
+  if { [delay_early_registers $round] == 0 } {
+    break
   }
-  set x [expr {double($x) / [llength $pins] / $dbu}]
-  set y [expr {double($y) / [llength $pins] / $dbu}]
-  insert_buffer -buffer_cell $trim_balance_buffer -load_pins $pins \
-    -buffer_name trim_balance_$count -net_name trim_balance_net_$count -location [list $x $y]
-  incr count
 }
-utl::info FLW 123 "[llength [concat {*}[dict values $groups]]] early registers delayed on $count leaves, $kept left for their slack"
 dict for {clock pins} [register_arrivals] {
-  utl::info FLW 122 [format "%s: registers %.3f to %.3f ns" $clock \
+  utl::info FLW 122 [format "after the rounds, %s: registers %.3f to %.3f ns" $clock \
     [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]]]
 }
 
@@ -168,48 +184,52 @@ dict for {clock pins} [register_arrivals] {
 # that drives a long wire with a slow edge gets a buffer beside it (a
 # sg13g2_nand3_1 driving 199 um at 1.27 ns, run 58), and a small buffer on a
 # long wire goes up a size.  Both gains come from the gate's own load, which
-# sign-off's extraction gives here.
-set gates [dict create]
-set buffers [dict create]
+# sign-off's extraction gives here.  A cell is taken once, since later paths
+# through it see its new edge.
+set buffered 0
+set sized 0
+set seen [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $trim_setup_window_ns] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if { [get_property $pin direction] != "output" } {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell == "" || [get_property $pin direction] != "output" } {
       continue
     }
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set is_buffer [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set net [get_nets -of_objects $pin]
-    if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+    if { [dict exists $seen $name]
+         || $slew <= ($is_buffer ? $trim_buffer_slew_ns : $trim_gate_slew_ns) } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" || [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
       continue
     }
     set box [[sta::sta_to_db_net $net] getTermBBox]
     set wire [expr {double([$box dx] + [$box dy]) / $dbu}]
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if { [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive] } {
-      if { $slew > $trim_buffer_slew_ns && $wire > $trim_buffer_wire_um && $drive < 16 } {
-        dict set buffers [get_full_name [get_cells -of_objects $pin]] sg13g2_${family}_[expr {$drive * 2}]
+    dict set seen $name 1
+    if { $is_buffer } {
+      if { $wire > $trim_buffer_wire_um && $drive < 16 } {
+        set larger sg13g2_${family}_[expr {$drive * 2}]
+        replace_cell $cell [get_lib_cells $larger]
+        utl::info FLW 125 [format "%s sized to %s, %.0f um at %.2f ns" $name $larger $wire $slew]
+        incr sized
       }
-    } elseif { $slew > $trim_gate_slew_ns && $wire > $trim_gate_wire_um } {
-      dict set gates [get_full_name $pin] [get_full_name $net]
+    } elseif { $wire > $trim_gate_wire_um } {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $trim_gate_buffer -net $net \
+        -buffer_name trim_slow_$buffered -net_name trim_slow_net_$buffered \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      utl::info FLW 124 [format "%s (%s) buffered, %.0f um at %.2f ns" $name $master $wire $slew]
+      incr buffered
     }
   }
 }
-
-set count 0
-dict for {pin net} $gates {
-  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-  insert_buffer -buffer_cell $trim_gate_buffer -net [get_nets $net] \
-    -buffer_name trim_slow_$count -net_name trim_slow_net_$count \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  utl::info FLW 124 "$pin buffered"
-  incr count
-}
-dict for {inst master} $buffers {
-  replace_cell [get_cells $inst] [get_lib_cells $master]
-  utl::info FLW 125 "$inst sized to $master"
-}
-utl::info FLW 126 "$count slow gates buffered, [dict size $buffers] buffers sized up"
+utl::info FLW 126 "$buffered slow gates buffered, $sized buffers sized up"
 report_timing_summary ${eco_to}_buffered
 
 # ------------------------------------------------------------------ Hold
