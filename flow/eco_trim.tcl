@@ -185,7 +185,8 @@ dict for {clock pins} [register_arrivals] {
 # sg13g2_nand3_1 driving 199 um at 1.27 ns, run 58), and a small buffer on a
 # long wire goes up a size.  Both gains come from the gate's own load, which
 # sign-off's extraction gives here.  A cell is taken once, since later paths
-# through it see its new edge.
+# through it see its new edge.  Tile outputs are left to the ECO rounds'
+# sizing for span, because a buffer there would take the whole route.
 set buffered 0
 set sized 0
 set seen [dict create]
@@ -201,7 +202,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
     set master [get_property $cell ref_name]
     set is_buffer [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if { [dict exists $seen $name]
+    if { [dict exists $seen $name] || ![string match sg13g2_* $master]
          || $slew <= ($is_buffer ? $trim_buffer_slew_ns : $trim_gate_slew_ns) } {
       continue
     }
@@ -215,7 +216,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
     if { $is_buffer } {
       if { $wire > $trim_buffer_wire_um && $drive < 16 } {
         set larger sg13g2_${family}_[expr {$drive * 2}]
-        replace_cell $cell [get_lib_cells $larger]
+        replace_cell $cell $larger
         utl::info FLW 125 [format "%s sized to %s, %.0f um at %.2f ns" $name $larger $wire $slew]
         incr sized
       }
