@@ -22,6 +22,9 @@ set trim_setup_window_ns  0.15
 set trim_gate_slew_ns     0.50
 set trim_gate_wire_um     40
 set trim_gate_buffer      sg13g2_buf_8
+set trim_driver_rounds    3
+set trim_driver_paths     500
+set trim_endpoint_paths   5
 set trim_buffer_slew_ns   0.30
 set trim_buffer_wire_um   200
 set trim_clock_slew_ns    0.140
@@ -184,53 +187,65 @@ dict for {clock pins} [register_arrivals] {
 # that drives a long wire with a slow edge gets a buffer beside it (a
 # sg13g2_nand3_1 driving 199 um at 1.27 ns, run 58), and a small buffer on a
 # long wire goes up a size.  Both gains come from the gate's own load, which
-# sign-off's extraction gives here.  A cell is taken once, since later paths
-# through it see its new edge.  Tile outputs are left to the ECO rounds'
+# sign-off's extraction gives here.  A cell is taken once.  Each round looks
+# at the paths again, because a path behind the worst one at an endpoint
+# shows only once that one is mended (-0.049 ns at a crossbar lane register
+# after the first trim of run 59).  Tile outputs are left to the ECO rounds'
 # sizing for span, because a buffer there would take the whole route.
-set buffered 0
-set sized 0
-set seen [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                -slack_max $trim_setup_window_ns] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set cell [get_cells -quiet -of_objects $pin]
-    if { $cell == "" || [get_property $pin direction] != "output" } {
-      continue
-    }
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    set is_buffer [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if { [dict exists $seen $name] || ![string match sg13g2_* $master]
-         || $slew <= ($is_buffer ? $trim_buffer_slew_ns : $trim_gate_slew_ns) } {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if { $net == "" || [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
-      continue
-    }
-    set box [[sta::sta_to_db_net $net] getTermBBox]
-    set wire [expr {double([$box dx] + [$box dy]) / $dbu}]
-    dict set seen $name 1
-    if { $is_buffer } {
-      if { $wire > $trim_buffer_wire_um && $drive < 16 } {
-        set larger sg13g2_${family}_[expr {$drive * 2}]
-        replace_cell $cell $larger
-        utl::info FLW 125 [format "%s sized to %s, %.0f um at %.2f ns" $name $larger $wire $slew]
-        incr sized
+proc trim_slow_drivers { round } {
+  set buffered 0
+  set sized 0
+  set paths [find_timing_paths -path_delay max -group_path_count $::trim_driver_paths \
+               -endpoint_path_count $::trim_endpoint_paths -slack_max $::trim_setup_window_ns]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell == "" || [get_property $pin direction] != "output" } {
+        continue
       }
-    } elseif { $wire > $trim_gate_wire_um } {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $trim_gate_buffer -net $net \
-        -buffer_name trim_slow_$buffered -net_name trim_slow_net_$buffered \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      utl::info FLW 124 [format "%s (%s) buffered, %.0f um at %.2f ns" $name $master $wire $slew]
-      incr buffered
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set is_buffer [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if { [dict exists $::trim_seen $name] || ![string match sg13g2_* $master]
+           || $slew <= ($is_buffer ? $::trim_buffer_slew_ns : $::trim_gate_slew_ns) } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net == "" || [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+        continue
+      }
+      set box [[sta::sta_to_db_net $net] getTermBBox]
+      set wire [expr {double([$box dx] + [$box dy]) / $::dbu}]
+      dict set ::trim_seen $name 1
+      if { $is_buffer } {
+        if { $wire > $::trim_buffer_wire_um && $drive < 16 } {
+          set larger sg13g2_${family}_[expr {$drive * 2}]
+          replace_cell $cell $larger
+          utl::info FLW 125 [format "round %d: %s sized to %s, %.0f um at %.2f ns" $round $name $larger $wire $slew]
+          incr sized
+        }
+      } elseif { $wire > $::trim_gate_wire_um } {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $::trim_gate_buffer -net $net \
+          -buffer_name trim_slow_${round}_$buffered -net_name trim_slow_net_${round}_$buffered \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        utl::info FLW 124 [format "round %d: %s (%s) buffered, %.0f um at %.2f ns" $round $name $master $wire $slew]
+        incr buffered
+      }
     }
   }
+  utl::info FLW 126 "round $round: $buffered slow gates buffered, $sized buffers sized up"
+  return [expr {$buffered + $sized}]
 }
-utl::info FLW 126 "$buffered slow gates buffered, $sized buffers sized up"
+
+set trim_seen [dict create]
+for { set round 1 } { $round <= $trim_driver_rounds } { incr round } {
+  if { [trim_slow_drivers $round] == 0 } {
+    break
+  }
+}
 report_timing_summary ${eco_to}_buffered
 
 # ------------------------------------------------------------------ Hold
