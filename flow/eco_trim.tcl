@@ -30,10 +30,7 @@ set trim_buffer_wire_um   200
 set trim_clock_slew_ns    0.140
 set trim_skew_ns          0.46
 set trim_skew_cost_ns     0.20
-set trim_skew_rounds      3
-set trim_balance_small    sg13g2_buf_2
-set trim_balance_large    sg13g2_buf_4
-set trim_balance_fanout   6
+set trim_branches         {sram}
 
 # ------------------------------------------------------------------ Netlist
 proc instance_state { inst } {
@@ -52,6 +49,81 @@ foreach inst [$block getInsts] {
 
 read_spef -corner slow $build_dir/${eco_from}_slow.spef
 read_spef -corner fast $build_dir/${eco_from}_fast.spef
+
+# ------------------------------------------------------------------ SRAM branch
+# Moving tree buffers off the root's wire below speeds the register trees
+# more than the SRAM branch (SRAM offset 0.391 to 0.355 ns in the first trim
+# of run 59).  A branch that trails its target by more than the tolerance
+# here therefore loses the buffers that the ECO rounds put in front of each
+# macro, one round at a time, while the offset stays within tolerance above
+# its target.  This is measured before any edit, on sign-off's extraction.
+proc branch_pins { masters pins } {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $masters } {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        dict lappend groups [$inst getName] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+proc branch_offset { groups } {
+  return [expr {[mean_clock_arrival clk_map slow] - [mean_of [pin_arrivals [concat {*}[dict values $groups]]]]}]
+}
+
+proc remove_buffer { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[output_iterm $buffer] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+foreach {branch masters pins target window} $cts_early_branches {
+  if { $branch ni $trim_branches } {
+    continue
+  }
+  set target [branch_target $target]
+  set groups [branch_pins $masters $pins]
+  set offset [branch_offset $groups]
+  set removed 0
+  while { $offset < $target - $cts_offset_tolerance_ns } {
+    set buffers {}
+    set savings {}
+    dict for {macro iterms} $groups {
+      set driver [driver_of [[lindex $iterms 0] getNet]]
+      if { $driver == "NULL" || ![string match *_eco*_clk_* [$driver getName]] } {
+        set buffers {}
+        break
+      }
+      lappend buffers $driver
+      lappend savings [expr {[mean_of [pin_arrivals $iterms]] - [mean_of [pin_arrivals [list [$driver findITerm A]]]]}]
+    }
+    if { $buffers == {} || $offset + [mean_of $savings] > $target + $cts_offset_tolerance_ns } {
+      break
+    }
+    foreach buffer $buffers {
+      remove_buffer $buffer
+      incr removed
+    }
+    set offset [branch_offset $groups]
+  }
+  utl::info FLW 127 [format "%s: %d branch buffers removed, offset %.3f ns, target %.3f ns" $branch $removed $offset $target]
+}
 
 # ------------------------------------------------------------------ Clock slew
 # Tree buffers go up a size first.  Where the driver is already at the
@@ -89,6 +161,71 @@ foreach net [$block getNets] {
 }
 utl::info FLW 121 "$moved clock tree buffers moved beside their drivers"
 
+# ------------------------------------------------------------------ Register skew
+# Routing spread the registers' arrivals from 0.30 ns at the tree stage to
+# 0.51 ns (run 58), and the latest registers are those that the tree stage
+# found early at its estimate and put behind balance buffers.  A balance
+# buffer with a register later than the earliest by more than the target is
+# taken out, so that its registers hang on the net before it, provided every
+# one of them keeps the setup slack at its input and the hold slack at its
+# output to give.
+proc register_arrivals {} {
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if { [dict exists $corners slow] } {
+        dict set found $clock [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  return $found
+}
+
+proc gives_skew { inst } {
+  set input [sta::find_pin [$inst getName]/D]
+  set output [sta::find_pin [$inst getName]/Q]
+  return [expr {$input != "NULL" && $output != "NULL"
+                && [get_property $input slack_max] >= $::trim_skew_cost_ns
+                && [get_property $output slack_min] >= $::trim_skew_cost_ns}]
+}
+
+set bypassed 0
+set kept 0
+dict for {clock pins} [register_arrivals] {
+  set earliest [tcl::mathfunc::min {*}[dict values $pins]]
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  utl::info FLW 122 [format "%s: registers %.3f to %.3f ns" $clock $earliest $latest]
+  set drivers [dict create]
+  dict for {name time} $pins {
+    if { $time <= $earliest + $trim_skew_ns } {
+      continue
+    }
+    set driver [driver_of [[sta::sta_to_db_pin [get_pins $name]] getNet]]
+    if { $driver != "NULL" && [regexp {_balance\d+$} [$driver getName]] } {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  dict for {name driver} $drivers {
+    set loads {}
+    foreach iterm [[[output_iterm $driver] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if { [lsearch -exact [lmap inst $loads { gives_skew $inst }] 0] >= 0 } {
+      incr kept
+      continue
+    }
+    remove_buffer $driver
+    incr bypassed
+  }
+}
+utl::info FLW 123 "$bypassed balance buffers taken out for late registers, $kept kept for their slack"
+dict for {clock pins} [register_arrivals] {
+  utl::info FLW 122 [format "after, %s: registers %.3f to %.3f ns" $clock \
+    [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]]]
+}
+
 read_constraints $::env(SDC_FILE)
 
 # ------------------------------------------------------------------ Parasitics
@@ -106,81 +243,6 @@ estimate_parasitics -placement
 read_spef -corner slow $build_dir/${eco_from}_slow.spef
 read_spef -corner fast $build_dir/${eco_from}_fast.spef
 report_timing_summary ${eco_to}_before
-
-# ------------------------------------------------------------------ Register skew
-# Routing spread the registers' arrivals from 0.30 ns at the tree stage to
-# 0.51 ns (run 58).  Each register that leads the latest by more than the
-# target gets a delay buffer on its leaf, a round at a time, provided its own
-# input has the hold slack and its output the setup slack to give.  Taking
-# registers off a leaf also speeds up its driver, so a round can move them by
-# less than the buffer's own delay.
-proc register_arrivals {} {
-  set found [dict create]
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      if { [dict exists $corners slow] } {
-        dict set found $clock [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
-      }
-    }
-  }
-  return $found
-}
-
-proc delay_early_registers { round } {
-  set groups [dict create]
-  set kept 0
-  dict for {clock pins} [register_arrivals] {
-    set latest [tcl::mathfunc::max {*}[dict values $pins]]
-    set earliest [tcl::mathfunc::min {*}[dict values $pins]]
-    utl::info FLW 122 [format "round %d, %s: registers %.3f to %.3f ns" $round $clock $earliest $latest]
-    dict for {name time} $pins {
-      if { $time >= $latest - $::trim_skew_ns } {
-        continue
-      }
-      set inst [file dirname $name]
-      set input [get_pins -quiet $inst/D]
-      set output [get_pins -quiet $inst/Q]
-      if { $input == "" || $output == ""
-           || [get_property $input slack_min] < $::trim_skew_cost_ns
-           || [get_property $output slack_max] < $::trim_skew_cost_ns } {
-        incr kept
-        continue
-      }
-      set clock_pin [get_pins $name]
-      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-    }
-  }
-
-  set count 0
-  dict for {net pins} $groups {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set x [expr {double($x) / [llength $pins] / $::dbu}]
-    set y [expr {double($y) / [llength $pins] / $::dbu}]
-    set cell [expr {[llength $pins] > $::trim_balance_fanout ? $::trim_balance_large : $::trim_balance_small}]
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -buffer_name trim_balance_${round}_$count -net_name trim_balance_net_${round}_$count \
-      -location [list $x $y]
-    incr count
-  }
-  utl::info FLW 123 "round $round: [llength [concat {*}[dict values $groups]]] early registers delayed on $count leaves, $kept left for their slack"
-  return $count
-}
-
-for { set round 1 } { $round <= $trim_skew_rounds } { incr round } {
-  if { [delay_early_registers $round] == 0 } {
-    break
-  }
-}
-dict for {clock pins} [register_arrivals] {
-  utl::info FLW 122 [format "after the rounds, %s: registers %.3f to %.3f ns" $clock \
-    [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]]]
-}
 
 # ------------------------------------------------------------------ Slow drivers
 # On every path within the window, a gate that the kit has in one size and
