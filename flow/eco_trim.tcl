@@ -30,6 +30,9 @@ set trim_buffer_wire_um   200
 set trim_clock_slew_ns    0.140
 set trim_skew_ns          0.46
 set trim_skew_cost_ns     0.20
+set trim_skew_rounds      2
+set trim_gate_delay_cell  sg13g2_buf_4
+set trim_gate_delay_ns    0.10
 set trim_branches         {sram}
 
 # ------------------------------------------------------------------ Netlist
@@ -55,8 +58,9 @@ read_spef -corner fast $build_dir/${eco_from}_fast.spef
 # more than the SRAM branch (SRAM offset 0.391 to 0.355 ns in the first trim
 # of run 59).  A branch that trails its target by more than the tolerance
 # here therefore loses the buffers that the ECO rounds put in front of each
-# macro, one round at a time, while the offset stays within tolerance above
-# its target.  This is measured before any edit, on sign-off's extraction.
+# macro, one round at a time, while the offset stays within half its window
+# above its target, since the moves take about 0.04 ns off it again.  This is
+# measured before any edit, on sign-off's extraction.
 proc branch_pins { masters pins } {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,7 +117,7 @@ foreach {branch masters pins target window} $cts_early_branches {
       lappend buffers $driver
       lappend savings [expr {[mean_of [pin_arrivals $iterms]] - [mean_of [pin_arrivals [list [$driver findITerm A]]]]}]
     }
-    if { $buffers == {} || $offset + [mean_of $savings] > $target + $cts_offset_tolerance_ns } {
+    if { $buffers == {} || $offset + [mean_of $savings] > $target + $window / 2.0 } {
       break
     }
     foreach buffer $buffers {
@@ -163,66 +167,110 @@ utl::info FLW 121 "$moved clock tree buffers moved beside their drivers"
 
 # ------------------------------------------------------------------ Register skew
 # Routing spread the registers' arrivals from 0.30 ns at the tree stage to
-# 0.51 ns (run 58), and the latest registers are those that the tree stage
-# found early at its estimate and put behind balance buffers.  A balance
-# buffer with a register later than the earliest by more than the target is
-# taken out, so that its registers hang on the net before it, provided every
-# one of them keeps the setup slack at its input and the hold slack at its
-# output to give.
+# 0.51 ns (run 58), and the earliest registers sit below clock gates (stream
+# ingest and crossbar queue entries).  A gate whose registers lead the latest
+# by more than the target gets a buffer at its output, a round at a time,
+# provided that none of its registers becomes the latest and each keeps the
+# hold slack at its input and the setup slack at its output to give.  Delay
+# buffers on the leaves instead put 80 clock pins over 150 ps (262.4 ps) in
+# the first trim of run 59.
 proc register_arrivals {} {
   set found [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       if { [dict exists $corners slow] } {
-        dict set found $clock [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+        dict set found $clock $pin [sta::time_sta_ui [dict get $corners slow]]
       }
     }
   }
   return $found
 }
 
+proc clock_gate_above { net } {
+  while { $net != "NULL" } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_*lgcp_* $master] } {
+      return $driver
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
 proc gives_skew { inst } {
   set input [sta::find_pin [$inst getName]/D]
   set output [sta::find_pin [$inst getName]/Q]
   return [expr {$input != "NULL" && $output != "NULL"
-                && [get_property $input slack_max] >= $::trim_skew_cost_ns
-                && [get_property $output slack_min] >= $::trim_skew_cost_ns}]
+                && [get_property $input slack_min] >= $::trim_skew_cost_ns
+                && [get_property $output slack_max] >= $::trim_skew_cost_ns}]
 }
 
-set bypassed 0
-set kept 0
-dict for {clock pins} [register_arrivals] {
-  set earliest [tcl::mathfunc::min {*}[dict values $pins]]
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
-  utl::info FLW 122 [format "%s: registers %.3f to %.3f ns" $clock $earliest $latest]
-  set drivers [dict create]
-  dict for {name time} $pins {
-    if { $time <= $earliest + $trim_skew_ns } {
-      continue
+proc delay_early_gates { round } {
+  set block [ord::get_db_block]
+  set count 0
+  set ungated 0
+  dict for {clock pins} [register_arrivals] {
+    set earliest [tcl::mathfunc::min {*}[dict values $pins]]
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    utl::info FLW 122 [format "round %d, %s: registers %.3f to %.3f ns" $round $clock $earliest $latest]
+    set gates [dict create]
+    dict for {pin time} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set gate [clock_gate_above [$iterm getNet]]
+      if { $gate == "NULL" } {
+        if { $time < $latest - $::trim_skew_ns } {
+          incr ungated
+        }
+        continue
+      }
+      dict lappend gates [$gate getName] [list [$iterm getInst] $time]
     }
-    set driver [driver_of [[sta::sta_to_db_pin [get_pins $name]] getNet]]
-    if { $driver != "NULL" && [regexp {_balance\d+$} [$driver getName]] } {
-      dict set drivers [$driver getName] $driver
+    dict for {gate_name members} $gates {
+      set times [lmap member $members { lindex $member 1 }]
+      if { [tcl::mathfunc::min {*}$times] >= $latest - $::trim_skew_ns
+           || [tcl::mathfunc::max {*}$times] + $::trim_gate_delay_ns > $latest } {
+        continue
+      }
+      if { [lsearch -exact [lmap member $members { gives_skew [lindex $member 0] }] 0] >= 0 } {
+        continue
+      }
+      set gate [$block findInst $gate_name]
+      set output [[output_iterm $gate] getNet]
+      set delayed [odb::dbNet_create $block trim_gate_net_${round}_$count]
+      $delayed setSigType CLOCK
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trim_gate_delay_cell] trim_gate_${round}_$count]
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm X] connect $delayed
+      lassign [$gate getLocation] x y
+      $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      incr count
     }
   }
-  dict for {name driver} $drivers {
-    set loads {}
-    foreach iterm [[[output_iterm $driver] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if { [lsearch -exact [lmap inst $loads { gives_skew $inst }] 0] >= 0 } {
-      incr kept
-      continue
-    }
-    remove_buffer $driver
-    incr bypassed
+  utl::info FLW 123 "round $round: $count clock gates delayed, $ungated early registers below no gate"
+  return $count
+}
+
+for { set round 1 } { $round <= $trim_skew_rounds } { incr round } {
+  if { [delay_early_gates $round] == 0 } {
+    break
   }
 }
-utl::info FLW 123 "$bypassed balance buffers taken out for late registers, $kept kept for their slack"
 dict for {clock pins} [register_arrivals] {
-  utl::info FLW 122 [format "after, %s: registers %.3f to %.3f ns" $clock \
+  utl::info FLW 122 [format "after the rounds, %s: registers %.3f to %.3f ns" $clock \
     [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]]]
 }
 
@@ -255,8 +303,8 @@ report_timing_summary ${eco_to}_before
 # after the first trim of run 59).  Tile outputs are left to the ECO rounds'
 # sizing for span, because a buffer there would take the whole route.
 proc trim_slow_drivers { round } {
-  set buffered 0
-  set sized 0
+  set gates {}
+  set buffers {}
   set paths [find_timing_paths -path_delay max -group_path_count $::trim_driver_paths \
                -endpoint_path_count $::trim_endpoint_paths -slack_max $::trim_setup_window_ns]
   foreach path $paths {
@@ -281,25 +329,33 @@ proc trim_slow_drivers { round } {
       set box [[sta::sta_to_db_net $net] getTermBBox]
       set wire [expr {double([$box dx] + [$box dy]) / $::dbu}]
       dict set ::trim_seen $name 1
-      if { $is_buffer } {
-        if { $wire > $::trim_buffer_wire_um && $drive < 16 } {
-          set larger sg13g2_${family}_[expr {$drive * 2}]
-          replace_cell $cell $larger
-          utl::info FLW 125 [format "round %d: %s sized to %s, %.0f um at %.2f ns" $round $name $larger $wire $slew]
-          incr sized
-        }
-      } elseif { $wire > $::trim_gate_wire_um } {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell $::trim_gate_buffer -net $net \
-          -buffer_name trim_slow_${round}_$buffered -net_name trim_slow_net_${round}_$buffered \
-          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-        utl::info FLW 124 [format "round %d: %s (%s) buffered, %.0f um at %.2f ns" $round $name $master $wire $slew]
-        incr buffered
+      set line [format "%s (%s), %.0f um at %.2f ns" $name $master $wire $slew]
+      if { $is_buffer && $wire > $::trim_buffer_wire_um && $drive < 16 } {
+        lappend buffers [list $cell sg13g2_${family}_[expr {$drive * 2}] $line]
+      } elseif { !$is_buffer && $wire > $::trim_gate_wire_um } {
+        lappend gates [list $pin $line]
       }
     }
   }
-  utl::info FLW 126 "round $round: $buffered slow gates buffered, $sized buffers sized up"
-  return [expr {$buffered + $sized}]
+
+  # Edits only once every path has been read, since they free the paths
+  set count 0
+  foreach entry $gates {
+    lassign $entry pin line
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::trim_gate_buffer -net [get_nets -of_objects $pin] \
+      -buffer_name trim_slow_${round}_$count -net_name trim_slow_net_${round}_$count \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    utl::info FLW 124 "round $round: $line, buffered"
+    incr count
+  }
+  foreach entry $buffers {
+    lassign $entry cell larger line
+    replace_cell $cell $larger
+    utl::info FLW 125 "round $round: $line, sized to $larger"
+  }
+  utl::info FLW 126 "round $round: $count slow gates buffered, [llength $buffers] buffers sized up"
+  return [expr {$count + [llength $buffers]}]
 }
 
 set trim_seen [dict create]
