@@ -29,7 +29,7 @@ set trim_buffer_slew_ns   0.30
 set trim_buffer_wire_um   200
 set trim_clock_slew_ns    0.140
 set trim_skew_ns          0.46
-set trim_skew_cost_ns     0.20
+set trim_skew_cost_ns     0.12
 set trim_skew_rounds      2
 set trim_gate_delay_cell  sg13g2_buf_4
 set trim_gate_delay_ns    0.10
@@ -171,7 +171,9 @@ utl::info FLW 121 "$moved clock tree buffers moved beside their drivers"
 # ingest and crossbar queue entries).  A gate whose registers lead the latest
 # by more than the target gets a buffer at its output, a round at a time,
 # provided that none of its registers becomes the latest and each keeps the
-# hold slack at its input and the setup slack at its output to give.  Delay
+# hold slack at its input and the setup slack at its output to give, the
+# buffer's delay and 0.02 ns as in the ECO rounds' useful skew.  The stream
+# ingest registers keep 0.197 to 0.228 ns of hold at their inputs (run 59).  Delay
 # buffers on the leaves instead put 80 clock pins over 150 ps (262.4 ps) in
 # the first trim of run 59.
 proc register_arrivals {} {
