@@ -26,12 +26,12 @@ deck on the filled layout, LVS with the tiles inside and `levels` over the
 tile's run among them. Flat timing across both levels and every own check on
 the final files pass.
 
-The compact derivative (run 58, with the tile's run 57) is **not signed
-off**. Its sign-off run fails `slack` with setup at -0.405 ns on one net, and
-its clock check finds a register skew of 0.510 ns and a clock-pin slew of
-152.2 ps at the slow corner. The three misses stand in `signoff/pending`. Its
-rule decks, LVS and flat timing had not ended when this was written (run
-records, section 40).
+The compact derivative is **signed off** too. Its run of record is one
+`make -k signoff-compact SIGNOFF_RUN_FLAGS=--record` on a clean clone with an
+empty build folder, continued from a new trim stage after its first sign-off
+run (runs 57 to 59, run records, sections 40 and 41). Its sign-off (run 59)
+gave **SIGNOFF PASS** on 30 checks, and flat timing with the four tiles and
+every own check on its final files pass.
 
 ## Targets and measured results, release 1.0
 
@@ -75,31 +75,32 @@ both runs are recorded in `runs/signoff.csv`.
 
 The derivative `grid_fuser_compact` was built by one
 `make -k signoff-compact SIGNOFF_RUN_FLAGS=--record` on a clean clone with an
-empty build folder (runs 57 and 58, run records, section 40). Its tile, run
+empty build folder (runs 57 and 58, run records, section 40), continued in the
+same clone and build from its trim stage (run 59, section 41). Its tile, run
 57, is byte-identical to run 51 and passes the same 29 checks, so the tile's
 rows of the table above hold for it. The derivative's sign-off figures are
 recorded in `runs/signoff.csv` under `grid_fuser_compact`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline | 1.3:1, at most 10,400,000 um2 | 3675.84 x 2827.44 um, 10,393,217 um2 (1.3001:1) | sign-off `goals` and `make check-floorplan-compact`, run 58 |
-| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the same bench on the RTL, and on its synthesized and final netlists in `gatesim`) | sign-off bench, run 58 |
-| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the final netlists of the derivative with four copies of the tile's (`check_latency`, block pins) | run 58 |
-| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes on the final netlists | `make check-latency-netlist`, run 58 |
+| Outline | 1.3:1, at most 10,400,000 um2 | 3675.84 x 2827.44 um, 10,393,217 um2 (1.3001:1) | sign-off `goals` and `make check-floorplan-compact`, run 59 |
+| Sustained fine updates per cycle, workload | at least 6 | 6.573 (the same bench on the RTL, and on its synthesized and final netlists in `gatesim`) | sign-off bench, run 59 |
+| Query latency, request pin to response pin, no contention | at most 7 cycles | 6 cycles (bench); 6 on the final netlists of the derivative with four copies of the tile's (`check_latency`, block pins) | run 59 |
+| Update latency, tile port to SRAM write, no contention | at most 10 cycles | 9 edges in both lanes on the final netlists | `make check-latency-netlist`, run 59 |
 | Same-word forwarding into the combine input | within one cycle | 1 cycle, no stall at distance 2, on the final netlists | same |
-| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized and final netlists | `check_withdrawn`, run 58 |
-| Top setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | **setup -0.405 ns (slow, `func`), open**; hold +0.005 ns (fast, `func`) | sign-off `slack`, run 58 |
-| Flat setup / hold, top with four tiles | 0 ns | not run: flat timing follows the sign-off run, which had not ended | `make flat-timing-compact`, runs 58 and 57 |
-| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels`, run 58 |
-| Top cells over the free area above the cluster | none (reported) | 46.9% at the floorplan, 60.9% on the final database; no cell in the columns | `make check-utilization-compact`, run 58 |
-| SRAM and tile clock offsets, slow corner | 0.50 +/- 0.15 ns; tile insertion +/- 0.15 ns | SRAM 0.391 ns; tile 1.959 ns against the tile's 1.952 ns | `make check-clocks-top` on the derivative, run 58 |
-| Register clock skew, each corner | at most 0.50 ns | **`clk_map` 0.510 ns at the slow corner, open**; 0.327 ns (typical), 0.243 ns (fast); `hclk` 0.329 ns (slow) | same |
-| Clock-pin slew, every tree pin, each corner | at most 150 ps | **152.2 ps at the slow corner, open**; 120.6 ps (typical), 104.2 ps (fast) | same |
-| Static IR drop, top | 1.5% per rail | VDD 0.082% (0.98 mV), VSS 0.081% (0.97 mV), with the tiles counted without their power | sign-off `ir`, run 58 |
-| DRC and LVS (kit decks) | no error | not recorded: LVS and the front-end and back-end decks were still running when this was written; the wells and density decks ended with no error | sign-off `drc` and `lvs`, run 58 |
-| Scan chains shift every bit | every chain | 12 chains, 13,212 flops, every bit shifts on the final netlists | `make scan-shift-top` on the derivative, run 58 |
-| No unknown control output after reset (four-state) | none | none, on the RTL that both outlines share | `make four-state`, run 58 |
-| Mutants and coverage | 26 of 30 and 14 of 20; 90% | sign-off `mutants` 2 of 2 items and `coverage` 99.6% lines and 99.1% branches, on the RTL of release 1.0 | run 58 |
+| Withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist | 0 at every level | 0 in the synthesized, final and sign-off layout netlists | `check_withdrawn`, run 59 |
+| Top setup / hold, every corner and mode, extracted, 5% OCV | 0 ns | setup +0.054 ns (slow, `func`), hold +0.024 ns (fast, `func`) | sign-off `slack`, run 59 |
+| Flat setup / hold, top with four tiles | 0 ns | setup +0.054 ns (slow, `func`), +0.922 ns on paths across the tile boundary; hold +0.028 ns (fast, `func`) | `make flat-timing-compact`, runs 59 and 57 |
+| Channels between tiles | at most 40 um | 39.84 um across, 39.90 um up | `check_channels` and sign-off `placement`, run 59 |
+| Top cells over the free area above the cluster | none (reported) | 46.9% at the floorplan, 61.0% on the final database; no cell in the columns | `make check-utilization-compact`, run 59 |
+| SRAM and tile clock offsets, slow corner | 0.50 +/- 0.15 ns; tile insertion +/- 0.15 ns | SRAM 0.513 ns; tile 1.979 ns against the tile's 1.952 ns | `make check-clocks-top` on the derivative, run 59 |
+| Register clock skew, each corner | at most 0.50 ns | `clk_map` 0.446 ns (slow), 0.289 ns (typical), 0.218 ns (fast); `hclk` 0.329 ns (slow) | same |
+| Clock-pin slew, every tree pin, each corner | at most 150 ps | 145.8 ps (slow), 99.0 ps (typical), 91.7 ps (fast), none over | same |
+| Static IR drop, top | 1.5% per rail | VDD 0.082% (0.98 mV), VSS 0.081% (0.97 mV), each tile counted at the 15.27 mW of its run | sign-off `ir`, run 59 |
+| DRC and LVS (kit decks) | no error | both pass, DRC with the main rules and the density deck on the filled layout, LVS with the tiles inside (12 of 12 items) | sign-off `drc` and `lvs`, run 59 |
+| Scan chains shift every bit | every chain | 12 chains, 13,212 flops, every bit shifts on the final netlists | `make scan-shift-top` on the derivative, run 59 |
+| No unknown control output after reset (four-state) | none | none (10 of 10 outputs known), on the RTL that both outlines share | `make four-state`, run 59 |
+| Mutants and coverage | 26 of 30 and 14 of 20; 90% | sign-off `mutants` 2 of 2 items and `coverage` 99.6% lines and 99.1% branches, on the RTL of release 1.0 | run 59 |
 
 ## Release 1.0
 
@@ -135,33 +136,34 @@ none of them a sign-off miss.
 Release 1.1 adds the compact derivative `grid_fuser_compact`: the block of
 release 1.0 with the same RTL, testbench, tile and limits in a 1.3:1 outline of
 3675.84 x 2827.44 um (10,393,217 um2, 11.0% less than release 1.0), against a
-limit of 10,400,000 um2. Only the top's floorplan, pins, grid, clock tree and
-routing differ. The specification, section 13.3, derives the outline, and the
-design review, section 5, holds its review. The derivative's build of record
-is runs 57 and 58, made at `f870aa4`, and every stage of it is current at
-the last commit on main at this stop. The release is not signed off yet, because the derivative has three
-open items.
+limit of 10,400,000 um2. Only the top's floorplan, pins, grid, clock tree,
+routing and last repairs differ. The specification, section 13.3, derives the
+outline, and the design review, section 5, holds its review. The derivative's
+build of record is runs 57 to 59: a clean clone with an empty build folder,
+started at `6293e91` for the tile and `27673a7` for the derivative,
+continued from the ECO stage at `f870aa4` and from the trim stage at
+`5d7e922`, each time on the same build, whose earlier stages were found
+current by their content digests.
 
 | Configuration | Build of record | Verdict |
 |---|---|---|
 | `grid_tile` | run 51 (release 1.0), and run 57 of the derivative's build, byte-identical to it | SIGNOFF PASS, 29 checks (both runs) |
 | `grid_fuser` | runs 51 and 52 (release 1.0), every stage current at the last commit on main at this stop | SIGNOFF PASS, 30 checks; release run PASS |
-| `grid_fuser_compact` | run 58 | not signed off: `slack` fails (setup -0.405 ns); DRC and LVS not recorded; two own-check misses (skew, slew) |
+| `grid_fuser_compact` | run 59, with the tile's run 57 | SIGNOFF PASS, 30 checks; release run started on run 59, no verdict recorded yet |
 
 The derivative's targets are `make signoff-compact` (its run of record, with
 `SIGNOFF_RUN_FLAGS=--record`), and `make handoff-compact` with
-`make check-handoff-compact` for its hand-off views in `build/handoff_compact/`,
-which have not been written from run 58 yet. `make signoff` still builds
-release 1.0: at the last commit on main at this stop the content digest of each of its 32 stages equals
-that of the build of runs 51 and 52 (run records, section 40).
+`make check-handoff-compact` for its hand-off views in
+`build/handoff_compact/`, which were written from run 59 and pass their check
+(336 and 109 pins). `make signoff` still builds release 1.0: at the last
+commit on main at this stop the content digest of each of its 32 stages
+equals that of the build of runs 51 and 52 (run records, section 41).
 
-Open for release 1.1: the derivative's setup miss (-0.405 ns on one net), its
-register skew (0.510 ns) and clock-pin slew (152.2 ps) at the slow corner, all
-three in `signoff/pending`; its DRC, LVS and flat timing, which run 58 had not
-finished when this was written; then its hand-off views and
-`signoff run --release` on a run of record. Closed: the outline with its
-review and trial, the derivative's flow, make targets and CI checks, and the
-targets of the table above that have a measured figure.
+Closed for release 1.1: the outline with its review and trial, the
+derivative's flow with its trim stage, make targets and CI checks, its
+sign-off and every own check on its final files, flat timing with the four
+tiles, its hand-off views and their check. Its release run on run 59 had not ended when this was written.
+`signoff/pending` holds no row.
 
 ## What is closed and what is open
 
@@ -187,10 +189,11 @@ The following items are closed:
 - the rebank note and the integration notes
 - the own checks of every target that the sign-off command does not measure,
   each with a planted fault
+- the compact derivative of release 1.1, signed off with its tile (runs 57 and
+  59), with flat timing and its hand-off views
 
-For release 1.0, `signoff/pending` holds no row, and the release runs of both
-levels pass (section Release 1.0). The rows now in `signoff/pending` are the
-compact derivative's three misses (section Release 1.1).
+`signoff/pending` holds no row. The release runs of both levels of release
+1.0 pass (section Release 1.0).
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
@@ -199,8 +202,9 @@ LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on the top of run 26. The other four ended there with no error, and the whole
 run of the tile passes all six (run records, sections 23 and 24).
 
-CI (`.ci/run`) passed on a clean clone of `aa7c2a0` with an empty `HOME` in
-9 minutes, beside the tile's flow of run 57. It runs lock, design, bench,
+CI (`.ci/run`) passed on a clean clone of `a40e6e3` with an empty `HOME` in
+12 minutes, beside the derivative's sign-off run 59 and a second build of the
+derivative, and on a clean clone of `aa7c2a0` in 9 minutes. It runs lock, design, bench,
 mutants and coverage at the top, the tile flow through global placement, the
 early runs of the tile, the top and the compact derivative (on its
 synthesized netlist), the derivative's floorplan settings against its outline,
@@ -214,7 +218,15 @@ miss.
 - The worst clock-pin slew of the top, 148.8 ps against 150 ps, is below a
   size-1 clock gate.
 - The incremental global route of the ECO stage writes its congestion report
-  to a file named `-end_incremental` in the root of the checkout.
+  to a file named `-end_incremental` in the root of the checkout, and in the
+  derivative's build to one named `global_route -start_incremental`.
+- The derivative's hold slack (+0.024 ns) keeps less than the ECO round
+  margin of 0.05 ns, and its setup slack is +0.054 ns.
+- The derivative's trim stage repeats the ECO stage's bookkeeping of touched
+  nets and its removal of branch buffers, because the ECO script is an input
+  of every stage of release 1.0 and was left as built. It judges the clock
+  edits that it makes before routing by sign-off's extraction of the nets as
+  they were, so their effect is seen only in the next extraction.
 - The extra rule decks of the top have not been run to their end.
 - The Liberty views of the block hold no derate or clock uncertainty
   (*Greigite-OGF grid fuser integration*, section 9).
@@ -231,8 +243,9 @@ miss.
   the released floorplan stage, because that stage is an input of every stage
   of release 1.0 and was left as built.
 - In the derivative, the flow SDC's budget on `scan_en` into the `hclk`
-  registers misses by up to 0.084 ns on the flow's own extraction. Sign-off
-  holds `scan_en` constant in both modes, so it times no such path.
+  registers misses by up to 0.152 ns on the trim stage's estimate (0.084 ns
+  in run 58). Sign-off holds `scan_en` constant in both modes, so it times
+  no such path.
 - Some comments in the constraints and flow scripts still explain routine
   lines or point at tables of the specification. They were left as built,
   because an edit would make the build of record stale.
