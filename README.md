@@ -223,8 +223,9 @@ miss.
 - The derivative's hold slack (+0.024 ns) keeps less than the ECO round
   margin of 0.05 ns, and its setup slack is +0.054 ns.
 - The derivative's trim stage repeats the ECO stage's bookkeeping of touched
-  nets and its removal of branch buffers, because the ECO script is an input
-  of every stage of release 1.0 and was left as built. It judges the clock
+  nets and its removal of branch buffers, and the tree stage's query of
+  register arrivals, because those scripts are inputs of the stages of
+  release 1.0 and were left as built (`duplicates` lists both pairs). It judges the clock
   edits that it makes before routing by sign-off's extraction of the nets as
   they were, so their effect is seen only in the next extraction.
 - The extra rule decks of the top have not been run to their end.
