@@ -521,3 +521,10 @@ func   fast         +1.714 ns (+2.656 ns)        +0.028 ns (+0.111 ns)
 shift  slow         +25.273 ns (+26.471 ns)      +0.173 ns (+0.318 ns)
 shift  fast         +27.997 ns (+28.386 ns)      +0.028 ns (+0.111 ns)
 ====== ============ ============================ ============================
+
+The hand-off views of the derivative are written by ``make handoff-compact``
+into ``build/handoff_compact/`` and checked by ``make check-handoff-compact``,
+as those of section 9 are. ``make compare-port-arcs-compact`` finds the slow
+view of run 59 0.40 to 0.53 ns optimistic on its setup arcs and 0.09 to
+0.28 ns on its clock-to-output arcs against flat timing, so the derates and
+the clock uncertainty must be added here too.
