@@ -149,7 +149,7 @@ current by their content digests.
 |---|---|---|
 | `grid_tile` | run 51 (release 1.0), and run 57 of the derivative's build, byte-identical to it | SIGNOFF PASS, 29 checks (both runs) |
 | `grid_fuser` | runs 51 and 52 (release 1.0), every stage current at the last commit on main at this stop | SIGNOFF PASS, 30 checks; release run PASS |
-| `grid_fuser_compact` | run 59, with the tile's run 57 | SIGNOFF PASS, 30 checks; release run started on run 59, no verdict recorded yet |
+| `grid_fuser_compact` | run 59, with the tile's run 57 | SIGNOFF PASS, 30 checks; release run PASS (run 61, 31 checks, `record` 18 of 18) |
 
 The derivative's targets are `make signoff-compact` (its run of record, with
 `SIGNOFF_RUN_FLAGS=--record`), and `make handoff-compact` with
@@ -162,7 +162,8 @@ equals that of the build of runs 51 and 52 (run records, section 41).
 Closed for release 1.1: the outline with its review and trial, the
 derivative's flow with its trim stage, make targets and CI checks, its
 sign-off and every own check on its final files, flat timing with the four
-tiles, its hand-off views and their check. Its release run on run 59 had not ended when this was written.
+tiles, its hand-off views and their check, and its release run (run 61,
+`runs/grid_fuser_compact/release_run59.txt`). Nothing of release 1.1 is open.
 `signoff/pending` holds no row.
 
 ## What is closed and what is open
@@ -190,10 +191,11 @@ The following items are closed:
 - the own checks of every target that the sign-off command does not measure,
   each with a planted fault
 - the compact derivative of release 1.1, signed off with its tile (runs 57 and
-  59), with flat timing and its hand-off views
+  59), with flat timing, its hand-off views and its release run (run 61)
 
 `signoff/pending` holds no row. The release runs of both levels of release
-1.0 pass (section Release 1.0).
+1.0 pass (section Release 1.0), and so does the derivative's (section
+Release 1.1).
 
 The top's configuration leaves out the kit's extra rule decks (its maximal
 rule set), as a release of over 10,000 cells does, and sign-off prints that
