@@ -20,7 +20,8 @@ names another run. Both levels are signed off. The whole run of the tile (run
 ends with SIGNOFF PASS on all 30 of its checks, with +0.027 ns and +0.016 ns
 (section 11). Flat timing of both levels passes in both modes at the slow and
 fast corners (runs 51 and 52, section 9). Section 12 gives the compact
-derivative, which is not signed off.
+derivative of release 1.1, whose run 59 ends with SIGNOFF PASS on 30 checks
+and whose release run passes too.
 
 2 Outline and pins
 ==================

@@ -30,8 +30,8 @@ The compact derivative is **signed off** too. Its run of record is one
 `make -k signoff-compact SIGNOFF_RUN_FLAGS=--record` on a clean clone with an
 empty build folder, continued from a new trim stage after its first sign-off
 run (runs 57 to 59, run records, sections 40 and 41). Its sign-off (run 59)
-gave **SIGNOFF PASS** on 30 checks, and flat timing with the four tiles and
-every own check on its final files pass.
+gave **SIGNOFF PASS** on 30 checks, and its release run (run 61) on 31.
+Flat timing with the four tiles and every own check on its final files pass.
 
 ## Targets and measured results, release 1.0
 
