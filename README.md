@@ -204,9 +204,9 @@ LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on the top of run 26. The other four ended there with no error, and the whole
 run of the tile passes all six (run records, sections 23 and 24).
 
-CI (`.ci/run`) passed on a clean clone of `a40e6e3` with an empty `HOME` in
-12 minutes, beside the derivative's sign-off run 59 and a second build of the
-derivative, and on a clean clone of `aa7c2a0` in 9 minutes. It runs lock, design, bench,
+CI (`.ci/run`) passed on a clean clone of `98f68fb` with an empty `HOME` in
+8 minutes, and on one of `a40e6e3` in 12 minutes beside the derivative's
+sign-off run 59. Later commits change only documents and records. It runs lock, design, bench,
 mutants and coverage at the top, the tile flow through global placement, the
 early runs of the tile, the top and the compact derivative (on its
 synthesized netlist), the derivative's floorplan settings against its outline,
