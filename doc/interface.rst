@@ -39,6 +39,10 @@ Clock       Functional         Shift  Setup uncert. Hold uncert. Ports
                                                                  11
 =========== ================== ====== ============= ============ ========================================
 
+Either clock may run slower than its functional frequency, in any ratio. The
+cycle counts that span both clocks (sections 5.1, 7.5, 8.1, 9 and 10) hold at
+the functional periods.
+
 2.2 Resets
 ----------
 
@@ -270,8 +274,14 @@ in the specification, sections 5.2 to 5.4 and 6.
 
 A word is transferred on a rising edge of ``clk_map`` at which ``ego_valid`` and
 ``ego_ready`` are both 1. ``ego_ready`` is 0 while the map domain is in reset or
-sweeping and while a scroll is in progress. It can also be 0 for a few cycles
-after any accepted word, including one that starts no scroll.
+sweeping and while a scroll is in progress, and it stays 1 after a word that
+starts no scroll.
+
+``ego_ready`` falls on the edge after a word that starts a scroll, so one more
+word can be accepted on that edge. That word waits in the block and is handled
+when the scroll ends, like a word accepted then. If it starts a scroll,
+``ego_ready`` and ``query_req_ready`` are each 1 for one cycle between the two
+scrolls (section 6.3, step 4).
 
 6.2 Word format
 ---------------
@@ -297,13 +307,15 @@ the origin by up to 512 cells on each axis.
 A word that leaves the integer origin unchanged only updates the accumulators.
 Any other word starts a scroll, which runs as follows.
 
-1. ``ego_ready`` and ``query_req_ready`` fall, and ``STATUS`` shows
+1. ``ego_ready`` falls on the edge after the word and ``query_req_ready`` on the
+   edge after that (sections 6.1 and 7.1), and ``STATUS`` shows
    ``scroll_busy``. The streams go on accepting beats, which wait in the ray
    queues.
 2. The rays accepted up to the edge of the word are walked and written, and the
-   queries accepted earlier are answered.
+   queries accepted before ``query_req_ready`` fell are answered.
 3. The cells that enter the windows are cleared.
-4. The origin moves, and ``ego_ready`` and ``query_req_ready`` are released.
+4. The origin moves. ``ego_ready`` rises on the same edge and
+   ``query_req_ready`` on the next.
 
 After the scroll, a cell that has entered a window reads unknown until a later
 ray updates it, and a cell that stays in its window keeps its value. A
@@ -312,10 +324,13 @@ move of 64 coarse cells or more clears the whole coarse map. The coarse map
 scrolls whenever the coarse origin (``ox>>>2``, ``oy>>>2``) changes. ``ORIGIN``
 shows the old origin until step 4.
 
-The length of a scroll is the time to finish the earlier rays and queries plus
-the time of the strip clears. A strip is a cleared column or row of one map, and
-the time of each is given below. The order of the strips, and whether fine and
-coarse strips are cleared at the same time, is not specified.
+The length of a scroll is counted from the edge of its word until ``ego_ready``
+is 1 again. It is at most the time to finish the earlier rays and queries, plus
+the sum of its strip times and 16 cycles. With nothing in flight, a move of one
+fine column takes 48 cycles and a move of one fine row 32. Strips of different
+tile pairs and of the two levels are cleared side by side, so a longer move takes
+less than the sum, and the order of the strips is not specified. A strip is a
+cleared column or row of one map, and the time of each is given below.
 
 ============== ====== ====================
 Strip          Cells  Clear time (cycles)
@@ -337,13 +352,17 @@ A query is transferred on a rising edge of ``clk_map`` at which
 in the following cases:
 
 * while the map domain is in reset or sweeping,
-* during a scroll, from shortly after the ego-motion word until the origin has
-  moved,
+* during a scroll, from the third edge after the ego-motion word until it rises
+  on the edge after the one that moves the origin,
 * in the cycle after each accepted query, so that at most one query is accepted
   in any two consecutive cycles,
-* while the response queue has no room for another response.
+* while the response queue is full, and for one cycle after a place is freed.
 
-It can also be 0 in other cycles.
+A query can still be accepted on the two edges after the ego-motion word of a
+scroll. The response queue has four places, and a query holds one from its
+acceptance until its response is loaded onto the pins. One more response can
+wait on the pins, and five queries can therefore be accepted while
+``query_rsp_ready`` is held at 0. ``query_req_ready`` is 1 in every other cycle.
 
 7.2 Addressing
 --------------
@@ -438,13 +457,15 @@ transfer. The responses are given below, with the length of the data phase in
 Response  Cycles   Transfer
 ========= ======== ======================================================================
 OKAY      1        ``IDLE`` or ``BUSY`` transfer, which has no effect
-OKAY      1        read or write of ``ID``, ``CTRL`` or ``STATUS``
+OKAY      1        read or write of ``ID``, ``CTRL`` or ``STATUS``, except ``CTRL`` and
+                   ``STATUS`` just after ``hresetn`` is released (below)
 OKAY      2 to 20  read of a map-domain register, or read or write of a table word, with
                    the map domain ready
 ERROR     2        size not a word, address not word aligned or not mapped, or write to a
                    read-only register
 ERROR     2 to 24  map-domain register or table word while the map domain is in reset or
-                   sweeping, or when ``map_rst_n`` falls during the transfer
+                   sweeping, or when ``map_rst_n`` falls during the transfer, within the
+                   limits of sections 9.1 and 10
 ========= ======== ======================================================================
 
 Wait states hold ``ahb_hreadyout`` at 0. An access to a map-domain register or
@@ -459,9 +480,11 @@ The ERROR response has two cycles, the first with ``ahb_hresp`` at 1 and
 ERROR changes nothing, except a table write interrupted by ``map_rst_n``
 (section 10).
 
-A transfer in the first cycle after ``hresetn`` is released is captured and
-answered as at any other time. Its data phase can take up to 4 more wait states
-while the rest of the register file and its synchronizers leave reset.
+A transfer whose address phase falls on one of the first 4 ``hclk`` edges after
+``hresetn`` is released is captured, and its data phase can take up to 4 more
+wait states while the rest of the register file and its synchronizers leave
+reset. This applies to ``CTRL``, ``STATUS`` and the map domain, and ``ID``
+answers without wait states.
 
 8.2 Registers
 -------------
@@ -496,7 +519,8 @@ Register         Bits   Field             Meaning
                  31:2   reserved          read as 0, writes ignored
 ``STATUS``       0      ``map_ready``     map domain out of reset and swept
                  1      ``idle``          no beat, ray, ego-motion word, update, clear or query
-                                          in flight in the map domain
+                                          in flight in the map domain. A query is in flight
+                                          until its response is taken.
                  2      ``scroll_busy``   a scroll is in progress
                  31:3   reserved          read as 0
 ``ORIGIN``       15:0   ``ox``            origin x, world fine cell
@@ -556,13 +580,17 @@ Port                ``map_rst_n``   After ``map_rst_n``        ``hresetn`` low  
 When ``map_rst_n`` falls, the clk_map registers are cleared at once. The origin
 and the accumulators return to 0, queued beats, rays and updates are dropped, and
 queries in flight get no response. An AHB-Lite access to a map-domain register
-or table word that is in progress ends with ERROR.
+or table word that is in progress ends with ERROR or, if it ends just after the
+fall, with OKAY (section 10).
 
 After the release the tiles and the coarse map sweep their banks to unknown. The
 stream, ego-motion and query ports become ready between 512 and 600 ``clk_map``
-cycles after ``map_rst_n`` rises. The sensor model tables keep their contents,
-and so do ``CTRL`` and the other hclk registers. A stream whose enable bit is
-still 1 resumes accepting beats when the map is ready.
+cycles after ``map_rst_n`` rises. A map-domain access whose address phase comes
+up to 3 ``hclk`` cycles after the map ports become ready can still end with
+ERROR. Software therefore waits for ``map_ready`` in ``STATUS`` before it
+accesses the map domain. The sensor model tables keep their contents, and so do
+``CTRL`` and the other hclk registers. A stream whose enable bit is still 1
+resumes accepting beats when the map is ready.
 
 9.2 Bus reset alone
 -------------------
@@ -574,8 +602,8 @@ well, and the access is not performed later. The maps, the origin, the counters 
 accepted are kept, and those rays are walked. The ego-motion and query ports go
 on working.
 
-After the release a transfer in the first cycle is captured. The streams stay
-stopped until software sets their enable bits again.
+After the release a transfer in the first cycle is captured (section 8.1). The
+streams stay stopped until software sets their enable bits again.
 
 9.3 Both resets
 ---------------
@@ -616,17 +644,20 @@ Query and scroll           A query accepted before ``query_req_ready`` falls for
 Ray and ego word           A ray is walked under the origin left by the ego-motion words accepted on earlier edges. A
                            ray accepted before the word or on the same edge uses the old origin, and a ray accepted
                            on a later edge uses the new one. This holds for both streams.
-Second ego word            A second word waits at the port while the scroll runs, because ``ego_ready`` is 0. It is
-                           accepted after the scroll ends and handled like any other word. Rays accepted between the
-                           two words use the origin of the first.
+Second ego word            A word accepted on the edge after a word that starts a scroll waits in the block and is
+                           handled when that scroll ends (section 6.1). The origin, the clears and every cell are
+                           those of the two words applied in turn. A ray accepted on the edge of the second word uses
+                           the origin of the first, and later rays use the origin of the second.
 Table access and walk      Each table read or write from the AHB-Lite slave stalls the walk of that sensor for one
                            cycle. A ray accepted after the edge that ends the data phase of a table write uses the
                            new word. A ray accepted earlier can use the old or the new word, but each step reads its
                            word once, and the cells of one step do not mix the two.
-AHB-Lite and map reset     A map-domain access while the map domain is in reset or sweeping ends with ERROR. An
-                           access in progress when ``map_rst_n`` falls also ends with ERROR, and a table write that
-                           it carried has either been made completely or not at all. ``ID``, ``CTRL`` and ``STATUS``
-                           are not affected.
+AHB-Lite and map reset     A map-domain access while the map domain is in reset or sweeping ends with ERROR
+                           (section 9.1). An access in progress when ``map_rst_n`` falls also ends with ERROR, and a
+                           table write that it carried has either been made completely or not at all. An access that
+                           ends within 3 ``hclk`` cycles after ``map_rst_n`` falls can still end with OKAY. A read
+                           then returns the value from before the reset, and a write has been made. ``ID``, ``CTRL``
+                           and ``STATUS`` are not affected.
 AHB-Lite and ``hresetn``   An access in progress when ``hresetn`` falls is abandoned and not performed later. A table
                            write that had already been handed to clk_map is completed, and the word holds either its
                            old or its new value.

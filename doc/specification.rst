@@ -73,8 +73,10 @@ clk_map. ``hresetn`` is released synchronously to ``hclk`` by the system, as
 AMBA requires. The AHB address-phase logic and ``ahb_hreadyout`` take
 ``hresetn`` directly, so that a transfer in the first cycle after release is
 captured. The rest of the register file is released through a two-flop
-synchronizer, and the data phase of a transfer that reaches it earlier is
-extended with wait states until it is out of reset.
+synchronizer, and its synchronizers from clk_map need two more edges to show the
+map domain. The data phase of a transfer to ``CTRL``, ``STATUS`` or the map
+domain that comes before then is extended with wait states (the interface,
+section 8.1).
 
 Each reset must be held low for at least 8 cycles of ``clk_map`` and 8 cycles
 of ``hclk``, with both clocks running. This length lets the other domain see
@@ -93,7 +95,8 @@ Reset                       Effect
                             unknown (512 cycles). The stream, ego-motion and query ports stay not ready until
                             the sweep ends. The sensor model tables keep their contents. A register-file
                             access that needs clk_map and is in progress ends with an ERROR response, and the
-                            table or register write that it carried has either completed or not started.
+                            table write that it carried has either completed or not started. An access that
+                            ends just after the fall can still end with OKAY (the interface, section 10).
                             The hclk registers (``CTRL``) keep their values.
 ``hresetn`` alone           Every hclk register is cleared, so ``CTRL`` returns to zero and both streams stop
                             accepting beats within 4 clk_map cycles. An access in progress is abandoned, and
@@ -203,7 +206,9 @@ and while the stream's ray queue is full.
 The scroll controller adds them to two 22-bit accumulators (16 integer and 6
 fraction bits) that wrap. The origin is the integer part, a 16-bit world cell
 coordinate of the vehicle, and is 0 after reset. ``ego_ready`` is 0 while the
-map domain is in reset or sweeping and while a scroll is in progress.
+map domain is in reset or sweeping and while a scroll is in progress. One more
+word can be accepted on the edge after a word that starts a scroll, and it waits
+in the block until the scroll ends (the interface, section 6.1).
 
 3.4 Map query
 -------------
@@ -230,8 +235,8 @@ query held by a bank collision (section 8.3) answers after 7 cycles, which is
 the limit. Under contention each further hold adds one cycle (6 + h cycles for
 h holds), because writes to both halves of a word can hold a query on two
 successive edges. The limit of 7 cycles applies without contention.
-``query_req_ready`` is 0 while the map domain is in reset or
-sweeping and during a scroll (section 7).
+``query_req_ready`` is 0 while the map domain is in reset or sweeping and
+during a scroll (section 7), in the cycles given in the interface, section 7.1.
 
 A query returns each cell as last written in its bank before the query's bank
 read. A fine update or clear is included when it was written at least one
@@ -418,12 +423,12 @@ accepted after it is walked under the new origin.
 An ego-motion word that leaves the integer origin unchanged only updates the
 accumulators. Otherwise the scroll controller runs a scroll, as follows.
 
-1. ``ego_ready`` falls and ``query_req_ready`` falls. Rays accepted after the ego
-   word wait in the ray queues.
+1. ``ego_ready`` falls, and ``query_req_ready`` one edge later (the interface,
+   section 6.3). Rays accepted after the ego word wait in the ray queues.
 2. Every ray accepted before the word is walked, and every update is accepted
    by the tiles and the coarse lanes. Every query in flight is answered.
 3. The strip clears are issued and every clear write completes.
-4. The origin moves, and the three ports are released.
+4. The origin moves, and ``ego_ready`` and ``query_req_ready`` are released.
 
 With ``d = new - old`` in fine cells on one axis, the cells that come into view
 are cleared. For ``0 < d < 128`` these are the columns (rows for y) with storage
@@ -574,16 +579,17 @@ Offset          Name            Access Clock Contents
 0x800 to 0xBFC  lidar table     RW     map   sensor model table word ``(offset - 0x800) / 4``
 =============== =============== ====== ===== ================================================================
 
-``STATUS`` idle is 1 when no beat, ray, update or clear is in flight in the map
-domain. A transfer gets the two-cycle ERROR response when its size is not a
-word, its address is not word aligned or maps to no register, it writes a
-read-only register, or it needs the map domain while the map domain is in reset
-or sweeping. An access to a map-domain register or table crosses to clk_map by
-a four-phase handshake and completes with wait states, within 12 hclk cycles
-without contention. A four-phase level is used rather than a toggle because a
-toggle cleared by the reset of one domain alone looks like a new request or
-acknowledge. Port-level timing of each access is given in the interface
-document.
+``STATUS`` idle is 1 when no beat, ray, ego-motion word, update, clear or query
+is in flight in the map domain, and a query is in flight until its response is
+taken. A transfer gets the two-cycle ERROR response when its size is not a word,
+its address is not word aligned or maps to no register, it writes a read-only
+register, or it needs the map domain while the map domain is in reset or
+sweeping or has just become ready (the interface, section 9.1). An access to a
+map-domain register or table crosses to clk_map by a four-phase handshake and
+completes with wait states, within 12 hclk cycles without contention. A
+four-phase level is used rather than a toggle because a toggle cleared by the
+reset of one domain alone looks like a new request or acknowledge. Port-level
+timing of each access is given in the interface, section 8.1.
 
 10 Memories and timing
 ======================
