@@ -52,7 +52,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=axis +seed=3",
-      "+test=scroll +seed=4",
+      "+test=scroll +seed=4 +coarse_wrap",
       "+test=hazard +seed=5",
       "+test=combine +seed=6",
       "+test=backpressure +seed=7",

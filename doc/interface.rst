@@ -188,11 +188,12 @@ Coarse  64 x 64    40 cm      ``{occ[3:0], free[3:0]}``  15          ``8'h00``  
 
 The origin (``ox``, ``oy``) is the world fine cell of the vehicle. World
 coordinates are 16 bits wide on each axis and wrap, and windows are tested on
-the wrapped difference from the origin. The coarse world coordinate is the fine one
-shifted right arithmetically by 2. Each map keeps the cells of its window, and
-each cell is stored at its world coordinate modulo the map size, which is its
-storage coordinate. The window and the storage coordinate in x are given below.
-The y axis follows the same rule with ``oy``.
+the wrapped difference from the origin. The coarse world coordinate is the fine
+one shifted right arithmetically by 2. Coarse coordinates are 14 bits wide and
+wrap, so the coarse map is continuous where the fine coordinates wrap. Each map
+keeps the cells of its window, and each cell is stored at its world coordinate
+modulo the map size, which is its storage coordinate. The window and the storage
+coordinate in x are given below. The y axis follows the same rule with ``oy``.
 
 ======= ==================== ==================================== ====================
 Level   World coordinate     Window in x                          Storage coordinate

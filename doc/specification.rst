@@ -295,7 +295,9 @@ The origin ``(ox, oy)`` is the world fine cell of the vehicle. The fine window
 covers world cells ``ox-64`` to ``ox+63`` in x and ``oy-64`` to ``oy+63`` in y, that
 is vehicle-frame cells -64 to 63. The coarse window covers world coarse cells
 ``(ox>>>2)-32`` to ``(ox>>>2)+31`` and likewise in y. World coordinates are 16 bits
-and wrap, so window tests use the wrapped difference from the origin.
+and wrap, so window tests use the wrapped difference from the origin. Coarse
+coordinates are 14 bits and wrap, so the coarse map is continuous where the fine
+coordinates wrap.
 
 5.2 Fine walk
 -------------

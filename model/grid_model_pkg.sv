@@ -246,6 +246,13 @@ package grid_model_pkg;
     return world16(world) >>> 2;
   endfunction
 
+  // Signed value of a wrapped 14-bit coarse difference
+  function automatic int coarse14(int value);
+    bit [13:0] wrapped;
+    wrapped = value[13:0];
+    return int'($signed(wrapped));
+  endfunction
+
   function automatic int bin_of(int step, int rstep);
     int bin;
     bin = (4 * step * rstep) >> 8;
@@ -522,8 +529,8 @@ package grid_model_pkg;
       cstart_y = coarse_of(int'(origin_y) + ray.start_y);
       cend_x   = coarse_of(int'(origin_x) + ray.end_x);
       cend_y   = coarse_of(int'(origin_y) + ray.end_y);
-      dx       = cend_x - cstart_x;
-      dy       = cend_y - cstart_y;
+      dx       = coarse14(cend_x - cstart_x);
+      dy       = coarse14(cend_y - cstart_y);
       cmajor_x = abs_of(dx) >= abs_of(dy);
       csteps   = cmajor_x ? abs_of(dx) : abs_of(dy);
       cslope   = (csteps == 0) ? 0 : ((cmajor_x ? dy : dx) * 65536) / csteps;
@@ -533,8 +540,8 @@ package grid_model_pkg;
         minor = (cmajor_x ? cstart_y : cstart_x) + ((j * cslope + 32768) >>> 16);
         cx    = cmajor_x ? major : minor;
         cy    = cmajor_x ? minor : major;
-        if (world16(cx - coarse_origin_x) < -COARSE_HALF || world16(cx - coarse_origin_x) >= COARSE_HALF ||
-            world16(cy - coarse_origin_y) < -COARSE_HALF || world16(cy - coarse_origin_y) >= COARSE_HALF)
+        if (coarse14(cx - coarse_origin_x) < -COARSE_HALF || coarse14(cx - coarse_origin_x) >= COARSE_HALF ||
+            coarse14(cy - coarse_origin_y) < -COARSE_HALF || coarse14(cy - coarse_origin_y) >= COARSE_HALF)
           break;
         bin = bin_of(j, rstep);
         if (!table_masses(sensor, bin, ray.hit && j == csteps, masses))
@@ -634,8 +641,8 @@ package grid_model_pkg;
 
       old_x = coarse_of(int'(origin_x));
       old_y = coarse_of(int'(origin_y));
-      new_x = coarse_of(int'(next_x[21:6]));
-      new_y = coarse_of(int'(next_y[21:6]));
+      new_x = old_x + coarse14(coarse_of(int'(next_x[21:6])) - old_x);
+      new_y = old_y + coarse14(coarse_of(int'(next_y[21:6])) - old_y);
       if (abs_of(new_x - old_x) >= COARSE_SIZE || abs_of(new_y - old_y) >= COARSE_SIZE) begin
         for (int row = 0; row < COARSE_SIZE; row++)
           pending_clears.push_back('{COARSE, 1, row});

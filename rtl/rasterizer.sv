@@ -166,22 +166,21 @@ module rasterizer
   // ----------------------------------------------------------------------------
   // Stage C: coarse major axis and window
   // ----------------------------------------------------------------------------
-  // Coarse coordinates are signed 14-bit values. Their differences are taken
-  // as integers, which equals the 16-bit wrapped difference of the sign-extended
-  // values.
-  logic [14:0] delta_cx;
-  logic [14:0] delta_cy;
+  // Coarse coordinates wrap at 14 bits, as the fine ones wrap at 16, so every
+  // coarse difference is taken modulo 2^14 and read as a signed 14-bit value.
+  logic [13:0] delta_cx;
+  logic [13:0] delta_cy;
   logic [13:0] abs_dcx;
   logic [13:0] abs_dcy;
-  logic [14:0] rel_x;
-  logic [14:0] rel_y;
+  logic [13:0] rel_x;
+  logic [13:0] rel_y;
 
-  assign delta_cx = {coarse_ex[13], coarse_ex} - {coarse_sx[13], coarse_sx};
-  assign delta_cy = {coarse_ey[13], coarse_ey} - {coarse_sy[13], coarse_sy};
-  assign abs_dcx  = 14'(delta_cx[14] ? -delta_cx : delta_cx);
-  assign abs_dcy  = 14'(delta_cy[14] ? -delta_cy : delta_cy);
-  assign rel_x    = {coarse_sx[13], coarse_sx} - {origin_x[15], origin_x[15:2]};
-  assign rel_y    = {coarse_sy[13], coarse_sy} - {origin_y[15], origin_y[15:2]};
+  assign delta_cx = coarse_ex - coarse_sx;
+  assign delta_cy = coarse_ey - coarse_sy;
+  assign abs_dcx  = delta_cx[13] ? -delta_cx : delta_cx;
+  assign abs_dcy  = delta_cy[13] ? -delta_cy : delta_cy;
+  assign rel_x    = coarse_sx - origin_x[15:2];
+  assign rel_y    = coarse_sy - origin_y[15:2];
 
   logic        clk_c;
   logic        coarse_y_major;
@@ -204,12 +203,12 @@ module rasterizer
     coarse_y_major     <= abs_dcy > abs_dcx;
     coarse_n           <= (abs_dcy > abs_dcx) ? abs_dcy : abs_dcx;
     coarse_minor_abs   <= (abs_dcy > abs_dcx) ? abs_dcx : abs_dcy;
-    coarse_minor_neg   <= (abs_dcy > abs_dcx) ? delta_cx[14] : delta_cy[14];
-    coarse_step_neg    <= (abs_dcy > abs_dcx) ? delta_cy[14] : delta_cx[14];
+    coarse_minor_neg   <= (abs_dcy > abs_dcx) ? delta_cx[13] : delta_cy[13];
+    coarse_step_neg    <= (abs_dcy > abs_dcx) ? delta_cy[13] : delta_cx[13];
     coarse_start_major <= (abs_dcy > abs_dcx) ? rel_y[5:0] : rel_x[5:0];
     coarse_start_minor <= (abs_dcy > abs_dcx) ? rel_x[5:0] : rel_y[5:0];
-    coarse_start_in    <= (rel_x[14:5] == 10'h000 || rel_x[14:5] == 10'h3FF)
-                       && (rel_y[14:5] == 10'h000 || rel_y[14:5] == 10'h3FF);
+    coarse_start_in    <= (rel_x[13:5] == 9'h000 || rel_x[13:5] == 9'h1FF)
+                       && (rel_y[13:5] == 9'h000 || rel_y[13:5] == 9'h1FF);
   end
 
   // ----------------------------------------------------------------------------

@@ -149,6 +149,8 @@ module scroll_ctrl
   logic [15:0] new_y;
   logic [15:0] step_x;
   logic [15:0] step_y;
+  logic [13:0] coarse_move_x;
+  logic [13:0] coarse_move_y;
   logic [15:0] coarse_step_x;
   logic [15:0] coarse_step_y;
   logic [15:0] abs_x;
@@ -160,8 +162,10 @@ module scroll_ctrl
 
   assign step_x        = new_x - origin_x;
   assign step_y        = new_y - origin_y;
-  assign coarse_step_x = {{2{new_x[15]}}, new_x[15:2]} - {{2{origin_x[15]}}, origin_x[15:2]};
-  assign coarse_step_y = {{2{new_y[15]}}, new_y[15:2]} - {{2{origin_y[15]}}, origin_y[15:2]};
+  assign coarse_move_x = new_x[15:2] - origin_x[15:2];
+  assign coarse_move_y = new_y[15:2] - origin_y[15:2];
+  assign coarse_step_x = {{2{coarse_move_x[13]}}, coarse_move_x};
+  assign coarse_step_y = {{2{coarse_move_y[13]}}, coarse_move_y};
   assign abs_x         = step_x[15] ? -step_x : step_x;
   assign abs_y         = step_y[15] ? -step_y : step_y;
   assign coarse_abs_x  = coarse_step_x[15] ? -coarse_step_x : coarse_step_x;

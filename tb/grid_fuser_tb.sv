@@ -2657,6 +2657,341 @@ module grid_fuser_tb;
     summary("");
   endtask
 
+  // --------------------------------------------------------------------------
+  // coarse_wrap: the origin across world 0x7FFF/0x8000 on both axes
+  // --------------------------------------------------------------------------
+  // At that line the coarse coordinate goes from 8191 to -8192, which is the
+  // next coarse cell modulo 2^14. After each case every coarse word is checked
+  // against values worked out here from the table and the coarse walk, and a
+  // cell that the case leaves alone also against its previous read.
+  task automatic run_coarse_wrap();
+    bit [31:0] words [2][256];
+    bit [7:0]  expected [COARSE_CELLS];
+    bit [7:0]  previous [COARSE_CELLS];
+    int        writer [COARSE_CELLS];
+    bit [31:0] responses [$];
+    ray_t      rays [$];
+    int        ray_sensor [$];
+    int        ids [$];
+    string     case_names [5];
+    bit [15:0] origin;
+    int        corner;
+    int        coarse_world;
+    int        coarse_store;
+    int        old_world;
+    int        move;
+    int        c0;
+    int        r0;
+    int        c1;
+    int        r1;
+    int        dc;
+    int        dr;
+    int        steps;
+    int        slope;
+    int        rstep;
+    int        major;
+    int        minor;
+    bit        major_x;
+    int        wc;
+    int        wr;
+    int        index;
+    int        bin;
+    int        vx;
+    int        vy;
+    int        sensor;
+    int        mismatches;
+    int        checked;
+    int        lit_x [$];
+    int        lit_y [$];
+    bit [7:0]  lit_value [$];
+    string     lit_what [$];
+    bit        use_hit;
+    bit [7:0]  value;
+    string     where;
+    string     why;
+    string     first;
+
+    watchdog_ns = $realtime + 2.0e6;
+    case_names = '{"case A rows", "case A columns", "case B", "case C", "case D"};
+    if (test_name == "coarse_wrap") begin
+      power_on();
+    end else begin
+      wait_quiet();
+      pulse_map_reset(MIN_RESET_NS);
+      wait_map_ready();
+    end
+
+    // Masses of 16 to 120 in every field, so that every coarse mass (>> 4) is
+    // 1 to 7, no coarse update is vacuous and pass masses sum to at most 14.
+    // Coarse step j of an axis ray reads bin 4j: pass free 3..7 and occupied
+    // 1..3 change with every step, hit free 1..2 and occupied 5..7.
+    /* verilator unroll_disable */
+    for (int bin_index = 0; bin_index < 256; bin_index++) begin
+      /* verilator unroll_disable */
+      for (int table_sensor = 0; table_sensor < 2; table_sensor++) begin
+        words[table_sensor][bin_index] =
+          pack_word(16 * (3 + (bin_index / 4 + table_sensor) % 5) + bin_index % 9,
+                    16 * (1 + (2 * (bin_index / 4) + table_sensor) % 3) + (5 * bin_index) % 9,
+                    16 * (1 + (bin_index / 4 + table_sensor) % 2) + (7 * bin_index) % 9,
+                    16 * (5 + (bin_index / 4 + 2 * table_sensor) % 3) + (2 * bin_index) % 9);
+        ids.push_back(ahb_push(1'b1, table_addr(table_sensor, bin_index), words[table_sensor][bin_index]));
+      end
+    end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_error[ids[i]])
+        fail($sformatf("table write %0d of the coarse_wrap load ended with ERROR", i));
+    end
+    set_ctrl(2'b11);
+
+    // 64 moves of -512 cells take the origin from 0 to 0x8000, then +20 cells
+    // to 0x8014: the line 0x7FFF/0x8000 lies between cells -21 and -20 of the
+    // window on each axis, between coarse cells -6 and -5, and the coarse
+    // origin is 0x8014 >>> 2 = -8187.
+    /* verilator unroll_disable */
+    for (int i = 0; i < 65; i++) begin
+      if (i < 64)
+        push_ego(-32768, -32768);
+      else
+        push_ego(20 * 64, 20 * 64);
+      while (ego_queue.size() > 0 || ego_presenting || model.scroll_pending)
+        @(posedge clk_map);
+      if (i == 63)
+        read_expect(REG_ORIGIN, 32'h8000_8000, "ORIGIN after 64 moves of -512 cells");
+    end
+    read_expect(REG_ORIGIN, 32'h8014_8014, "ORIGIN after the move of +20 cells");
+    origin = 16'h8014;
+    foreach (expected[i]) begin
+      expected[i] = 8'h00;
+      previous[i] = 8'h00;
+      writer[i]   = -1;
+    end
+
+    checked = 0;
+    /* verilator unroll_disable */
+    for (int step = 0; step < 5; step++) begin
+      corner       = int'(origin[1:0]);
+      coarse_world = int'($signed(origin)) >>> 2;
+      coarse_store = coarse_world & 63;
+      rays.delete();
+      ray_sensor.delete();
+      lit_x.delete();
+      lit_y.delete();
+      lit_value.delete();
+      lit_what.delete();
+      case (step)
+        // Radar east from the first column on even rows, lidar west from the
+        // last column on odd rows, all ending far outside. Rows -32 to -6 lie
+        // beyond the y line and columns -32 to -6 beyond the x line.
+        0: begin
+          /* verilator unroll_disable */
+          for (int r = -32; r < 32; r++) begin
+            vy = 4 * r + (r & 3);
+            if ((r & 1) == 0) begin
+              rays.push_back('{-128 + (r & 3), vy, 1000, vy, (r & 2) != 0});
+              ray_sensor.push_back(RADAR);
+            end else begin
+              rays.push_back('{127 - (r & 3), vy, -1000, vy, (r & 2) != 0});
+              ray_sensor.push_back(LIDAR);
+            end
+          end
+          // Coarse (0, 37) is window (-5, -32), step 27 of the radar ray of row
+          // -32: bin 108, pass_free 80 >> 4 = 5, pass_occ 16 >> 4 = 1.
+          lit_x.push_back(0);
+          lit_y.push_back(37);
+          lit_value.push_back(8'h15);
+          lit_what.push_back("step 27 of the row ray from the first column of row -32, beyond the y line");
+        end
+        // Radar north from the first row on even columns, lidar south from
+        // the last row on odd columns
+        1: begin
+          /* verilator unroll_disable */
+          for (int c = -32; c < 32; c++) begin
+            vx = 4 * c + (c & 3);
+            if ((c & 1) == 0) begin
+              rays.push_back('{vx, -128 + (c & 3), vx, 1000, (c & 2) != 0});
+              ray_sensor.push_back(RADAR);
+            end else begin
+              rays.push_back('{vx, 127 - (c & 3), vx, -1000, (c & 2) != 0});
+              ray_sensor.push_back(LIDAR);
+            end
+          end
+        end
+        // Coarse rows +2 to -10 of column 0 (radar) and coarse columns +2 to
+        // -10 of row +10 (lidar), 12 steps each, the hit on the end cell. The
+        // sloped radar beat runs from coarse (-1, 9) to (-20, -14), its fine
+        // walk stopping at the fine window's edge.
+        2: begin
+          rays.push_back('{0, 10, 0, -40, 1'b1});
+          ray_sensor.push_back(RADAR);
+          rays.push_back('{10, 41, -40, 41, 1'b1});
+          ray_sensor.push_back(LIDAR);
+          rays.push_back('{-2, 37, -78, -54, 1'b1});
+          ray_sensor.push_back(RADAR);
+          // Window (0, -10) held 37 (row ray 25, then column ray step 22,
+          // bin 88, masses 5 and 3). The radar hit of bin 48 (1, 5) combines
+          // to 56. Window (-10, 10) held 27 and takes the lidar hit (2, 7).
+          lit_x.push_back(5);
+          lit_y.push_back(59);
+          lit_value.push_back(8'h56);
+          lit_what.push_back("hit cell of the radar beat (0, +10) to (0, -40), window (0, -10)");
+          lit_x.push_back(59);
+          lit_y.push_back(15);
+          lit_value.push_back(8'h55);
+          lit_what.push_back("hit cell of the lidar beat (+10, 41) to (-40, 41), window (-10, 10)");
+        end
+        // -30 cells to 0x7FF6, coarse origin 8189: -8 coarse cells modulo
+        // 2^14, so 8 coarse rows and 8 columns enter and the other cells stay
+        3: begin
+          old_world = coarse_world;
+          push_ego(-30 * 64, -30 * 64);
+          while (ego_queue.size() > 0 || ego_presenting || model.scroll_pending)
+            @(posedge clk_map);
+          read_expect(REG_ORIGIN, 32'h7FF6_7FF6, "ORIGIN after the move of -30 cells");
+          origin       = 16'h7FF6;
+          corner       = int'(origin[1:0]);
+          coarse_world = int'($signed(origin)) >>> 2;
+          coarse_store = coarse_world & 63;
+          move         = int'($signed(14'(coarse_world - old_world)));
+          if (move != -8)
+            fail($sformatf("bench: coarse move %0d from %0d to %0d, expected -8", move, old_world, coarse_world));
+          /* verilator unroll_disable */
+          for (int cell_at = 0; cell_at < COARSE_CELLS; cell_at++) begin
+            wc = (((cell_at % COARSE_SIZE) - coarse_store + 32) & 63) - 32;
+            wr = (((cell_at / COARSE_SIZE) - coarse_store + 32) & 63) - 32;
+            if (wc + move < -32 || wc + move > 31 || wr + move < -32 || wr + move > 31) begin
+              expected[cell_at] = 8'h00;
+              writer[cell_at]   = 3000;
+            end
+          end
+          lit_x.push_back(5);
+          lit_y.push_back(59);
+          lit_value.push_back(8'h56);
+          lit_what.push_back("radar hit cell of case B, kept by the move, now window (8, -2)");
+          lit_x.push_back(5);
+          lit_y.push_back(30);
+          lit_value.push_back(8'h00);
+          lit_what.push_back("cell of coarse row 30, which enters the window as row -31");
+        end
+        // The line now lies between window cells +9 and +10, coarse cells
+        // +2 and +3. The sloped lidar beat runs from coarse (14, 14) to (2, -8).
+        default: begin
+          rays.push_back('{4, -20, 4, 50, 1'b1});
+          ray_sensor.push_back(RADAR);
+          rays.push_back('{-20, -40, 50, -40, 1'b1});
+          ray_sensor.push_back(LIDAR);
+          rays.push_back('{55, 56, 7, -33, 1'b1});
+          ray_sensor.push_back(LIDAR);
+        end
+      endcase
+
+      // Coarse walks in window coordinates
+      // The range step comes from the fine slope, step j reads bin(j), the
+      // masses are shifted right by 4 and the hit lands on the coarse end cell.
+      foreach (rays[i]) begin
+        push_ray(ray_sensor[i], rays[i]);
+        sensor  = ray_sensor[i];
+        dc      = rays[i].end_x - rays[i].start_x;
+        dr      = rays[i].end_y - rays[i].start_y;
+        major_x = abs_of(dc) >= abs_of(dr);
+        steps   = major_x ? abs_of(dc) : abs_of(dr);
+        slope   = (steps == 0) ? 0 : ((major_x ? dr : dc) * 65536) / steps;
+        rstep   = rstep_of(abs_of(slope) >> 12);
+        c0      = (corner + rays[i].start_x) >>> 2;
+        r0      = (corner + rays[i].start_y) >>> 2;
+        c1      = (corner + rays[i].end_x) >>> 2;
+        r1      = (corner + rays[i].end_y) >>> 2;
+        dc      = c1 - c0;
+        dr      = r1 - r0;
+        major_x = abs_of(dc) >= abs_of(dr);
+        steps   = major_x ? abs_of(dc) : abs_of(dr);
+        slope   = (steps == 0) ? 0 : ((major_x ? dr : dc) * 65536) / steps;
+        /* verilator unroll_disable */
+        for (int j = 0; j <= steps && j < 2 * COARSE_SIZE; j++) begin
+          major = (major_x ? c0 : r0) + j * sign_of(major_x ? dc : dr);
+          minor = (major_x ? r0 : c0) + ((j * slope + 32768) >>> 16);
+          wc    = major_x ? major : minor;
+          wr    = major_x ? minor : major;
+          if (wc < -32 || wc > 31 || wr < -32 || wr > 31)
+            break;
+          bin     = (4 * j * rstep) >> 8;
+          bin     = (bin > 255) ? 255 : bin;
+          use_hit = rays[i].hit && j == steps;
+          index   = ((coarse_store + wr) & 63) * COARSE_SIZE + ((coarse_store + wc) & 63);
+          if (writer[index] >= 0 && writer[index] / 1000 == step)
+            fail($sformatf("bench: two walks of %s meet on coarse cell %0d", case_names[step], index));
+          if (use_hit)
+            expected[index] = combine_coarse(expected[index], words[sensor][bin][23:20], words[sensor][bin][31:28]);
+          else
+            expected[index] = combine_coarse(expected[index], words[sensor][bin][7:4], words[sensor][bin][15:12]);
+          writer[index] = 1000 * step + j + (use_hit ? 500 : 0);
+        end
+      end
+      wait_quiet();
+
+      // Every coarse word, in storage order
+      /* verilator unroll_disable */
+      for (int row = 0; row < COARSE_SIZE; row++)
+        for (int group = 0; group < COARSE_SIZE / 4; group++)
+          push_query(coarse_query_addr(4 * group, row), 0, 1'b1);
+      responses.delete();
+      while (responses.size() < COARSE_CELLS / 4) begin
+        @(posedge clk_map);
+        if (map_rst_n && s_query_rsp_valid && s_query_rsp_ready)
+          responses.push_back(s_query_rsp_data);
+      end
+
+      mismatches = 0;
+      first      = "";
+      /* verilator unroll_disable */
+      for (int cell_at = 0; cell_at < COARSE_CELLS; cell_at++) begin
+        value = responses[cell_at / 4][8 * (cell_at % 4) +: 8];
+        checked++;
+        if (value === expected[cell_at] && (writer[cell_at] >= 0 && writer[cell_at] / 1000 == step || value === previous[cell_at]))
+          continue;
+        wc    = (((cell_at % COARSE_SIZE) - coarse_store + 32) & 63) - 32;
+        wr    = (((cell_at / COARSE_SIZE) - coarse_store + 32) & 63) - 32;
+        where = $sformatf("coarse (%0d, %0d), window (%0d, %0d), world coarse (%0d, %0d),", cell_at % COARSE_SIZE,
+                          cell_at / COARSE_SIZE, wc, wr, int'($signed(14'(coarse_world + wc))),
+                          int'($signed(14'(coarse_world + wr))));
+        if (writer[cell_at] >= 0 && writer[cell_at] / 1000 == step)
+          why = $sformatf("step %0d of a walk of this case with its %s masses", writer[cell_at] % 500,
+                          (writer[cell_at] % 1000 >= 500) ? "hit" : "pass");
+        else if (step == 3)
+          why = $sformatf("kept by the move, so still %02h", previous[cell_at]);
+        else
+          why = $sformatf("on no walk of this case, so still %02h", previous[cell_at]);
+        mismatches++;
+        if (mismatches <= 6)
+          $display("MISMATCH coarse_wrap %s: %s reads %02h, expected %02h, %s", case_names[step], where, value,
+                   expected[cell_at], why);
+        if (mismatches == 1)
+          first = $sformatf("%s reads %02h, expected %02h, %s", where, value, expected[cell_at], why);
+      end
+      // Cells whose values are worked out by hand above
+      foreach (lit_x[i]) begin
+        value = responses[lit_y[i] * 16 + lit_x[i] / 4][8 * (lit_x[i] % 4) +: 8];
+        if (expected[lit_y[i] * COARSE_SIZE + lit_x[i]] != lit_value[i])
+          fail($sformatf("bench: coarse_wrap derives %02h for coarse (%0d, %0d), not %02h",
+                         expected[lit_y[i] * COARSE_SIZE + lit_x[i]], lit_x[i], lit_y[i], lit_value[i]));
+        if (value !== lit_value[i])
+          fail($sformatf("coarse_wrap %s: coarse (%0d, %0d), the %s, reads %02h, expected %02h",
+                         case_names[step], lit_x[i], lit_y[i], lit_what[i], value, lit_value[i]));
+      end
+
+      if (mismatches > 0)
+        fail($sformatf("coarse_wrap %s: %0d of %0d coarse cells wrong, first %s", case_names[step], mismatches,
+                       COARSE_CELLS, first));
+      foreach (previous[i])
+        previous[i] = responses[i / 4][8 * (i % 4) +: 8];
+    end
+
+    wait_quiet();
+    check_map(1'b1);
+    check_registers();
+    summary($sformatf("coarse_checks=%0d clears=%0d longest_scroll=%0d", checked, model.clear_count, longest_scroll));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2676,8 +3011,14 @@ module grid_fuser_tb;
       "reset_ahb":    run_reset_ahb();
       "reset_both":   run_reset_both();
       "mixed":        run_mixed();
+      "coarse_wrap":  run_coarse_wrap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Sign-off takes twelve runs at most, so +coarse_wrap runs that test after
+    // the one named, from a map reset.
+    if (test_name != "coarse_wrap" && $test$plusargs("coarse_wrap"))
+      run_coarse_wrap();
     if (model.search_overflow > 0)
       $display("NOTE %0d cell checks skipped, interleave search too large", model.search_overflow);
     finish_pass();
