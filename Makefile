@@ -169,7 +169,8 @@ top_COMMON    := $(TOP_COMMON)
 top_SETTINGS  := flow/settings/grid_fuser.tcl
 top_FLOORPLAN := flow/floorplan.tcl flow/floorplan_grid_fuser.tcl
 top_CONFIG    := signoff/grid_fuser.toml
-top_ECO_LAST  := 8_eco
+top_ECO_LAST  := 8_trim
+top_TRIM_FROM := 8_eco
 
 top_stage = $(foreach level,$(TOP_LEVELS),$(1)-$(level))
 
@@ -209,16 +210,19 @@ $(call top_stage,route): route-%: grt-%
 	$(call stage,$($*_DIR)/8_route.odb,flow/detail_route.tcl $($*_COMMON) $($*_DIR)/7_grt.odb, \
 	  env $($*_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $($*_DIR)/logs/8_route.log)
 
-# The tree stage builds the top's clock repairs, so one round closes it.  In
-# run 40 the first round met setup (+0.075 ns) and hold (+0.032 ns), and the
-# second and third changed 25 and 4 nets for 53 and 24 minutes, the slew
-# that they mended being now the tree stage's own (root repeater).  A level
+# The tree stage builds the top's clock repairs, so one round closes its
+# timing.  In run 40 the first round met setup (+0.075 ns) and hold
+# (+0.032 ns), and the second and third changed 25 and 4 nets for 53 and 24
+# minutes.  The round leaves a crossbar queue's clock gate driving its first
+# buffer from afar (154.1 ps of slew in run 63), so the released top gets the
+# trim stage straight after its round.  A level
 # whose last stage is 8_eco2 gets a second round, as the tile does, and one
-# whose last stage is 8_trim gets the trim stage after the second round.
+# whose last stage is 8_trim gets the trim stage after the round named by
+# TRIM_FROM (8_eco2 gives it both rounds).
 $(call top_stage,eco): eco-%: route-%
 	$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_route,8_eco)
-	$(if $(filter 8_eco2 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
-	$(if $(filter 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco2,8_trim,flow/eco_trim.tcl))
+	$(if $(filter 8_eco2,$($*_ECO_LAST) $($*_TRIM_FROM)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
+	$(if $(filter 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),$($*_TRIM_FROM),8_trim,flow/eco_trim.tcl))
 
 $(call top_stage,final): final-%: eco-%
 	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/$($*_ECO_LAST).odb, \

@@ -18,6 +18,7 @@ compact_CONFIG    := signoff/grid_fuser_compact.toml
 # -0.405 ns, clock slew at 152.2 ps and register skew at 0.510 ns (run 58),
 # which the trim stage takes on sign-off's extraction of that round.
 compact_ECO_LAST  := 8_trim
+compact_TRIM_FROM := 8_eco2
 
 COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/grid_fuser_compact
 COMPACT_OWN     := build/own_checks_compact
