@@ -130,12 +130,63 @@ foreach {branch masters pins target window} $cts_early_branches {
 }
 
 # ------------------------------------------------------------------ Clock slew
-# Tree buffers go up a size first.  Where the driver is already at the
-# largest size, or is a clock gate, which the kit has in one size only, the
-# buffer that sees the slow edge is moved beside its driver, so that the
-# driver's wire becomes the buffer's (152.2 ps at the SRAM branch's delay
-# chain and 151.1 ps behind a crossbar queue gate, run 58).
+# Tree buffers go up a size first.  Behind a clock gate, which the kit has in
+# one size only, the buffer that sees the slow edge goes down a size, since
+# most of the gate's load is that buffer's input: a sg13g2_buf_16 behind a
+# crossbar queue gate saw 163.4 ps at sign-off, 41 um from the gate once
+# legalized, and 106.7 ps as a sg13g2_buf_8 on the same wires, with its own
+# loads at 80.0 ps (derivative, run 64).  The smaller buffer stays only where
+# its own loads keep their edges within the limit.  Where the driver is at
+# the largest size, or the smaller buffer still sees a slow edge, the buffer
+# is moved beside its driver, so that the driver's wire becomes the buffer's
+# (152.2 ps at the SRAM branch's delay chain, run 58).
 upsize_clock_drivers $trim_clock_slew_ns
+
+proc input_slew { iterm } {
+  return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+proc load_slew { inst } {
+  set worst 0.0
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst [expr {max($worst, [input_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+set downsized 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" || ![string match sg13g2_*lgcp_* [[$driver getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal]
+         || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive <= 4 } {
+      continue
+    }
+    set before_ps [expr {[input_slew $iterm] * 1000.0}]
+    if { $before_ps <= $trim_clock_slew_ns * 1000.0 } {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$drive / 2}]]
+    if { [load_slew $inst] > $trim_clock_slew_ns } {
+      $inst swapMaster $master
+      continue
+    }
+    utl::info FLW 128 [format "%s behind %s to sg13g2_buf_%d, slew %.1f to %.1f ps" [$inst getName] \
+      [$driver getName] [expr {$drive / 2}] $before_ps [expr {[input_slew $iterm] * 1000.0}]]
+    incr downsized
+  }
+}
+utl::info FLW 129 "$downsized clock tree buffers behind clock gates sized down"
 
 set moved 0
 foreach net [$block getNets] {
