@@ -218,11 +218,15 @@ $(call top_stage,route): route-%: grt-%
 # trim stage straight after its round.  A level
 # whose last stage is 8_eco2 gets a second round, as the tile does, and one
 # whose last stage is 8_trim gets the trim stage after the round named by
-# TRIM_FROM (8_eco2 gives it both rounds).
+# TRIM_FROM (8_eco2 gives it both rounds).  One whose last stage is 8_hold
+# gets, after the trim stage, the SRAM branch stage and then a hold repair,
+# each on sign-off's extraction of the stage before.
 $(call top_stage,eco): eco-%: route-%
 	$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_route,8_eco)
 	$(if $(filter 8_eco2,$($*_ECO_LAST) $($*_TRIM_FROM)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_eco,8_eco2))
-	$(if $(filter 8_trim,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),$($*_TRIM_FROM),8_trim,flow/eco_trim.tcl))
+	$(if $(filter 8_trim 8_hold,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),$($*_TRIM_FROM),8_trim,flow/eco_trim.tcl))
+	$(if $(filter 8_hold,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_trim,8_sram,flow/eco_sram.tcl))
+	$(if $(filter 8_hold,$($*_ECO_LAST)),$(call eco_round,$($*_DIR),$($*_CONFIG),$($*_ENV),$($*_COMMON),8_sram,8_hold,flow/eco_hold.tcl))
 
 $(call top_stage,final): final-%: eco-%
 	$(call stage,$($*_DIR)/final.odb,flow/final.tcl $($*_COMMON) $($*_DIR)/$($*_ECO_LAST).odb, \

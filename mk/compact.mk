@@ -16,8 +16,14 @@ compact_CONFIG    := signoff/grid_fuser_compact.toml
 # only as a placement estimate.  A second round on sign-off's extraction of
 # the first mends such nets, as in the tile.  The second round still left
 # -0.405 ns, clock slew at 152.2 ps and register skew at 0.510 ns (run 58),
-# which the trim stage takes on sign-off's extraction of that round.
-compact_ECO_LAST  := 8_trim
+# which the trim stage takes on sign-off's extraction of that round.  The
+# trim stage moves the SRAM branch's first delay buffer beside the root and
+# judges the 746 um wire that this leaves by its estimate.  Routed, it gave
+# 215.4 ps of clock slew, an SRAM offset of 0.281 ns and -0.048 ns of hold
+# at sign-off on a rasterizer's table inputs (run 67).  The SRAM branch
+# stage and a hold repair follow, each on sign-off's extraction of the stage
+# before (flow/eco_sram.tcl, flow/eco_hold.tcl).
+compact_ECO_LAST  := 8_hold
 compact_TRIM_FROM := 8_eco2
 
 COMPACT_SIGNOFF  = $(SIGNOFF_OUT)/grid_fuser_compact
