@@ -2,19 +2,19 @@ name,figure,value
 grid_fuser,bench_axis_updates_per_cycle,3.762
 grid_fuser,bench_query_latency_cycles,6
 grid_fuser,bench_updates_per_cycle,6.573
-grid_fuser,cell_area_um2,1.03515e+06
+grid_fuser,cell_area_um2,1.03503e+06
 grid_fuser,core_area_um2,1.15334e+07
 grid_fuser,die_area_um2,1.16818e+07
 grid_fuser,excepted_endpoints,480
 grid_fuser,exceptions,9
-grid_fuser,hold_slack_ns,0.047357
+grid_fuser,hold_slack_ns,0.047188
 grid_fuser,max_delays_ns,58.47
 grid_fuser,period_ns,8.47
-grid_fuser,power_mw,104.48
-grid_fuser,setup_slack_ns,0.089003
+grid_fuser,power_mw,104.473
+grid_fuser,setup_slack_ns,0.089029
 grid_fuser,synth_cells,48272
 grid_fuser,timed_endpoints,36470
-grid_fuser,wire_length_um,4.11012e+06
+grid_fuser,wire_length_um,4.11017e+06
 grid_fuser_compact,bench_axis_updates_per_cycle,3.762
 grid_fuser_compact,bench_query_latency_cycles,6
 grid_fuser_compact,bench_updates_per_cycle,6.573
