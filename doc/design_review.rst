@@ -20,8 +20,8 @@ Section numbers in the fixes refer to the specification, *Greigite-OGF occupancy
 grid fuser*. The covering tests are testbench runs, Murphi models, the
 exhaustive combine check, project checks and sign-off checks.
 Section 4 gives each of them with the run that shows it on the design as it
-stands, with the tile of run 51 and the top of run 52, both built and signed
-off by one ``make signoff`` of a clean clone.
+stands, with the tile of run 62 and the top of run 66, both built by ``make``
+from an empty build folder and signed off.
 
 2 First review
 ==============
@@ -165,19 +165,22 @@ the cases that each covers and the run that shows it.
 ======================= ================================== ============== ======================================
 Name                    Kind and place                     Cases          Shown by
 ======================= ================================== ============== ======================================
-workload                testbench, ``+test=workload``      O2, O5         whole sign-off runs 52 and 51,
+workload                testbench, ``+test=workload``      O2, O5         whole sign-off runs 66 and 62,
                                                                           updates_per_cycle 6.573
-latency                 testbench, ``+test=latency``       B2, O4         runs 52 and 51, query latency 6 cycles
-axis                    testbench, ``+test=axis``          O2, R6         runs 52 and 51,
+latency                 testbench, ``+test=latency``       B2, O4         runs 66 and 62, query latency 6 cycles
+axis                    testbench, ``+test=axis``          O2, R6         runs 66 and 62,
                                                                           axis_updates_per_cycle 3.762
-scroll                  testbench, ``+test=scroll``        L6, R2, R3     runs 52 and 51
-hazard                  testbench, ``+test=hazard``        L1, O1, O4, R1 runs 52 and 51
-combine                 testbench, ``+test=combine``       L5, O3         runs 52 and 51
-backpressure            testbench, ``+test=backpressure``  L4, B1         runs 52 and 51
-ahb                     testbench, ``+test=ahb``           B1             runs 52 and 51
-reset_map               testbench, ``+test=reset_map``     L2, L3, L7, R4 runs 52 and 51
-reset_ahb               testbench, ``+test=reset_ahb``     L2, R4, R5     runs 52 and 51
-reset_both              testbench, ``+test=reset_both``    L2, L3, L7, R4 runs 52 and 51
+scroll                  testbench, ``+test=scroll``        L6, R2, R3     runs 66 and 62
+hazard                  testbench, ``+test=hazard``        L1, O1, O4, R1 runs 66 and 62
+combine                 testbench, ``+test=combine``       L5, O3         runs 66 and 62
+backpressure            testbench, ``+test=backpressure``  L4, B1         runs 66 and 62
+ahb                     testbench, ``+test=ahb``           B1             runs 66 and 62
+reset_map               testbench, ``+test=reset_map``     L2, L3, L7, R4 runs 66 and 62
+reset_ahb               testbench, ``+test=reset_ahb``     L2, R4, R5     runs 66 and 62
+reset_both              testbench, ``+test=reset_both``    L2, L3, L7, R4 runs 66 and 62
+coarse_wrap             testbench, ``+coarse_wrap`` after  none           run 66; the coarse map across the
+                        ``+test=scroll``                                  0x7FFF to 0x8000 line (specification,
+                                                                          section 5.1)
 the lane pipeline model Murphi, ``tile_lanes.m``,          L1, L6, O1     run F4: five tile runs pass and the
                         ``make model``                                    planted fault is found
 the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4: four coarse runs pass
@@ -185,21 +188,21 @@ the coarse lane model   Murphi, ``coarse_lanes.m``,        O1             run F4
 tests/combine           exhaustive combine,                L5, O3         run 7: 2,089,156,608 fine and 30,720
                         ``make combine-check``                            coarse cases, no mismatch
 the latency check       project check,                     L1, B2, O4     the RTL, and the final netlists of
-                        ``make check-latency`` and                        runs 51 and 52
+                        ``make check-latency`` and                        runs 62 and 66
                         ``make check-latency-netlist``
-sign-off port timing    sign-off, ``slack``                B1             run 52: setup +0.027 ns and hold
-                                                                          +0.016 ns, worst of both modes
-sign-off hold timing    sign-off, ``slack``                B3             run 52 (+0.016 ns, fast corner) and
-                                                                          run 51 (+0.046 ns)
-sign-off crossing check sign-off, ``crossings``            R4             run 52, 8 of 8 items
-the clock check         project check,                     B4             148.8 ps at the slow corner in run 52
-                        ``make check-clocks-top`` and                     and 144.9 ps in run 51, no pin over
+sign-off port timing    sign-off, ``slack``                B1             run 66: setup +0.089 ns and hold
+                                                                          +0.047 ns, worst of both modes
+sign-off hold timing    sign-off, ``slack``                B3             run 66 (+0.047 ns, fast corner) and
+                                                                          run 62 (+0.046 ns)
+sign-off crossing check sign-off, ``crossings``            R4             run 66, 8 of 8 items
+the clock check         project check,                     B4             137.6 ps at the slow corner in run 66
+                        ``make check-clocks-top`` and                     and 144.9 ps in run 62, no pin over
                         ``make check-clocks-tile``                        150 ps
 ======================= ================================== ============== ======================================
 
 The mixed run (``+test=mixed``) covers no single case and runs every port at
 once. The setup window of case L7 at the table inputs is not modelled in simulation
-and rests on the static timing of run 52. The Murphi runs of F4 model the
+and rests on the static timing of run 66. The Murphi runs of F4 model the
 pipeline as the specification describes it, not the RTL, and were not repeated
 on the netlists.
 

@@ -12,14 +12,14 @@ in the south of the die, and the logic and SRAMs of the top in a strip along
 the north edge. The behaviour at the pins is given in *Greigite-OGF grid fuser
 interface*, and the design in *Greigite-OGF occupancy grid fuser*.
 
-All figures in this datasheet are of the block of record, which is the top of
-run 52 built with the tile of run 51 by one ``make signoff``, unless a row
-names another run. Both levels are signed off. The whole run of the tile (run
-51) ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
-+0.154 ns and a hold slack of +0.046 ns. The whole run of the top (run 52)
-ends with SIGNOFF PASS on all 30 of its checks, with +0.027 ns and +0.016 ns
+All figures in this datasheet are of the block of record of release 1.2,
+which is the top of run 66 built with the tile of run 62, unless a row names
+another run. Both levels are signed off. The whole run of the tile (run 62)
+ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
++0.154 ns and a hold slack of +0.046 ns. The whole run of the top (run 66)
+ends with SIGNOFF PASS on all 30 of its checks, with +0.089 ns and +0.047 ns
 (section 11). Flat timing of both levels passes in both modes at the slow and
-fast corners (runs 51 and 52, section 9). Section 12 gives the compact
+fast corners (runs 62 and 66, section 9). Section 12 gives the compact
 derivative of release 1.1, whose run 59 ends with SIGNOFF PASS on 30 checks
 and whose release run passes too.
 
@@ -32,7 +32,7 @@ and whose release run passes too.
 The outline is given below, read from the final DEF of the top.
 
 ============ ======================================================================
-Figure       Value (run 52)
+Figure       Value (run 66)
 ============ ======================================================================
 Die          3897.12 x 2997.54 um (11,681,773 um2), origin at the lower-left corner
 Core         3876.96 x 2974.86 um
@@ -51,7 +51,7 @@ is on the south edge. The pins of each interface are given below with their
 span along the edge, measured from the lower-left corner of the die (x on the
 north edge, y on the west and east edges). The pins of one edge are interleaved
 within these spans. The figures are the output of ``scripts/pin_table
-build/grid_fuser/final.def`` on run 52.
+build/grid_fuser/final.def`` on run 66.
 
 ===== ================= ======== ====== ========================
 Edge  Interface         In / out Layer  Span along the edge (um)
@@ -65,7 +65,7 @@ West  Lidar stream      66 / 1   Metal3 2242.38 to 2985.78
 West  Ego-motion        33 / 1   Metal3 2286.06 to 2313.78
 ===== ================= ======== ====== ========================
 
-The clock, reset and test control pins are placed as given below (run 52).
+The clock, reset and test control pins are placed as given below (run 66).
 
 ============= === ===== =======
 Pin           Dir Edge  x (um)
@@ -88,7 +88,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
 pins on TopMetal2, the kit's top metal, as straps that run east to west across
 the whole die. The SoC connects its grid to the end of each strap at the west
 and east edges, on TopMetal2. The straps are given below
-(``scripts/pin_table``, run 52).
+(``scripts/pin_table``, run 66).
 
 === ========= ====== ========== ========== ================
 Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
@@ -98,7 +98,7 @@ VSS TopMetal2 59     4.00       50.40      23.94 to 2947.14
 === ========= ====== ========== ========== ================
 
 One more VSS strap lies at y = 1098.00 um, over the channel between the tile
-rows, from x = 1936.38 to 3602.58 um (run 52). It does not reach an edge and
+rows, from x = 1936.38 to 3602.58 um (run 66). It does not reach an edge and
 needs no connection. Inside the block, TopMetal2 joins the TopMetal1 grid of
 the top and the TopMetal1 supply pins of each tile.
 
@@ -109,17 +109,17 @@ The static IR-drop limit of 3% of each rail is shared as 1.5% in the tile and
 1.5% in the top. The drops found by sign-off are given below. All figures are
 estimates, because the analysis is static, with ideal supplies at the pins
 and the power of the workload at the typical corner alone. The figures of the
-top also count each tile as its abstract, with the 15.27 mW of run 51.
+top also count each tile as its abstract, with the 15.27 mW of run 62.
 
 ==================== ===== ================== ================== ==========
 Level                Share VDD drop, estimate VSS drop, estimate Run
 ==================== ===== ================== ================== ==========
-Tile (``grid_tile``) 1.5%  0.050% (0.60 mV)   0.055% (0.66 mV)   51
-Top (``grid_fuser``) 1.5%  0.048% (0.57 mV)   0.050% (0.60 mV)   52
-Block                3%    0.098% (1.18 mV)   0.104% (1.25 mV)   51 and 52
+Tile (``grid_tile``) 1.5%  0.050% (0.60 mV)   0.055% (0.66 mV)   62
+Top (``grid_fuser``) 1.5%  0.054% (0.64 mV)   0.051% (0.62 mV)   66
+Block                3%    0.104% (1.25 mV)   0.106% (1.27 mV)   62 and 66
 ==================== ===== ================== ================== ==========
 
-The block draws 110.4 mW on the workload at the typical corner (run 52, an
+The block draws 104.5 mW on the workload at the typical corner (run 66, an
 estimate resting on the tiles' abstracts and on activity without cell delays).
 
 4 Clocks
@@ -128,18 +128,18 @@ estimate resting on the tiles' abstracts and on activity without cell delays).
 The block has two asynchronous clocks, ``clk_map`` at 8.47 ns (118 MHz) and
 ``hclk`` at 10.0 ns, both at 40 ns in scan shift. The insertion delay from each
 clock pin to the registers of the top and the register skew are given below for
-each corner, from ``make check-clocks-top`` on run 52 with the flow's
+each corner, from ``make check-clocks-top`` on run 66 with the flow's
 extraction. The limit on skew is 0.50 ns at every corner.
 
 =========== ====================== ==================== ===================== =========
 Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
 =========== ====================== ==================== ===================== =========
-``clk_map`` slow (1.08 V, 125 C)   3.598                3.403 to 3.797        0.394
-``clk_map`` typical (1.20 V, 25 C) 2.319                2.191 to 2.456        0.266
-``clk_map`` fast (1.32 V, -40 C)   1.613                1.518 to 1.708        0.191
-``hclk``    slow                   0.539                0.489 to 0.629        0.140
-``hclk``    typical                0.349                0.313 to 0.407        0.093
-``hclk``    fast                   0.240                0.213 to 0.281        0.067
+``clk_map`` slow (1.08 V, 125 C)   3.797                3.658 to 4.009        0.351
+``clk_map`` typical (1.20 V, 25 C) 2.446                2.351 to 2.586        0.234
+``clk_map`` fast (1.32 V, -40 C)   1.708                1.647 to 1.801        0.154
+``hclk``    slow                   0.650                0.592 to 0.735        0.144
+``hclk``    typical                0.417                0.380 to 0.472        0.092
+``hclk``    fast                   0.286                0.259 to 0.324        0.066
 =========== ====================== ==================== ===================== =========
 
 The port budgets of section 6 count from the mean clock arrival at the port
@@ -147,15 +147,15 @@ registers. The SoC therefore times each port against the arrival at the clock
 pin plus the mean insertion delay of the table. The tiles' registers are not in these
 figures. Their clock pins are fed by a branch that leads the registers of the
 top by the insertion delay of the tile, so that both levels are clocked
-together. That branch and the SRAM branch are given below (run 52).
+together. That branch and the SRAM branch are given below (run 66).
 
 ========================================================= ================================ ======== ========
 Figure                                                    Slow                             Typical  Fast
 ========================================================= ================================ ======== ========
-Tile clock pins ahead of the top's registers              1.962 ns (target 1.952 +/- 0.15) 1.226 ns 0.825 ns
-Tile registers, mean insertion from the tile pin (run 51) 1.982 ns                         1.266 ns 0.879 ns
-SRAM clock pins ahead of the top's registers              0.450 ns (target 0.50 +/- 0.15)  0.291 ns 0.184 ns
-Worst clock-pin slew (limit 150 ps)                       148.8 ps                         109.2 ps 92.4 ps
+Tile clock pins ahead of the top's registers              2.031 ns (target 1.952 +/- 0.15) 1.273 ns 0.864 ns
+Tile registers, mean insertion from the tile pin (run 62) 1.982 ns                         1.266 ns 0.879 ns
+SRAM clock pins ahead of the top's registers              0.492 ns (target 0.50 +/- 0.15)  0.315 ns 0.203 ns
+Worst clock-pin slew (limit 150 ps)                       137.6 ps                         92.8 ps  68.4 ps
 ========================================================= ================================ ======== ========
 
 5 Resets
@@ -204,7 +204,7 @@ Every input is registered beside its pin and every output is driven by a
 register beside its pin, except ``query_rsp_ready``, ``query_req_valid``,
 ``query_req_addr`` and the AHB-Lite address-phase inputs, which are used before
 their first register within the time inside. The port register skew at the slow
-corner is 0.172 ns on ``clk_map`` and 0.092 ns on ``hclk`` (sign-off, run 52).
+corner is 0.213 ns on ``clk_map`` and 0.089 ns on ``hclk`` (sign-off, run 66).
 
 7 Scan
 ======
@@ -212,7 +212,7 @@ corner is 0.172 ns on ``clk_map`` and 0.092 ns on ``hclk`` (sign-off, run 52).
 Scan is mux-D with twelve chains, one per bit of ``scan_in`` and ``scan_out``.
 No chain crosses between a tile and the top. The chains are given below with
 their lengths as the scan shift simulation measured them on the final netlists
-of runs 51 and 52 (``make scan-shift-top``, 13,212 flops).
+of runs 62 and 66 (``make scan-shift-top``, 13,212 flops).
 
 ============================== ========================================== =========== =====
 ``scan_in`` / ``scan_out`` bit Chain                                      Clock       Flops
@@ -225,7 +225,7 @@ of runs 51 and 52 (``make scan-shift-top``, 13,212 flops).
 ============================== ========================================== =========== =====
 
 The two modes are given below. ``scan_en`` and ``scan_mode`` are static within
-a mode. A full load of the longest chain takes 2,768 shifts on runs 51 and 52,
+a mode. A full load of the longest chain takes 2,768 shifts on runs 62 and 66,
 or 110.7 us at 25 MHz.
 
 ========= ============= =========== ================== ===============================================
@@ -263,28 +263,28 @@ that of the tile once for each of ``u_tile0`` to ``u_tile3`` with ``-path``,
 each with the hierarchy divider of its file. The SDC of the mode is read
 with propagated clocks, and the parasitics are read again after it. An SoC that
 times the block flat does the same with its own constraints around the block.
-The results on runs 51 and 52 are given below, where the boundary figures count
+The results on runs 62 and 66 are given below, where the boundary figures count
 only the paths that cross the edge of a tile.
 
 =============== ===================== =================== ========= ==================
 Mode, corner    Setup WNS             Setup WNS, boundary Hold WNS  Hold WNS, boundary
 =============== ===================== =================== ========= ==================
-``func``, slow  +0.027 ns, in the top +0.810 ns           +0.105 ns +0.418 ns
-``func``, fast  +1.682 ns             +2.640 ns           +0.016 ns +0.125 ns
-``shift``, slow +25.198 ns            +26.540 ns          +0.176 ns +0.417 ns
-``shift``, fast +27.966 ns            +28.370 ns          +0.031 ns +0.125 ns
+``func``, slow  +0.089 ns, in the top +0.895 ns           +0.105 ns +0.391 ns
+``func``, fast  +1.712 ns             +2.898 ns           +0.046 ns +0.107 ns
+``shift``, slow +25.206 ns            +26.863 ns          +0.184 ns +0.391 ns
+``shift``, fast +27.954 ns            +28.491 ns          +0.047 ns +0.107 ns
 =============== ===================== =================== ========= ==================
 
 The worst setup path runs in the top, from
-``u_crossbar.g_tile[2].g_sensor[1].u_queue.read_ptr[1]`` to
-``g_raster[0].u_rasterizer.tile_count[11]``, and is the one that sign-off of
+``u_crossbar.g_tile[0].g_sensor[0].u_queue.read_ptr[1]`` to
+``g_raster[1].u_rasterizer.tile_count[3]``, and is the one that sign-off of
 the top reports.
 
 The block's Liberty views (``make handoff``) hold neither the 5% derates nor
 the clock uncertainty. An SoC that times the block by its view must therefore
-add both. ``make compare-port-arcs`` compares the slow view of run 52 with flat
-timing of runs 51 and 52 on 11 inputs and 9 outputs. The view is 0.30 to 0.50
-ns optimistic on its setup arcs and 0.09 to 0.23 ns on its clock-to-output
+add both. ``make compare-port-arcs`` compares the slow view of run 66 with flat
+timing of runs 62 and 66 on 11 inputs and 9 outputs. The view is 0.30 to 0.50
+ns optimistic on its setup arcs and 0.10 to 0.22 ns on its clock-to-output
 arcs, and within 0.04 ns on outputs once the late derate is taken out of the
 flat figure.
 
@@ -293,59 +293,59 @@ flat figure.
 
 The antenna check of the SoC needs, for each pin, the gate area that its net
 reaches inside the block and the diffusion that protects it. The hand-off LEF
-of the block (``make handoff``, run 52) gives both on each of its 336 signal
+of the block (``make handoff``, run 66) gives both on each of its 336 signal
 pins, as ANTENNAGATEAREA and ANTENNADIFFAREA with ANTENNAMODEL OXIDE1. The same
-areas were measured on run 52 by ``scripts/pin_antenna``, which reads the net
+areas were measured on run 66 by ``scripts/pin_antenna``, which reads the net
 of every signal pin from ``build/grid_fuser/final.odb`` and adds up the
 ANTENNAGATEAREA and ANTENNADIFFAREA that the kit's LEF gives for each cell pin
 on it. Its figures agree with the LEF on all pins. None of them depends on the
 abstract of the tile, because no block pin reaches a tile pin directly. The
-gate area of each input pin group is given below (run 52).
+gate area of each input pin group is given below (run 66).
 
 ============================================== ====== ======================= =====================================================
 Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
 ============================================== ====== ======================= =====================================================
 AHB-Lite inputs                                52     0.181                   ``sg13g2_buf_1``, ``ahb_htrans[0]`` is unread (0)
-``hresetn``                                    1      0.361                   two ``sg13g2_buf_1`` and three diodes
-                                                                              (``sg13g2_antennanp``, 6.046 um2 of diffusion)
+``hresetn``                                    1      0.181                   ``sg13g2_buf_1``
 ``map_rst_n``                                  1      0.181                   ``sg13g2_buf_1``
 ``clk_map``, ``hclk``                          1 each 1.451                   ``sg13g2_buf_16``
 Stream controls (``tvalid``, ``tlast``)        4      0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1`` on
-                                                                              ``radar_tvalid``
-Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109 to 0.181          ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` on six bits
+                                                                              ``radar_tvalid`` and ``lidar_tlast``
+Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109 to 0.181          ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` on eight bits
                                                                               of ``lidar_tdata``, bits 63 to 49 are unread (0)
 Ego-motion inputs                              33     0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
-Map query inputs                               18     0.109 to 0.213          ``sg13g2_buf_1``, ``_2``, ``sg13g2_dlygate4sd3_1``,
+Map query inputs                               18     0.181 to 0.213          ``sg13g2_buf_1``, ``_2``,
                                                                               ``query_req_addr[14:13]`` are unread (0)
-``scan_en``                                    1      2.902                   two ``sg13g2_buf_16``
-``scan_mode``                                  1      1.451                   ``sg13g2_buf_16``
-``scan_in``                                    12     0.181 to 0.725          ``sg13g2_buf_1``, ``_2`` and ``_8``
+``scan_en``                                    1      0.725                   ``sg13g2_buf_8``
+``scan_mode``                                  1      0.939                   ``sg13g2_buf_2`` and ``sg13g2_buf_8``
+``scan_in``                                    12     0.109 to 0.725          ``sg13g2_buf_1``, ``_2``, ``_8`` and
+                                                                              ``sg13g2_dlygate4sd3_1``
 ============================================== ====== ======================= =====================================================
 
 Every output is driven by an ``sg13g2_buf_1`` with 0.709 um2 of diffusion,
-except ``scan_out``, whose drivers give 0.707 to 5.654 um2. The metal area of
+except ``scan_out``, whose drivers give 0.709 to 5.654 um2. The metal area of
 each pin's net inside the block was not measured.
 
-The abstract of the tile (run 51) gives the antenna gate and diffusion areas
+The abstract of the tile (run 62) gives the antenna gate and diffusion areas
 of its pins, taken from the layout of the tile. The antenna check of the top
 therefore also covers the nets into the tiles. The top places an
-``sg13g2_antennanp`` diode beside the tiles on each net into a tile input. On runs 51 and 52, 321
-nets reach tile inputs and carry 321 diodes, and no net breaks the antenna
-ratio of the kit. Without the diodes 53 of these nets would break it, the worst
-with a ratio of 2032.4 against the limit of 200.0 on Metal4
-(``scripts/tile_input_antennas.tcl``, run by ``make handoff``).
+``sg13g2_antennanp`` diode beside the tiles on each net into a tile input. On
+runs 62 and 66, 317 nets reach tile inputs and carry 317 diodes, and no net
+breaks the antenna ratio of the kit. Without the diodes 33 of these nets would
+break it, the worst with a ratio of 1261.4 against the limit of 200.0 on
+Metal4 (``scripts/tile_input_antennas.tcl``, run by ``make handoff``).
 
 11 Sign-off coverage
 ====================
 
-Both levels were taken through the whole sign-off run, the tile in run 51 and
-the top in run 52, and both runs end with SIGNOFF PASS. The tile passes all 29
+Both levels were taken through the whole sign-off run, the tile in run 62 and
+the top in run 66, and both runs end with SIGNOFF PASS. The tile passes all 29
 of its checks. The top passes all 30 of its checks, among them ``levels``,
 which takes the verdict of the tile run. What the two runs covered and what
 they left out is given below.
 
 ======== =============================================== =====================================================
-Area     Covered (runs 51 and 52)                        Left out or open
+Area     Covered (runs 62 and 66)                        Left out or open
 ======== =============================================== =====================================================
 Function 12 testbench runs on the RTL and on the         crossings by structure only, and not in ``shift``
          synthesized and final netlists of both levels,
@@ -359,8 +359,8 @@ Layout   placement, macros, supply grid, routing,        activity without cell d
          antenna with the tile inputs at the top, power
          and static IR drop
 DRC      tile with the main and extra rules of the kit   the six extra rule decks at the top
-         (run 51), top with the main rules and, on the
-         filled layout, the density rules (run 52)
+         (run 62), top with the main rules and, on the
+         filled layout, the density rules (run 66)
 LVS      both levels, with the SRAMs of the kit trusted, the inside of the SRAMs
          and the tile trusted at the top
 Levels   the top run reads the report of the tile run    nothing
@@ -372,11 +372,11 @@ and the latchup rules LU.c and LU.c1, each run flat on one thread and take
 longer than is practical on the top. They had not ended after 170 minutes
 on the layout of run 26, while on the tile of run 51 they took 48 and 76
 minutes. The other four extra decks ended on run 26 with no error, and the tile
-run 51 passes all six.
+run 62 passes all six.
 
 The density rules of the kit run in the top run, on the layout after fill,
-which holds the filled tiles. They pass on run 52, with Activ the closest at
-37.82% against its 35% minimum. The tile run leaves density to the top,
+which holds the filled tiles. They pass on run 66, with Activ the closest at
+37.75% against its 35% minimum. The tile run leaves density to the top,
 because the tile leaves TopMetal1 and TopMetal2 unfilled for the wires and
 straps of the top and alone stays under the 25% minimum of the kit on them.
 
@@ -386,16 +386,16 @@ given below.
 ====================== ============================== =================================================
 Target                 Check                          Result
 ====================== ============================== =================================================
-Flat timing            ``make flat-timing``           setup +0.027 ns, +0.810 ns across the
-                                                      boundary, hold +0.016 ns (runs 51 and 52)
+Flat timing            ``make flat-timing``           setup +0.089 ns, +0.895 ns across the
+                                                      boundary, hold +0.046 ns (runs 62 and 66)
 Clock trees            ``make check-clocks-top``,     skew, slew and branch offsets met
-                       ``make check-clocks-tile``     (runs 51 and 52)
-Scan shift             ``make scan-shift-top``        12 of 12 chains, 13,212 flops (runs 51 and 52)
+                       ``make check-clocks-tile``     (runs 62 and 66)
+Scan shift             ``make scan-shift-top``        12 of 12 chains, 13,212 flops (runs 62 and 66)
 Latency                ``make check-latency``,        met on the RTL and on the final netlists
-                       ``make check-latency-netlist`` (runs 51 and 52)
-Withdrawn SRAM         ``make check-withdrawn``       no instance in 6 netlists (runs 51 and 52)
-Channels               ``make check-channels``        39.84 um across, 39.90 um up (run 52)
-TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 52)
+                       ``make check-latency-netlist`` (runs 62 and 66)
+Withdrawn SRAM         ``make check-withdrawn``       no instance in 6 netlists (runs 62 and 66)
+Channels               ``make check-channels``        39.84 um across, 39.90 um up (run 66)
+TopMetal2 spacing      ``make check-tm2-spacing``     no pair within the rule (run 66)
 Four-state after reset ``make four-state``            no unknown control output (RTL)
 ====================== ============================== =================================================
 
@@ -403,7 +403,7 @@ Four-state after reset ``make four-state``            no unknown control output 
 =====================
 
 ``grid_fuser_compact`` is the same block in a smaller outline, built with the
-same RTL and the tile of run 51. Its ports, budgets, resets, scan chains and
+same RTL and the tile of run 62. Its ports, budgets, resets, scan chains and
 antenna model are those of sections 2 to 10, and the outline, the pin
 positions along the edges, the supply straps and the clock and power figures
 differ. The figures below are those of its run of record, run 59, which one

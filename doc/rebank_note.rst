@@ -33,7 +33,7 @@ synthesis of the RTL of runs 51 and 52 that keeps the hierarchy
 (``scripts/module_cells``, with an area-oriented mapping at the slow corner).
 They give the share of each part and are estimates, because they differ from
 the delay-oriented netlist of the flow (25,805 tile cells here against 25,260
-in run 51). The 4:1 read select and the four-way bank arbitration lie inside
+in run 62). The 4:1 read select and the four-way bank arbitration lie inside
 the lanes and the issue stage, and are not counted apart from them.
 
 ===== ================================== ================================= ==========================
@@ -48,17 +48,17 @@ Tile  Write register beside each bank    one edge more, 9 edges from port  run r
                                          to write instead of 8 (limit 10)
 Tile  Forwarding                         one more source, the word in the  specification, section 8.3
                                          write register (distance 4)
-Tile  Setup at the slow corner           +0.154 ns, met, with the worst    sign-off, run 51
+Tile  Setup at the slow corner           +0.154 ns, met, with the worst    sign-off, run 62
                                          path ending in the result
                                          register of lane 1
 Top   Bank macro area                    +37,133 um2 (+14%)                kit LEF sizes
 Top   Second coarse lane with its        1,825 cells, 31,530 um2           hierarchical synthesis,
       combine                                                              estimate
-Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 52
+Top   Coarse bank read outputs           A_DOUT[23] at 67.0 fF of 64 fF    sign-off, runs 26 and 66
                                          in run 26. A buffer at each SRAM
                                          output since, with the worst at
-                                         30.1 fF of 64 fF in run 52
-Top   Worst setup path                   +0.027 ns, crossbar queue to a    sign-off, run 52
+                                         24.9 fF of 64 fF in run 66
+Top   Worst setup path                   +0.089 ns, crossbar queue to a    sign-off, run 66
                                          rasterizer's tile count, no bank
                                          on it
 ===== ================================== ================================= ==========================
@@ -66,37 +66,36 @@ Top   Worst setup path                   +0.027 ns, crossbar queue to a    sign-
 The banks are placed in the four core corners, and the lane results come from
 the middle band. In run 2 the result path to a corner bank missed setup by
 1.0 ns, with 3.6 ns of it in repeaters. A write register was therefore added
-beside each bank. With it, the tile meets setup (run 51), and its worst path lies
+beside each bank. With it, the tile meets setup (run 62), and its worst path lies
 inside the combine of a lane. At the top, the worst setup path lies in the top
 logic and does not pass through a tile or a bank.
 
 3 Latencies
 ===========
 
-The latencies are measured by ``make check-latency`` on the RTL of runs 51 and
-52, and by ``make check-latency-netlist`` on the final netlists of run 51
-(tile) and run 52 (top, simulated with four copies of the tile netlist of run
-51), both inside the ``make signoff`` that built them. The netlist target
-takes the netlists as ``LATENCY_TILE_NETLIST`` and ``LATENCY_TOP_NETLIST``,
-which allows it to be run again on a later run of record. Both simulations are
-cycle-based, with the functional SRAM and cell models of the kit and no cell
-delays. They count cycles and leave timing to sign-off. The edges of
-the update latency count the accepting edge as edge 1 and include the write
-edge, as the pipeline table of the specification does. The results are given
-below. All figures meet their limits.
+The latencies are measured by ``make check-latency`` on the RTL of runs 62 and
+66, and by ``make check-latency-netlist`` on the final netlists of run 62
+(tile) and run 66 (top, simulated with four copies of the tile netlist of run
+62). The netlist target takes the netlists as ``LATENCY_TILE_NETLIST`` and
+``LATENCY_TOP_NETLIST``, which allows it to be run again on a later run of
+record. Both simulations are cycle-based, with the functional SRAM and cell
+models of the kit and no cell delays. They count cycles and leave timing to
+sign-off. The edges of the update latency count the accepting edge as edge 1
+and include the write edge, as the pipeline table of the specification does.
+The results are given below. All figures meet their limits.
 
 =============================================== =================== ==================== ======================
 Figure                                          Limit               RTL                  Final netlists
 =============================================== =================== ==================== ======================
-Update latency, tile port to SRAM write         10 cycles or fewer  9 edges, both lanes, 9 edges (run 51)
+Update latency, tile port to SRAM write         10 cycles or fewer  9 edges, both lanes, 9 edges (run 62)
                                                                     all 4 banks
-Map query latency, request pin to response pin  7 cycles or fewer   6 cycles, fine and   6 cycles (run 52 with
-                                                                    coarse               the tiles of run 51)
-Same-word forwarding into the combine input     within one cycle    1 cycle, no stall at 1 cycle (run 51)
+Map query latency, request pin to response pin  7 cycles or fewer   6 cycles, fine and   6 cycles (run 66 with
+                                                                    coarse               the tiles of run 62)
+Same-word forwarding into the combine input     within one cycle    1 cycle, no stall at 1 cycle (run 62)
                                                                     distance 2
-Same cell one edge behind                       one stall cycle     1 stall cycle        1 stall cycle (run 51)
+Same cell one edge behind                       one stall cycle     1 stall cycle        1 stall cycle (run 62)
                                                 (specified)
-Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 51)
+Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles             4 cycles (run 62)
 =============================================== =================== ==================== ======================
 
 The compact derivative (``grid_fuser_compact``) has the same RTL and tile.
@@ -118,10 +117,10 @@ withdrawn-shape count is ``scripts/check_withdrawn`` on the netlists that
 ============================================= ========================================= ==================
 Figure                                        Value                                     Run
 ============================================= ========================================= ==================
-Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and sign-off 51 and 52
+Instances of RM_IHPSG13_2P_1024x32_c2_bm_bist 0 in each synthesized, final and sign-off 62 and 66
                                               netlist of both levels (6 netlists)
-SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      51
-SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        52
-Sustained fine updates per cycle, workload    6.573 (at least 6)                        52, whole sign-off
+SRAM macros in the tiles                      16, 4 x 2P 512x32 in each of 4 tiles      62
+SRAM macros in the top                        4, 2 x 2P 512x32 and 2 x 1P 256x32        66
+Sustained fine updates per cycle, workload    6.573 (at least 6)                        66, whole sign-off
                                                                                         run (bench)
 ============================================= ========================================= ==================
