@@ -132,11 +132,12 @@ foreach {branch masters pins target window} $cts_early_branches {
 # ------------------------------------------------------------------ Clock slew
 # Tree buffers go up a size first.  Behind a clock gate, which the kit has in
 # one size only, the buffer that sees the slow edge goes down a size, since
-# most of the gate's load is that buffer's input: a sg13g2_buf_16 behind a
-# crossbar queue gate saw 163.4 ps at sign-off, 41 um from the gate once
-# legalized, and 106.7 ps as a sg13g2_buf_8 on the same wires, with its own
-# loads at 80.0 ps (derivative, run 64).  The smaller buffer stays only where
-# its own loads keep their edges within the limit.  Where the driver is at
+# most of the gate's load is that buffer's input.  On sign-off's extraction
+# of the derivative's second round, a crossbar queue gate drove 156.1 ps into
+# its sg13g2_buf_16 and 106.7 ps into a sg13g2_buf_8, whose loads then saw
+# 80.0 ps; moved beside the gate instead, the buffer was legalized 41 um away
+# and saw 163.4 ps in the final clock check (run 64).  The smaller buffer
+# stays only where its own loads keep their edges within the limit.  Where the driver is at
 # the largest size, or the smaller buffer still sees a slow edge, the buffer
 # is moved beside its driver, so that the driver's wire becomes the buffer's
 # (152.2 ps at the SRAM branch's delay chain, run 58).
