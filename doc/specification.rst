@@ -772,8 +772,9 @@ Top cells over free area, after the flow      42.6%                  62.1%
 ============================================= ====================== ======================
 
 The strip therefore carries the top at about 47% at the floorplan and 62%
-after the flow. On the final database of run 59 it holds 1,061,373 um2 of the
-top's cells, 61.0% of the free area, and the columns hold none. Every macro stays flush with the north core edge in R0: the
+after the flow. On the final database of run 68 it holds 1,091,643 um2 of the
+top's cells, 62.7% of the free area, the columns hold none and the channels
+between the tiles 12 cells of 483 um2. Every macro stays flush with the north core edge in R0: the
 sensor model tables at the west end, the coarse banks at the centre with the
 116 north pins (174 um at 1.5 um) between them. The 168 stream and ego-motion
 pins take 252 um of the strip's 578 um on the west edge, and the 52 query pins

@@ -18,19 +18,19 @@ grid_fuser,wire_length_um,4.11017e+06
 grid_fuser_compact,bench_axis_updates_per_cycle,3.762
 grid_fuser_compact,bench_query_latency_cycles,6
 grid_fuser_compact,bench_updates_per_cycle,6.573
-grid_fuser_compact,cell_area_um2,1.09508e+06
+grid_fuser_compact,cell_area_um2,1.09448e+06
 grid_fuser_compact,core_area_um2,1.02533e+07
 grid_fuser_compact,die_area_um2,1.03932e+07
 grid_fuser_compact,excepted_endpoints,480
 grid_fuser_compact,exceptions,9
-grid_fuser_compact,hold_slack_ns,0.023485
+grid_fuser_compact,hold_slack_ns,0.036259
 grid_fuser_compact,max_delays_ns,58.47
 grid_fuser_compact,period_ns,8.47
-grid_fuser_compact,power_mw,112.874
-grid_fuser_compact,setup_slack_ns,0.014359
+grid_fuser_compact,power_mw,112.849
+grid_fuser_compact,setup_slack_ns,0.013965
 grid_fuser_compact,synth_cells,48272
 grid_fuser_compact,timed_endpoints,36470
-grid_fuser_compact,wire_length_um,4.35096e+06
+grid_fuser_compact,wire_length_um,4.3507e+06
 grid_tile,bench_axis_updates_per_cycle,3.762
 grid_tile,bench_query_latency_cycles,6
 grid_tile,bench_updates_per_cycle,6.573
