@@ -20,8 +20,7 @@ ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
 ends with SIGNOFF PASS on all 30 of its checks, with +0.089 ns and +0.047 ns
 (section 11). Flat timing of both levels passes in both modes at the slow and
 fast corners (runs 62 and 66, section 9). Section 12 gives the compact
-derivative of release 1.1, whose run 59 ends with SIGNOFF PASS on 30 checks
-and whose release run passes too.
+derivative, whose run 68 ends with SIGNOFF PASS on 30 checks.
 
 2 Outline and pins
 ==================
@@ -404,12 +403,12 @@ Four-state after reset ``make four-state``            no unknown control output 
 
 ``grid_fuser_compact`` is the same block in a smaller outline, built with the
 same RTL and the tile of run 62. Its ports, budgets, resets, scan chains and
-antenna model are those of sections 2 to 10, and the outline, the pin
-positions along the edges, the supply straps and the clock and power figures
-differ. The figures below are those of its run of record, run 59, which one
-``make signoff-compact`` built on a clean clone (run records, sections 40 and
-41). It gives SIGNOFF PASS with setup at +0.054 ns and hold at +0.024 ns, and
-flat timing with the four tiles gives +0.054 ns and +0.028 ns.
+keep-outs are those of sections 2 to 8, and the outline, the pin positions
+along the edges, the supply straps, the clock and power figures and the
+antenna data differ. The figures below are those of its run of record, run
+68, which gives SIGNOFF PASS on all 30 of its checks with setup at +0.014 ns
+and hold at +0.036 ns. Flat timing with the four tiles gives the same two
+slacks.
 
 12.1 Outline and pins
 ---------------------
@@ -417,7 +416,7 @@ flat timing with the four tiles gives +0.054 ns and +0.028 ns.
 The outline is given below, read from the final DEF of the derivative.
 
 ============ ======================================================================
-Figure       Value (run 59)
+Figure       Value (run 68)
 ============ ======================================================================
 Die          3675.84 x 2827.44 um (10,393,217 um2), origin at the lower-left corner
 Core         3655.68 x 2804.76 um
@@ -428,13 +427,13 @@ Layers used  Metal1 to TopMetal1 for signals, TopMetal2 for the supply
 
 The pins have the layers and shapes of section 2.2 and lie on the same
 edges. Their spans along the edges are given below (``scripts/pin_table
-build/grid_fuser_compact/final.def``, run 59).
+build/grid_fuser_compact/final.def``, run 68).
 
 ===== ================= ======== ====== ========================
 Edge  Interface         In / out Layer  Span along the edge (um)
 ===== ================= ======== ====== ========================
 North Test              14 / 12  Metal4 1751.04 to 1924.80
-North AHB-Lite          52 / 34  Metal4 1792.32 to 1882.56
+North AHB-Lite          52 / 34  Metal4 1792.32 to 1920.96
 North Clocks and resets 4 / 0    Metal4 1802.88 to 1920.00
 East  Map query         18 / 34  Metal3 2238.18 to 2281.02
 West  Radar stream      66 / 1   Metal3 2239.02 to 2803.50
@@ -442,7 +441,7 @@ West  Lidar stream      66 / 1   Metal3 2240.70 to 2816.10
 West  Ego-motion        33 / 1   Metal3 2284.38 to 2312.10
 ===== ================= ======== ====== ========================
 
-The clock, reset and test control pins are placed as given below.
+The clock, reset and test control pins are placed as given below (run 68).
 
 ============= === ===== =======
 Pin           Dir Edge  x (um)
@@ -459,7 +458,7 @@ Pin           Dir Edge  x (um)
 -------------
 
 VDD and VSS are TopMetal2 straps across the whole die, as in section 3.1. They
-are given below (``scripts/pin_table``, run 59).
+are given below (``scripts/pin_table``, run 68).
 
 === ========= ====== ========== ========== ================
 Net Layer     Straps Width (um) Pitch (um) Centres, y (um)
@@ -469,63 +468,111 @@ VSS TopMetal2 56     4.00       50.40      23.94 to 2795.94
 === ========= ====== ========== ========== ================
 
 One more VSS strap lies at y = 1098.00 um, over the channel between the tile
-rows, from x = 172.38 to 1838.58 um. It does not reach an edge and needs no
-connection.
+rows, from x = 172.38 to 1838.58 um (run 68). It does not reach an edge and
+needs no connection.
 
 The drops found by sign-off are given below. As in section 3.2, they are
 estimates from a static analysis with ideal supplies at the pins, and each
-tile counts as its abstract with the power of run 51.
+tile counts as its abstract with the power of run 62.
 
 ==================================== ===== ================== ==================
 Level                                Share VDD drop, estimate VSS drop, estimate
 ==================================== ===== ================== ==================
-Top (``grid_fuser_compact``, run 59) 1.5%  0.082% (0.98 mV)   0.081% (0.97 mV)
+Top (``grid_fuser_compact``, run 68) 1.5%  0.083% (1.00 mV)   0.061% (0.73 mV)
 ==================================== ===== ================== ==================
+
+The derivative draws 112.8 mW on the workload at the typical corner (run 68),
+an estimate on the same terms as that of section 3.2.
 
 12.3 Clocks and timing
 ----------------------
 
 The insertion delay from each clock pin to the registers of the top and the
 register skew are given below for each corner, from ``make check-clocks-top``
-on run 59 with the flow's extraction.
+on run 68 with the flow's extraction.
 
 =========== ====================== ==================== ===================== ================
 Clock       Corner                 Insertion, mean (ns) Insertion, range (ns) Skew (ns)
 =========== ====================== ==================== ===================== ================
-``clk_map`` slow (1.08 V, 125 C)   3.807                3.626 to 4.071        0.446
-``clk_map`` typical (1.20 V, 25 C) 2.450                2.335 to 2.625        0.289
-``clk_map`` fast (1.32 V, -40 C)   1.703                1.619 to 1.837        0.218
-``hclk``    slow                   1.156                0.970 to 1.299        0.329
-``hclk``    typical                0.749                0.631 to 0.842        0.211
-``hclk``    fast                   0.523                0.443 to 0.588        0.145
+``clk_map`` slow (1.08 V, 125 C)   3.871                3.684 to 4.120        0.436
+``clk_map`` typical (1.20 V, 25 C) 2.499                2.385 to 2.654        0.270
+``clk_map`` fast (1.32 V, -40 C)   1.744                1.657 to 1.859        0.202
+``hclk``    slow                   1.261                1.123 to 1.402        0.279
+``hclk``    typical                0.815                0.723 to 0.913        0.190
+``hclk``    fast                   0.565                0.501 to 0.641        0.140
 =========== ====================== ==================== ===================== ================
 
-The branches to the tiles and to the SRAMs are given below.
+The branches to the tiles and to the SRAMs are given below (run 68).
 
 ============================================ ================================ ======== ========
 Figure                                       Slow                             Typical  Fast
 ============================================ ================================ ======== ========
-Tile clock pins ahead of the top's registers 1.979 ns (target 1.952 +/- 0.15) 1.247 ns 0.848 ns
-SRAM clock pins ahead of the top's registers 0.513 ns (target 0.50 +/- 0.15)  0.323 ns 0.201 ns
-Worst clock-pin slew (limit 150 ps)          145.8 ps                         99.0 ps  91.7 ps
+Tile clock pins ahead of the top's registers 2.035 ns (target 1.952 +/- 0.15) 1.280 ns 0.869 ns
+SRAM clock pins ahead of the top's registers 0.524 ns (target 0.50 +/- 0.15)  0.333 ns 0.211 ns
+Worst clock-pin slew (limit 150 ps)          137.4 ps                         100.5 ps 91.6 ps
 ============================================ ================================ ======== ========
 
 Flat timing of the derivative with the four tiles, on the sign-off layout
-netlists and extraction of runs 59 and 57, gives the slacks below
+netlists and extraction of runs 68 and 62, gives the slacks below
 (``make flat-timing-compact``).
 
 ====== ============ ============================ ============================
 Mode   Corner       Setup (boundary paths)       Hold (boundary paths)
 ====== ============ ============================ ============================
-func   slow         +0.054 ns (+0.922 ns)        +0.105 ns (+0.318 ns)
-func   fast         +1.714 ns (+2.656 ns)        +0.028 ns (+0.111 ns)
-shift  slow         +25.273 ns (+26.471 ns)      +0.173 ns (+0.318 ns)
-shift  fast         +27.997 ns (+28.386 ns)      +0.028 ns (+0.111 ns)
+func   slow         +0.014 ns (+0.653 ns)        +0.105 ns (+0.326 ns)
+func   fast         +1.645 ns (+2.730 ns)        +0.036 ns (+0.110 ns)
+shift  slow         +25.376 ns (+26.458 ns)      +0.190 ns (+0.326 ns)
+shift  fast         +28.014 ns (+28.268 ns)      +0.036 ns (+0.110 ns)
 ====== ============ ============================ ============================
 
 The hand-off views of the derivative are written by ``make handoff-compact``
 into ``build/handoff_compact/`` and checked by ``make check-handoff-compact``,
 as those of section 9 are. ``make compare-port-arcs-compact`` finds the slow
-view of run 59 0.40 to 0.53 ns optimistic on its setup arcs and 0.09 to
-0.28 ns on its clock-to-output arcs against flat timing, so the derates and
+view of run 68 0.40 to 0.55 ns optimistic on its setup arcs and 0.09 to
+0.32 ns on its clock-to-output arcs against flat timing, so the derates and
 the clock uncertainty must be added here too.
+
+12.4 Antenna data
+-----------------
+
+The hand-off LEF of the derivative (``make handoff-compact``, run 68) gives
+ANTENNAGATEAREA and ANTENNADIFFAREA with ANTENNAMODEL OXIDE1 on each of its
+336 signal pins. ``scripts/pin_antenna`` on the final database of run 68
+(``build/grid_fuser_compact/final.odb``) agrees with the LEF on all pins, and
+no block pin reaches a tile pin directly. The areas differ from those of
+section 10 on ``hclk``, on the scan pins and on some data bits. The gate area
+of each input pin group is given below (run 68).
+
+============================================== ====== ======================= =====================================================
+Pins                                           Bits   Gate area per pin (um2) Cells on the pin net
+============================================== ====== ======================= =====================================================
+AHB-Lite inputs                                52     0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1`` on three
+                                                                              bits of ``ahb_hwdata``, ``ahb_htrans[0]`` is
+                                                                              unread (0)
+``hresetn``, ``map_rst_n``                     1 each 0.181                   ``sg13g2_buf_1``
+``clk_map``                                    1      1.451                   ``sg13g2_buf_16``
+``hclk``                                       1      0.725                   ``sg13g2_buf_8``
+Stream controls (``tvalid``, ``tlast``)        4      0.109 to 0.181          ``sg13g2_buf_1`` on ``radar_tvalid`` and
+                                                                              ``radar_tlast``, ``sg13g2_dlygate4sd3_1`` on
+                                                                              ``lidar_tvalid`` and ``lidar_tlast``
+Stream data (``radar_tdata``, ``lidar_tdata``) 128    0.109                   ``sg13g2_dlygate4sd3_1``, bits 63 to 49 are
+                                                                              unread (0)
+Ego-motion inputs                              33     0.109 to 0.181          ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
+Map query inputs                               18     0.109 to 0.213          ``sg13g2_buf_1``, ``_2``, ``sg13g2_dlygate4sd3_1``,
+                                                                              ``query_req_addr[14:13]`` are unread (0)
+``scan_en``, ``scan_mode``                     1 each 0.181                   ``sg13g2_buf_1``
+``scan_in``                                    12     0.181 to 0.725          ``sg13g2_buf_1``, ``_2`` and ``_8``, an
+                                                                              ``sg13g2_antennanp`` diode on ``scan_in[7:6]``
+============================================== ====== ======================= =====================================================
+
+Every output is driven by an ``sg13g2_buf_1`` with 0.709 um2 of diffusion,
+``scan_out`` included. Of the inputs, only ``scan_in[7:6]`` carry diffusion,
+2.015 um2 each. The metal area of each pin's net inside the block was not
+measured.
+
+As in section 10, the top places an ``sg13g2_antennanp`` diode beside the
+tiles on each net into a tile input. On run 68 with the tile of run 62, 320
+nets reach tile inputs and carry 320 diodes, and no net breaks the antenna
+ratio of the kit. Without the diodes 49 of these nets would break it, the
+worst with a ratio of 1415.5 against the limit of 200.0 on Metal4
+(``make antenna-tile-inputs-compact``).

@@ -99,8 +99,8 @@ Query at a tile, ``qry_valid`` to ``rsp_valid`` part of the 6 above 4 cycles    
 =============================================== =================== ==================== ======================
 
 The compact derivative (``grid_fuser_compact``) has the same RTL and tile.
-``make check-latency-netlist`` on its final netlist of run 59, with four copies
-of the tile netlist of run 57, gives the same figures as the final netlists
+``make check-latency-netlist`` on its final netlist of run 68, with four copies
+of the tile netlist of run 62, gives the same figures as the final netlists
 above: 9 edges from tile port to bank write in both lanes, 6 cycles from
 request pin to response pin for fine and coarse queries, forwarding within 1
 cycle with no stall at distance 2, one stall cycle at distance 1, and 4 cycles

@@ -125,9 +125,10 @@ superseded by release 1.2's.
 Release 1.2 was built from its RTL by the flow and not patched. The RTL
 change is at the top only, and the tile was rebuilt from unchanged files on
 a new machine. The commits at which each part of the build was made are
-given below. Every later commit changes no input of those stages, so `make`
-finds each stage current at the commit of this README (run records,
-section 42).
+given below. Later commits change no input of those stages but a comment of
+the trim stage's script, with which both trim stages were run again and gave
+byte-identical databases, so `make` finds each stage current at the commit
+of this README (run records, section 42).
 
 | Level | Stages | Commit |
 |---|---|---|
