@@ -145,7 +145,16 @@ the ECO rounds, `flow/eco_trim.tcl` for the trim stage of both tops, and
 stages. No script or patch of an earlier ECO or metal change stands outside
 the build.
 
-@@RELEASE_RUNS@@
+With no row in `signoff/pending`, each level was signed off again with
+`signoff run --release` on its run of record, which applies the release bars
+and compares every figure with the record in `runs/signoff.csv` (run
+records, section 42).
+
+| Level | Release run | Verdict | Record |
+|---|---|---|---|
+| `grid_tile` | run 71, on run 62 | SIGNOFF PASS, 30 checks, `record` 17 of 17 | `runs/grid_tile/release_run62.txt` |
+| `grid_fuser` | run 69, on run 66 | SIGNOFF PASS, 31 checks, `record` 18 of 18 | `runs/grid_fuser/release_run66.txt` |
+| `grid_fuser_compact` | run 70, on run 68 | SIGNOFF PASS, 31 checks, `record` 18 of 18 | `runs/grid_fuser_compact/release_run68.txt` |
 
 The hand-off target is `make handoff`, with `make check-handoff`. It writes
 to `build/handoff/` the GDS of `grid_fuser` with its tiles and SRAMs, its
@@ -200,7 +209,13 @@ LU.c and LU.c1, run flat on one thread and had not ended after 170 minutes
 on the top of run 26. The other four ended there with no error, and the whole
 run of the tile passes all six (run records, sections 23 and 24).
 
-@@CI@@
+CI (`.ci/run`) passed on a clean clone of `be5d368` with an empty `HOME` in
+6 minutes, beside the release runs; later commits change only documents and
+records. It runs lock, design, bench, mutants and coverage at the top, the
+tile flow through global placement, the early runs of the tile, the top and
+the compact derivative (on its synthesized netlist), the derivative's
+floorplan settings against its outline, the four-state simulation and the
+planted faults of the CI checks.
 
 The following weaknesses were found on the way. None of them is a sign-off
 miss.
