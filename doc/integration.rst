@@ -19,8 +19,10 @@ ends with SIGNOFF PASS on all 29 of its checks, with a setup slack of
 +0.154 ns and a hold slack of +0.046 ns. The whole run of the top (run 66)
 ends with SIGNOFF PASS on all 30 of its checks, with +0.089 ns and +0.047 ns
 (section 11). Flat timing of both levels passes in both modes at the slow and
-fast corners (runs 62 and 66, section 9). Section 12 gives the compact
-derivative, whose run 68 ends with SIGNOFF PASS on 30 checks.
+fast corners (runs 62 and 66, section 9). The release runs of both
+levels pass too (runs 71 and 69). Section 12 gives the compact derivative,
+whose run 68 ends with SIGNOFF PASS on 30 checks and whose release run
+(run 70) passes.
 
 2 Outline and pins
 ==================
